@@ -1,0 +1,496 @@
+Design specification of gusty_ceq
+=================================
+
+gusty_ceq equalizes the cable response of twelve antenna paths ahead of the
+station beamformer. Each path arrives as 128 frequency channels. Every sample
+is multiplied by an applied coefficient, and a calibration loop keeps each
+coefficient tracking its cable, so that the injected calibration noise comes
+out with the same gain and phase on every path. A residual-delay phase ramp,
+set per path over the register ring, rides on top of the tracked coefficient.
+
+The block is one flat level, ``gusty_ceq``, in IHP SG13G2 at 120 MHz at the
+slow corner (1.08 V, 125 C), with 16 SRAM macros. Ports, registers and the
+outcome of every event seen at them are in Interface of gusty_ceq.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Copies
+     - Function
+   * - ``gusty_ceq``
+     - 1
+     - Top level, ports, clock gates and reset synchronizers
+   * - ``ceq_aligner``
+     - 1
+     - Input registers, frame position, noise queue, framing checks, window flags and armed bits, configuration application
+   * - ``ceq_lane``
+     - 4
+     - Applied-table read, complex multiply, round and saturate, sign correlation, accumulator read-add-write, hand-over
+   * - ``ceq_engine``
+     - 1
+     - Input queue, loop update, residual-delay phase, tracked and applied table writes, initialization pass
+   * - ``ceq_ring_node``
+     - 1
+     - Ring protocol and registers on ``ring_clk``
+   * - ``ceq_config_cdc``
+     - 1
+     - Configuration copy to ``clk``, status to ``ring_clk``
+   * - ``ceq_mbist``
+     - 1
+     - March C- controller and one collar per macro
+   * - ``ceq_sram_sp512x32``, ``ceq_sram_tp512x32``
+     - 4, 12
+     - Wrappers of ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - ``ceq_clock_gate``, ``ceq_sync``, ``ceq_reset_sync``
+     -
+     - Wrappers of the scan clock gate, a two-stage synchronizer and a reset synchronizer
+
+The lane count is the parameter ``LANES`` (4, or 3 as the fallback that the
+requirements accept). The text below is for 4 lanes. The 3-lane variant is
+described at the end.
+
+Data flow and addressing
+------------------------
+
+A frame is 384 beats. Beat ``b`` carries channel ``c = b / 3`` of paths
+``4g + k``, ``g = b mod 3``, in lane ``k``. Lane ``k`` therefore serves paths
+``k``, ``k + 4`` and ``k + 8``, and keeps the entry of path ``4g + k`` and
+channel ``c`` at address ``a = b``. Addresses 384 to 511 are unused in
+function and tested by BIST.
+
+Each lane owns four macros. Each table word holds a complex value with the
+real part in bits 15:0 and the imaginary part in bits 31:16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Port A
+     - Port B
+   * - tracked ``T``
+     - single-port 512x32
+     - engine, read and write on alternate cycles
+     -
+   * - applied ``A``
+     - two-port 512x32
+     - lane read, every beat
+     - engine write
+   * - accumulator, real
+     - two-port 512x32
+     - lane read
+     - lane write
+   * - accumulator, imaginary
+     - two-port 512x32
+     - lane read
+     - lane write
+
+``A_DLY`` and ``B_DLY`` are tied high, as the macro datasheet requires.
+
+Lane pipeline and latency
+-------------------------
+
+The lane latency is the number of register stages between the input and the
+output ports. A beat presented in cycle ``n`` is presented at the output in
+cycle ``n + 7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Sample path
+     - Correlation path
+   * - 1
+     - Input port registers at the west edge; the applied-table address from the beat counter
+     -
+   * - 2
+     - Address registered inside the applied macro (port A)
+     -
+   * - 3
+     - Read data (6.6 ns clock to output at slow) captured at the macro pins; bypass of a same-cycle engine write
+     -
+   * - 4, 5
+     - Complex multiply in two stages
+     - Accumulator read address registered inside both accumulator macros at stage 5
+   * - 6
+     - Round and saturate to 12+12
+     - Accumulator read data captured at the macro pins
+   * - 7
+     - Output register at the east edge
+     - Correlation term and read data registered
+   * - 8
+     -
+     - Sum; hand-over to the engine
+   * - 9
+     -
+     - Write-back through port B
+
+The beat counter and the per-beat flags are copied into each lane at stage 1,
+so no address has to cross the die in the cycle that feeds the macro.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+All values are two's complement. ``round(v, s)`` is ``(v + 2^(s-1)) >>> s``
+(half rounds towards plus infinity) and ``sat(v, n)`` clamps to
+``[-2^(n-1), 2^(n-1) - 1]``.
+
+Input ``x`` is 8+8 and the applied coefficient ``A`` is 16+16 in Q2.14 (1.0 is
+``0x4000``).
+
+::
+
+   pr = xr*Ar - xi*Ai                     (25 bits)
+   pi = xr*Ai + xi*Ar
+   yr = sat(round(pr, 12), 12)
+   yi = sat(round(pi, 12), 12)
+
+With ``A = 1.0`` the output is four times the input. The correlation term
+uses the signs of the aligned noise sample ``n``, with ``sr = +1`` when
+``nr >= 0`` and ``-1`` otherwise, and ``si`` likewise:
+
+::
+
+   qr = yr*sr + yi*si                     (14 bits)
+   qi = yi*sr - yr*si
+
+that is ``y * conj(sgn(n))``. The 32-bit accumulators take ``S = q`` on the
+first frame of a window and ``S = S + q`` on the others, with wrap-around,
+which the window lengths never reach (``8 * 2^13 * 4096 = 2^28``).
+
+Schedule
+--------
+
+Frames are numbered by the 16-bit frame counter ``f``. It is 0 for the first
+frame after the initialization pass and counts every later frame start,
+including those after a resynchronization, modulo 2^16. A sweep is 8 frames
+(``F = 8``), and a sweep boundary is the start of a frame with ``f mod 8 = 0``.
+
+The entry of lane ``k`` at address ``a`` has the phase ``p = 4 * (a mod 2) + k``.
+Its windows are ``L = 8 * 2^m`` frames long, and
+
+- a frame with ``(f - p - 1) mod L = 0`` is the first of a window,
+- a frame with ``(f - p) mod L = 0`` is the last of a window.
+
+In a frame with ``f mod 8 = p`` exactly one lane ends windows, on every second
+beat, so the engine receives one correlation every two cycles and refreshes
+all 1,536 coefficients in one sweep of 8 frames (3,072 cycles) when ``m = 0``.
+At the sweep wrap, lane 3's address 383 and lane 0's address 0 end one cycle
+apart, which the engine's two-entry queue absorbs. The gap of three cycles
+between phases 3 and 4 drains it again.
+
+Armed bits
+~~~~~~~~~~
+
+Each phase has an armed bit. A correlation reaches the engine as an update
+only from a beat that ends a window of an armed phase. The aligner samples
+the armed bit, the window flags and the configuration set for every beat and
+passes them down the lane with the beat, so that a change in the aligner
+never acts on beats already in flight.
+
+The armed bits are all cleared by the initialization pass, a framing error, a
+noise error, an unlock, a change of ``m`` or of any delay at a sweep boundary,
+and the memory test. A phase is armed again at beat 0 of the first frame that
+starts one of its windows, provided that no clear happens at that beat, the
+noise queue is aligned for that frame, and no rephase of that phase is still
+due (below). A clear wins over a set in the same beat.
+
+Rephase
+~~~~~~~
+
+An applied coefficient must always carry the phase with which the engine will
+later de-rotate its correlation. Whenever the phases change, the engine
+therefore first rewrites every ``A`` as ``T * cis(theta)`` without a loop
+update, and only then may windows start.
+
+A rephase is due after the initialization pass (which writes ``A = 1.0``) and
+after every sweep boundary at which a delay changed. It is carried out in the
+next sweep: in its frame ``j`` (``j = 0`` to 7), every beat of phase ``j`` hands
+its entry to the engine for a rephase. Phase ``j`` is held unarmed until the
+start of frame ``j + 1`` of the rephase sweep. A framing error or unlock during
+the rephase sweep abandons it: all phases stay held and the rephase runs again
+from the next sweep boundary.
+
+Coefficient engine
+------------------
+
+The engine takes jobs from a two-entry queue, one every second cycle. A job
+is an update (from an armed window end, with the 32+32 bit sum ``S``) or a
+rephase. It carries the lane, the address and a one-bit tag that selects the
+configuration set applied when its beat passed the aligner. The engine keeps
+that set and the one before it, since a new set can be applied only a sweep
+after the last, far longer than a job's life.
+
+For the job's entry the engine reads ``T`` from the tracked table and computes
+the residual-delay phase from the path's delay ``d`` (signed, 16 bits):
+
+::
+
+   theta = (d * (c - 64)) mod 2^16        (unsigned turn fraction)
+   i     = theta >> 6                     (10-bit table index)
+
+The sine table holds ``Q[r] = floor(16384 * sin(2*pi*r/1024) + 0.5)`` for ``r = 0``
+to 256 (so ``Q[256] = 16384``). For the quadrant ``h = i >> 8`` and ``r = i mod 256``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``h``
+     - ``sin``
+     - ``cos``
+   * - 0
+     - ``Q[r]``
+     - ``Q[256 - r]``
+   * - 1
+     - ``Q[256 - r]``
+     - ``-Q[r]``
+   * - 2
+     - ``-Q[r]``
+     - ``-Q[256 - r]``
+   * - 3
+     - ``-Q[256 - r]``
+     - ``Q[r]``
+
+and ``C = cos``, ``Z = sin`` are Q1.14 values.
+
+Loop update
+~~~~~~~~~~~
+
+For an update job with ``LOOP.hold`` clear:
+
+::
+
+   n   = S >>> m                            (18 bits, never overflows)
+   wr  = round(nr*C + ni*Z, 14)             w = n * cis(-theta)
+   wi  = round(ni*C - nr*Z, 14)
+   er  = R_F - wr                           e = R_F - w, R_F = F * 256 = 2048
+   ei  = -wi
+   Pr  = sat((er*wr + ei*wi) >>> 10, 24)    P = e * conj(w), floor shift
+   Pi  = sat((ei*wr - er*wi) >>> 10, 24)
+   Qr  = Pr*Tr - Pi*Ti                      Q = P * T
+   Qi  = Pr*Ti + Pi*Tr
+   E   = the least even number, 20 or more, with Tr^2 + Ti^2 <= 2^E
+   s   = E + mu - 16
+   T'r = sat(Tr + round(Qr, s), 16)
+   T'i = sat(Ti + round(Qi, s), 16)
+   if T'r^2 + T'i^2 < 2^20:  T' = 0 + 0.5j  (T'r = 0, T'i = 0x2000)
+
+``R_F`` is the target level 256 per sample, scaled by the sweep length
+``F = 8`` so that the normalization by ``L`` stays the shift by ``m``.
+For a rephase job, or with ``LOOP.hold`` set, ``T' = T``. In both cases:
+
+::
+
+   A'r = sat(round(T'r*C - T'i*Z, 14), 16)       A' = T' * cis(theta)
+   A'i = sat(round(T'r*Z + T'i*C, 14), 16)
+
+``T'`` is written to the tracked table and ``A'`` to the applied table through
+port B. Both writes complete within 96 cycles of the presentation of the beat
+that handed the entry over, which is far less than the 384 cycles until the
+entry's next beat at full rate.
+
+Loop behaviour
+~~~~~~~~~~~~~~
+
+The correlation de-rotated by the entry's own phase is ``w = kappa * T`` for
+an unknown cable factor ``kappa``. Since ``conj(w) * T = conj(kappa) * |T|^2``,
+the update moves ``w`` to ``w + e * |w|^2 / 2^(E + mu - 6)``, so the error
+shrinks by the real factor ``1 - |w|^2 / 2^(E + mu - 6)`` at every update, from
+any starting phase (``P`` saturates only far from lock). Near lock
+``|w| = R_F = 2^11`` and the factor is ``1 - 2^(28 - E - mu)``.
+
+``E`` rounds ``log2 |T|^2`` up to an even number, so the step is never larger
+than with an exact division by ``|T|^2`` and at most four times smaller.
+Rounding down instead would multiply the loop gain by up to four and, for
+``|T|`` just below a power of two, make the loop oscillate.
+
+The loop settles without overshoot when ``mu >= 28 - E`` and is stable when
+``mu >= 27 - E``, with ``E`` taken at the locked ``T``. For ``|T|`` at or above
+1.0 every ``mu`` from 0 is stable. The smallest magnitude that a coefficient
+keeps is 1/16 (``|T|^2 >= 2^20``), where ``mu >= 8`` is required, and
+``mu = 2``, the reset value, is stable for every locked ``|T|`` above 0.25.
+
+An update that would bring ``|T|`` below 1/16 writes ``0.5j`` instead. Without
+that floor a coefficient can land on zero, after which ``w = 0``, every
+correction is zero and the channel stays muted. ``0.5j`` lies at 90 degrees to
+the initial value, so the next update has a non-zero ``w`` to work with. At
+``|T| = 1/16`` a full-scale sample still gives 32 LSB at the output.
+
+A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
+first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28``. With
+``mu = 0`` the next ``T`` is ``-1.0`` (deadbeat). With ``mu = 1`` the update
+lands exactly on zero and the floor writes ``0.5j``, from which the loop turns
+to ``-1.0``. With ``mu = 2`` the error falls by a quarter at the first update
+and ``T`` moves along the real axis through zero towards ``-1.0``.
+
+Initialization pass
+-------------------
+
+After the core reset and after the memory test, the engine writes
+``T = A = 1.0`` (``0x00004000``) to all 512 addresses of the four tracked and
+four applied tables, one address per cycle in all eight at once. The pass
+also waits until the core holds a copy of the ring registers. Beats are
+dropped until it ends. It leaves the block unlocked, all phases unarmed, and a
+rephase due.
+
+Configuration crossing
+----------------------
+
+The ring registers stay in the ``ring_clk`` domain. The core copies them with
+a four-phase handshake: the core raises a request, the ring side copies
+``LOOP``, the delays and a clear toggle into a transfer register and raises
+the acknowledge, the core takes the transfer register once it sees the
+acknowledge through its synchronizer and drops the request, and the ring side
+drops the acknowledge. The transfer register changes only while the
+acknowledge is low and the request is high, so the core never samples it
+while it changes. A ring reset clears the acknowledge but not the transfer
+register, and the ring side reloads the transfer register no sooner than the
+release of its reset synchronizer, 2 ``ring_clk`` cycles (80 ns) after which
+the core has long taken a copy it saw acknowledged. The core repeats the
+handshake without pause, so a copy is at most about 300 ns old, and applies
+the newest one at each sweep boundary. A changed clear toggle clears the
+sticky status bits at once.
+
+Status bits go to the ring domain as levels through two-stage synchronizers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - bist
+     - shift
+     - capture
+   * - ``clk``
+     - 8.333 ns
+     - 8.333 ns
+     - 40 ns
+     - 8.333 ns
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 40 ns
+     - 40 ns
+
+The clocks are asynchronous in every mode. Uncertainty is 250 ps for setup
+and 50 ps for hold, with 5% on-chip variation. Each mode has its own SDC, with
+``test_mode`` and ``scan_en`` fixed by case analysis. The only signals that
+cross between the clocks are the configuration handshake and transfer
+register and the status bits, each bounded to 20 ns.
+
+The clock gates are the kit's scan clock gate. Their test enable is
+``test_mode``, so every gated register is clocked during scan. The RTL gates
+the engine pipeline (idle between jobs), the memory test logic (idle outside
+the test) and the output register (loaded only with a valid beat).
+
+Scan chains are inserted in layout: eight chains, chain 7 holding only the
+``ring_clk`` registers, so no chain mixes clocks and no lockup latch is
+needed. No chain ends on the first stage of a synchronizer.
+
+Memory test
+-----------
+
+The controller runs March C- on port A of every macro in parallel, with
+all-zero and all-one words and all mask bits set:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``,
+followed on each two-port macro by ``up(r0)`` through port B. That is 11 times
+512 operations, under 6,000 cycles. A collar at each macro compares the read
+data. When ``BIST_EN`` changes, ``MEN`` and ``BIST_MEN`` are low for one cycle
+before and after, as the macro datasheet requires.
+
+Floorplan
+---------
+
+Utilization counts standard cells (scan flip-flops included, fill, decap and
+spare cells excluded) and macros over the core area, as the placer and the
+sign-off count it. The starting value is 56% and the outline is 1.4 wide to 1
+high. The macros take 2.127 mm2 (12 two-port macros of 150,650 um2 and four
+single-port macros of 79,696 um2).
+
+Macros block Metal1 to Metal4, and Metal5 runs horizontally, so no signal
+crosses a macro row vertically. The floorplan follows the west-to-east data
+flow in four horizontal macro rows, one per lane, each with the applied table
+at the west end next to the input registers and the two accumulators to its
+east. The rows alternate their pin side so that two rows share one logic
+channel. The engine sits at mid-height in an east strip that holds no macro
+beside a lane row, so its whole width carries the engine's vertical buses.
+
+Power grid
+----------
+
+Metal1 rails, horizontal Metal5 straps of 5 um at a 50 um pitch (crossing the
+macros' Metal4 supply pins) and vertical TopMetal1 straps of 10 um at a 75 um
+pitch per net. A sheet model of the feed at about 135 mA per rail gives about
+14 mV of static drop, against 17 mV allowed (1.6% of 1.08 V at the workload's
+power, which is 2% at 1.25 times the peak workload). Supply enters only at
+three TopMetal1 pins per rail on the north edge and three on the south.
+TopMetal2 belongs to the chip and is not used.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated instances
+   * - Lane, each
+     - 4,200
+   * - Engine
+     - 6,500
+   * - Aligner with noise queue
+     - 1,800
+   * - Ring node and configuration crossing
+     - 1,500
+   * - Memory test controller and 16 collars
+     - 3,500
+   * - Total in the synthesized netlist
+     - about 30,100
+   * - Added in layout (trees, hold cells, ties, repeaters, spare cells)
+     - about 7,000
+
+The synthesized counts at 4 and 3 lanes, and the choice between them, are in
+the run records.
+
+Verification figures
+--------------------
+
+The testbench prints three figures that the specification's targets bind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``throughput_msps``
+     - Output samples per microsecond over the workload run's sustained part, at the bench's clock period
+     - at least 480
+   * - ``lane_latency_cycles``
+     - Cycles from a beat's presentation at the input to its presentation at the output, printed as the largest and the smallest seen in every run that carries samples
+     - 7, with no spread
+   * - ``refresh_cycles``
+     - At full rate with ``m = 0``, the cycles from the first beat that uses a coefficient rewritten in a sweep to the first beat that uses the last coefficient rewritten in that sweep, plus one
+     - at most 3,072
+
+The workload run is the peak-power case: a calibration integration at full
+rate on full-scale noise with ``m = 0``, so that the engine works without a
+pause.
+
+Three-lane variant
+------------------
+
+With ``LANES = 3`` the ports keep their widths. The channelizer sends three
+beats in every four cycles, the aligner regroups the 12 samples of a channel
+into four groups of three (paths ``3g + k``, ``g = 0`` to 3), and the output
+regroups them into beats of four. A frame takes 512 cycles and uses all 512
+addresses (``c = a / 4``, ``g = a mod 4``). The sweep is 6 frames with the
+phase ``3 * (a mod 2) + k`` and ``R_F = 6 * 256``, so normalization stays a
+shift and the engine still receives one correlation every two cycles.
