@@ -199,8 +199,8 @@ specification gives.
 Framing
 ~~~~~~~
 
-After reset, after the initialization pass and after every framing error the
-block is unlocked. An unlocked block drops beats, with no output, until a beat
+After reset, after the initialization pass and after a late or missing frame
+start the block is unlocked. An unlocked block drops beats, with no output, until a beat
 with ``tuser`` set arrives. That beat is beat 0 of a new frame and the block is
 locked.
 
@@ -223,7 +223,10 @@ Noise stream
 ~~~~~~~~~~~~
 
 The noise reference carries one sample per channel, 128 per frame, channel 0
-marked by ``tuser``. The block keeps an eight-entry queue of noise samples.
+marked by ``tuser``. The block keeps an eight-entry queue of noise samples. A sample presented
+while eight are waiting at the start of the cycle is lost, even if that
+cycle's beat takes one. The ``tuser`` of a sample is checked when its beat uses
+it, not when it arrives.
 The noise sample of channel ``c`` must be presented no later than the cycle in
 which beat ``3c`` of the same frame is presented, and no earlier than the
 queue allows (at most eight samples waiting). Noise samples are taken only
@@ -365,7 +368,9 @@ At the boundary where the delays change, every applied coefficient is
 rewritten as ``T * cis(theta)`` with the new delays during the following 8
 frames, without a loop update, and the windows then start afresh. A change of
 ``LOOP.m`` clears the armed bits. A change of ``LOOP.mu`` or ``LOOP.hold``
-takes effect for every correlation that reaches the engine after the boundary.
+takes effect for the windows that end at or after the boundary's beat 0.
+Windows that ended earlier use the set of their last beat, even when they
+reach the engine after the boundary.
 
 Memory test
 -----------

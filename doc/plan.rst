@@ -165,9 +165,11 @@ which the window lengths never reach (``8 * 2^13 * 4096 = 2^28``).
 Schedule
 --------
 
-Frames are numbered by the 16-bit frame counter ``f``. It is 0 for the first
-frame after the initialization pass and counts every later frame start,
-including those after a resynchronization, modulo 2^16. A sweep is 8 frames
+Frames are numbered by the frame counter ``f``, which counts modulo
+``F * 2^13`` (2^16 with 4 lanes), a multiple of every window length. It is 0
+for the first frame after the initialization pass and counts every later frame
+start, including an early one and the one that ends a resynchronization. A
+frame lost while unlocked is not counted. A sweep is 8 frames
 (``F = 8``), and a sweep boundary is the start of a frame with ``f mod 8 = 0``.
 
 The entry of lane ``k`` at address ``a`` has the phase ``p = 4 * (a mod 2) + k``.
@@ -194,7 +196,10 @@ never acts on beats already in flight.
 
 The armed bits are all cleared by the initialization pass, a framing error, a
 noise error, an unlock, a change of ``m`` or of any delay at a sweep boundary,
-and the memory test. A phase is armed again at beat 0 of the first frame that
+and the memory test. A ring reset acts as a write of the reset values, so it
+clears them only when ``m`` or a delay changes. A clear in a beat's own cycle
+also stops that beat's own window end (a noise sample missing at beat ``3c``,
+say), since the clear is sampled with the beat. A phase is armed again at beat 0 of the first frame that
 starts one of its windows, provided that no clear happens at that beat, the
 noise queue is aligned for that frame, and no rephase of that phase is still
 due (below). A clear wins over a set in the same beat.
@@ -212,8 +217,10 @@ after every sweep boundary at which a delay changed. It is carried out in the
 next sweep: in its frame ``j`` (``j = 0`` to 7), every beat of phase ``j`` hands
 its entry to the engine for a rephase. Phase ``j`` is held unarmed until the
 start of frame ``j + 1`` of the rephase sweep. A framing error or unlock during
-the rephase sweep abandons it: all phases stay held and the rephase runs again
-from the next sweep boundary.
+the rephase sweep, up to and including the frame start that follows its frame
+7, abandons it: every phase is held again, including those already released,
+and the rephase runs again from the next sweep boundary. An early frame start
+that opens a frame with ``f mod 8 = 0`` is that boundary.
 
 Coefficient engine
 ------------------
