@@ -271,13 +271,13 @@ For an update job with ``LOOP.hold`` clear:
 
 ::
 
-   n   = S >>> m                            (18 bits, never overflows)
+   n   = sat(S >>> m, 16)                   (saturates only on a malformed sum)
    wr  = round(nr*C + ni*Z, 14)             w = n * cis(-theta)
    wi  = round(ni*C - nr*Z, 14)
    er  = R_F - wr                           e = R_F - w, R_F = F * 256 = 2048
    ei  = -wi
-   Pr  = sat((er*wr + ei*wi) >>> 10, 24)    P = e * conj(w), floor shift
-   Pi  = sat((ei*wr - er*wi) >>> 10, 24)
+   Pr  = sat((er*wr + ei*wi) >>> 10, 16)    P = e * conj(w), floor shift
+   Pi  = sat((ei*wr - er*wi) >>> 10, 16)
    Qr  = Pr*Tr - Pi*Ti                      Q = P * T
    Qi  = Pr*Ti + Pi*Tr
    E   = the least even number, 20 or more, with Tr^2 + Ti^2 <= 2^E

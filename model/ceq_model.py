@@ -227,13 +227,13 @@ class CeqModel:
         return round_shift(nr * cos + ni * sin, 14), round_shift(ni * cos - nr * sin, 14)
 
     def loop_update(self, total, tracked, cos, sin, config):
-        nr = total[0] >> config.m
-        ni = total[1] >> config.m
+        nr = saturate(total[0] >> config.m, 16)
+        ni = saturate(total[1] >> config.m, 16)
         wr, wi = self.derotate(nr, ni, cos, sin)
         er = self.target - wr
         ei = -wi
-        pr = saturate((er * wr + ei * wi) >> 10, 24)
-        pi = saturate((ei * wr - er * wi) >> 10, 24)
+        pr = saturate((er * wr + ei * wi) >> 10, 16)
+        pi = saturate((ei * wr - er * wi) >> 10, 16)
         tr, ti = tracked
         qr = pr * tr - pi * ti
         qi = pr * ti + pi * tr
