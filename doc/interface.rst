@@ -301,7 +301,8 @@ A read of an address that the map below does not list returns 0, and a write
 to it changes nothing. Both still produce a response. While ``ring_rst_n`` is
 low, and until its release has passed the node's reset synchronizer,
 ``ring_out_valid`` is low and incoming bytes are neither acted on nor passed
-on.
+on. A packet already under way when the reset is released is ignored, and not
+passed on, up to the next cycle with ``ring_in_valid`` low.
 
 Registers
 ~~~~~~~~~
@@ -384,7 +385,7 @@ Memory test
      - Outcome
    * - ``bist_mode`` rises
      - The functional path stops: input beats are dropped, ``m_axis_eq_tvalid`` is low, correlations in flight are discarded. After one idle cycle the macros are under test control.
-   * - ``bist_start`` rises while ``bist_mode`` is high and no test runs
+   * - ``bist_start`` rises while ``bist_mode`` is high and no test runs, after it was seen low with ``bist_mode`` high
      - ``bist_done`` and ``bist_fail`` go low and a March C- test of all 16 macros starts. It ends within 8,192 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed.
    * - ``bist_start`` rises while a test runs, or while ``bist_mode`` is low
      - Ignored

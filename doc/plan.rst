@@ -360,7 +360,8 @@ release of its reset synchronizer, 2 ``ring_clk`` cycles (80 ns) after which
 the core has long taken a copy it saw acknowledged. The core repeats the
 handshake without pause, so a copy is at most about 300 ns old, and applies
 the newest one at each sweep boundary. A changed clear toggle clears the
-sticky status bits at once.
+sticky status bits at once. A ring reset clears no status bit: the first copy
+after it is compared with the toggle's reset value.
 
 Status bits go to the ring domain as levels through two-stage synchronizers.
 
