@@ -147,7 +147,6 @@ module ceq_ring_node #(
             loop_m <= 4'd0;
             loop_hold <= 1'b0;
             clear_toggle <= 1'b0;
-            delay_word <= '0;
         end else if (write_strobe) begin
             if (address == ADDR_LOOP) begin
                 loop_mu <= write_value[3:0];
@@ -157,10 +156,16 @@ module ceq_ring_node #(
             if (address == ADDR_COMMAND && write_value[0]) begin
                 clear_toggle <= !clear_toggle;
             end
-            for (int p = 0; p < 12; p++) begin
-                if (address == ADDR_DELAY + 8'(p)) begin
-                    delay_word[p] <= write_value;
-                end
+        end
+    end
+
+    // delay registers
+    for (genvar p = 0; p < 12; p++) begin : g_delay
+        always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+            if (!ring_rst_n) begin
+                delay_word[p] <= '0;
+            end else if (write_strobe && address == ADDR_DELAY + 8'(p)) begin
+                delay_word[p] <= write_value;
             end
         end
     end
