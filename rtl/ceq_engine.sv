@@ -580,7 +580,7 @@ module ceq_engine #(
     assign step_clamped = (step_scaled > 33'sh3ffff) ? 19'sh3ffff
                         : (step_scaled < -33'sh40000) ? 19'sh40000
                         : step_scaled[18:0];
-    assign step_rounded = (step_clamped >>> 1) + 19'(step_clamped[0]);
+    assign step_rounded = (step_clamped >>> 1) + $signed({18'd0, step_clamped[0]});
     assign step_result  = step_update ? clamp16(34'(step_t) + 34'(step_rounded)) : step_t;
 
     always_ff @(posedge clk_b) begin
@@ -600,15 +600,15 @@ module ceq_engine #(
     end
 
     // magnitude floor
-    logic signed [21:0] floor_square;
+    logic signed [22:0] floor_square;
     logic               floor_taken;
 
-    assign floor_square = 22'($signed(s6_next_re[10:0]) * $signed(s6_next_re[10:0]))
-                        + 22'($signed(s6_next_im[10:0]) * $signed(s6_next_im[10:0]));
+    assign floor_square = 23'($signed(s6_next_re[10:0]) * $signed(s6_next_re[10:0]))
+                        + 23'($signed(s6_next_im[10:0]) * $signed(s6_next_im[10:0]));
     assign floor_taken  = s6_update
                        && (s6_next_re[15:10] == {6{s6_next_re[10]}})
                        && (s6_next_im[15:10] == {6{s6_next_im[10]}})
-                       && (floor_square < 22'sd1048576);
+                       && (floor_square < 23'sd1048576);
 
     // slot 7: applied coefficient A' = T' * cis(theta), real part first
     logic [1:0]         s7_lane;
