@@ -46,66 +46,322 @@ module ceq_aligner #(
 
     localparam int PHASES = 2 * LANES;
     localparam int FRAME_BEATS = 384;
+    localparam int SAMPLE_CASES = 4;
+    localparam int PORT_CASES = 16;
+
+    typedef enum logic [1:0] {
+        NOISE_SEARCH,
+        NOISE_WAIT,
+        NOISE_ALIGNED
+    } noise_state_t;
 
     logic active;
 
     assign active = !init_busy && !bist_active;
 
-    // frame position of the input stream
-    logic       locked_q;
-    logic [8:0] beat_addr_q;
-    logic [1:0] beat_group_q;
+    // registers
+    logic              locked_q;
+    logic [8:0]        beat_addr_q;
+    logic [1:0]        beat_group_q;
+    logic [2:0]        frame_in_sweep_q;
+    logic [12:0]       sweep_q;
+    logic              fresh_q;
+    logic [3:0]        mu_q;
+    logic [3:0]        m_q;
+    logic              hold_q;
+    logic [191:0]      delay_q;
+    logic              tag_q;
+    logic              load_due_q;
+    logic [PHASES-1:0] first_q;
+    logic [PHASES-1:0] last_q;
+    logic              rephasing_q;
+    logic              rephase_due_q;
+    logic [PHASES-1:0] hold_phase_q;
+    noise_state_t      noise_state_q;
+    logic [1:0]        sign_q;
+    logic [PHASES-1:0] armed_q;
 
-    logic       beat;
+    // terms taken from registers alone
     logic       expect_start;
-    logic       frame_start;
-    logic       accepted;
-    logic       frame_error_now;
-    logic       unlock_now;
-    logic [8:0] beat_addr;
-    logic [1:0] beat_group;
+    logic [8:0] beat_addr_step;
+    logic [1:0] beat_group_step;
 
-    assign beat = sample_tvalid && active;
     assign expect_start = (beat_addr_q == '0);
-    assign frame_start = beat && sample_tuser;
-    assign accepted = beat && (sample_tuser || (locked_q && !expect_start));
-    assign frame_error_now = beat && locked_q && (sample_tuser != expect_start);
-    assign unlock_now = beat && locked_q && !sample_tuser && expect_start;
-    assign beat_addr = sample_tuser ? '0 : beat_addr_q;
-    assign beat_group = sample_tuser ? '0 : beat_group_q;
+    assign beat_addr_step = (beat_addr_q == 9'(FRAME_BEATS - 1)) ? '0 : beat_addr_q + 1'b1;
+    assign beat_group_step = (beat_group_q == 2'd2) ? '0 : beat_group_q + 1'b1;
 
+    logic [2:0]  next_frame_in_sweep;
+    logic [12:0] next_sweep;
+    logic        sweep_end;
+    logic        sweep_start;
+
+    assign sweep_end = (frame_in_sweep_q == 3'(PHASES - 1));
+    assign next_frame_in_sweep = (fresh_q || sweep_end) ? '0 : frame_in_sweep_q + 1'b1;
+    assign next_sweep = fresh_q ? '0 : sweep_q + 13'(sweep_end);
+    assign sweep_start = (next_frame_in_sweep == '0);
+
+    logic       m_change;
+    logic       delay_change;
+    logic       set_change;
+    logic [3:0] frame_m;
+
+    assign m_change = (cfg_m != m_q);
+    assign delay_change = (cfg_delay != delay_q);
+    assign set_change = m_change || delay_change || (cfg_mu != mu_q) || (cfg_hold != hold_q) || load_due_q;
+    assign frame_m = (sweep_start && cfg_valid) ? cfg_m : m_q;
+
+    // window flags of a frame starting now
+    logic [PHASES-1:0] first_new;
+    logic [PHASES-1:0] last_new;
+
+    always_comb begin
+        logic [12:0] mask;
+        logic [12:0] low;
+        mask = (13'd1 << frame_m) - 13'd1;
+        low = next_sweep & mask;
+        for (int p = 0; p < PHASES; p++) begin
+            last_new[p] = (low == '0) && (next_frame_in_sweep == 3'(p));
+            if (p < PHASES - 1) begin
+                first_new[p] = (low == '0) && (next_frame_in_sweep == 3'(p + 1));
+            end else begin
+                first_new[p] = (next_frame_in_sweep == '0) && (low == ((frame_m == '0) ? 13'd0 : 13'd1));
+            end
+        end
+    end
+
+    // a framing or noise error clears the armed bits one cycle late, through the
+    // registered error pulses, and the lane cancels the beat that saw the error
+    logic              cancel;
+    logic [PHASES-1:0] armed_held;
+
+    assign cancel = frame_error || noise_error;
+    assign armed_held = cancel ? '0 : armed_q;
+
+    logic              queue_empty;
+    logic              queue_full;
+    logic [2:0]        queue_head;
+    logic              queue_live;
+
+    assign queue_live = (noise_state_q != NOISE_SEARCH);
+
+    // The port bits arrive late, so every rule below is evaluated once for each
+    // value of tvalid and tuser (and of the noise tvalid and tuser), and the ports
+    // only select among the results in front of the registers.
+    typedef struct packed {
+        logic              frame_start;
+        logic              accepted;
+        logic              unlock;
+        logic              lock_after;
+        logic              apply;
+        logic              frame_error;
+        logic [8:0]        addr;
+        logic [1:0]        group;
+        logic              locked_next;
+        logic [8:0]        addr_next;
+        logic [1:0]        group_next;
+        logic              rephasing;
+        logic              rephase_due;
+        logic [PHASES-1:0] hold_phase;
+        logic [PHASES-1:0] first;
+        logic [PHASES-1:0] last;
+        logic [2:0]        frame_in_sweep;
+    } sample_step_t;
+
+    typedef struct packed {
+        noise_state_t      noise_state;
+        logic              flush;
+        logic              push;
+        logic              pop;
+        logic              sign_pop;
+        logic              noise_error;
+        logic [PHASES-1:0] armed;
+    } port_step_t;
+
+    sample_step_t sample_case [SAMPLE_CASES];
+    port_step_t   port_case [PORT_CASES];
+
+    for (genvar c = 0; c < SAMPLE_CASES; c++) begin : g_sample_case
+        localparam bit VALID = (c % 2) == 1;
+        localparam bit USER = (c / 2) == 1;
+
+        logic beat;
+        logic frame_start;
+        logic accepted;
+        logic frame_error_now;
+        logic unlock_now;
+        logic boundary;
+        logic apply;
+        logic abandon;
+        logic start_rephase;
+        logic [8:0] beat_addr;
+        logic [1:0] beat_group;
+
+        assign beat = VALID && active;
+        assign frame_start = beat && USER;
+        assign accepted = beat && (USER || (locked_q && !expect_start));
+        assign frame_error_now = beat && locked_q && (USER != expect_start);
+        assign unlock_now = beat && locked_q && !USER && expect_start;
+        assign beat_addr = USER ? '0 : beat_addr_q;
+        assign beat_group = USER ? '0 : beat_group_q;
+        assign boundary = frame_start && sweep_start;
+        assign apply = boundary && cfg_valid && set_change;
+        assign abandon = rephasing_q && frame_error_now;
+        assign start_rephase = boundary && (rephase_due_q || abandon || (apply && delay_change));
+
+        sample_step_t step;
+
+        always_comb begin
+            step.frame_start = frame_start;
+            step.accepted = accepted;
+            step.unlock = unlock_now;
+            step.lock_after = (locked_q && !unlock_now) || frame_start;
+            step.apply = apply;
+            step.frame_error = frame_error_now;
+            step.addr = beat_addr;
+            step.group = beat_group;
+
+            // frame position
+            step.locked_next = locked_q;
+            step.addr_next = beat_addr_q;
+            step.group_next = beat_group_q;
+            if (!active) begin
+                step.locked_next = 1'b0;
+                step.addr_next = '0;
+                step.group_next = '0;
+            end else if (accepted) begin
+                step.locked_next = 1'b1;
+                step.addr_next = USER ? 9'd1 : beat_addr_step;
+                step.group_next = USER ? 2'd1 : beat_group_step;
+            end else if (unlock_now) begin
+                step.locked_next = 1'b0;
+            end
+
+            // rephase sweep and hold bits
+            step.rephasing = rephasing_q;
+            step.hold_phase = hold_phase_q;
+            step.rephase_due = rephase_due_q;
+            if (!active || abandon) begin
+                step.rephasing = 1'b0;
+                step.hold_phase = '1;
+                step.rephase_due = 1'b1;
+            end else if (frame_start && rephasing_q) begin
+                step.hold_phase[frame_in_sweep_q] = 1'b0;
+                if (boundary) begin
+                    step.rephasing = 1'b0;
+                end
+            end
+            if (start_rephase && active) begin
+                step.rephasing = 1'b1;
+                step.hold_phase = '1;
+                step.rephase_due = 1'b0;
+            end
+
+            // window flags and frame in sweep of this beat
+            step.first = frame_start ? first_new : first_q;
+            step.last = frame_start ? last_new : last_q;
+            step.frame_in_sweep = frame_start ? next_frame_in_sweep : frame_in_sweep_q;
+        end
+
+        assign sample_case[c] = step;
+    end
+
+    for (genvar c = 0; c < PORT_CASES; c++) begin : g_port_case
+        localparam bit NOISE_VALID = ((c / SAMPLE_CASES) % 2) == 1;
+        localparam bit NOISE_USER = (c / (2 * SAMPLE_CASES)) == 1;
+
+        localparam int SAMPLE = c % SAMPLE_CASES;
+
+        logic take;
+        logic keep_start;
+        logic overflow;
+        logic becomes_aligned;
+        logic pop_need;
+        logic push_candidate;
+        logic through;
+        logic popped_user;
+        logic lagging;
+        logic mismatch;
+        logic noise_error_now;
+        logic flush;
+        logic noise_aligned;
+        logic armed_clear;
+        logic [PHASES-1:0] armed_set;
+
+        assign take = NOISE_VALID && active && sample_case[SAMPLE].lock_after;
+        assign keep_start = (noise_state_q == NOISE_SEARCH) && take && NOISE_USER;
+        assign overflow = queue_live && take && queue_full;
+        assign becomes_aligned = sample_case[SAMPLE].frame_start && ((noise_state_q == NOISE_WAIT) || keep_start);
+        assign pop_need = sample_case[SAMPLE].accepted && (sample_case[SAMPLE].group == '0) && ((noise_state_q == NOISE_ALIGNED) || becomes_aligned);
+        assign push_candidate = keep_start || (queue_live && take && !queue_full);
+        assign through = pop_need && queue_empty && push_candidate;
+        assign popped_user = queue_empty ? NOISE_USER : queue_head[2];
+        assign lagging = pop_need && queue_empty && !push_candidate;
+        assign mismatch = pop_need && !lagging && (popped_user != sample_case[SAMPLE].frame_start);
+        assign noise_error_now = overflow || lagging || mismatch;
+        assign flush = !active || sample_case[SAMPLE].unlock || noise_error_now;
+        assign noise_aligned = becomes_aligned || (noise_state_q == NOISE_ALIGNED);
+
+        // armed bits, a clear wins over a set
+        assign armed_clear = !active || (sample_case[SAMPLE].apply && (m_change || delay_change));
+        assign armed_set = (sample_case[SAMPLE].frame_start && noise_aligned) ? (first_new & ~sample_case[SAMPLE].hold_phase) : '0;
+
+        port_step_t step;
+
+        always_comb begin
+            step.noise_state = noise_state_q;
+            if (flush) begin
+                step.noise_state = NOISE_SEARCH;
+            end else if (becomes_aligned) begin
+                step.noise_state = NOISE_ALIGNED;
+            end else if (keep_start) begin
+                step.noise_state = NOISE_WAIT;
+            end
+            step.flush = flush;
+            step.push = push_candidate && !through;
+            step.pop = pop_need && !queue_empty;
+            step.sign_pop = pop_need && !lagging;
+            step.noise_error = noise_error_now;
+            step.armed = armed_clear ? '0 : (armed_held | armed_set);
+        end
+
+        assign port_case[c] = step;
+    end
+
+    // selection by the ports
+    logic [1:0] sample_index;
+    logic [3:0] port_index;
+
+    assign sample_index = {sample_tuser, sample_tvalid};
+    assign port_index = {noise_tuser, noise_tvalid, sample_tuser, sample_tvalid};
+
+    logic              frame_start;
+    logic              accepted;
+    logic              apply;
+    logic              tag_after;
+    logic              rephasing_after;
+    logic [PHASES-1:0] armed_after;
+
+    assign frame_start = sample_case[sample_index].frame_start;
+    assign accepted = sample_case[sample_index].accepted;
+    assign apply = sample_case[sample_index].apply;
+    assign tag_after = apply ? !tag_q : tag_q;
+    assign rephasing_after = sample_case[sample_index].rephasing;
+    assign armed_after = port_case[port_index].armed;
+
+    // frame position of the input stream
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             locked_q <= 1'b0;
             beat_addr_q <= '0;
             beat_group_q <= '0;
-        end else if (!active) begin
-            locked_q <= 1'b0;
-            beat_addr_q <= '0;
-            beat_group_q <= '0;
-        end else if (accepted) begin
-            locked_q <= 1'b1;
-            beat_addr_q <= (beat_addr == 9'(FRAME_BEATS - 1)) ? '0 : beat_addr + 1'b1;
-            beat_group_q <= (beat_group == 2'd2) ? '0 : beat_group + 1'b1;
-        end else if (unlock_now) begin
-            locked_q <= 1'b0;
+        end else begin
+            locked_q <= sample_case[sample_index].locked_next;
+            beat_addr_q <= sample_case[sample_index].addr_next;
+            beat_group_q <= sample_case[sample_index].group_next;
         end
     end
 
     // frame number, kept as frame in sweep and sweep count
-    logic [2:0]  frame_in_sweep_q;
-    logic [12:0] sweep_q;
-    logic        fresh_q;
-    logic [2:0]  next_frame_in_sweep;
-    logic [12:0] next_sweep;
-    logic        sweep_end;
-    logic        boundary;
-
-    assign sweep_end = (frame_in_sweep_q == 3'(PHASES - 1));
-    assign next_frame_in_sweep = (fresh_q || sweep_end) ? '0 : frame_in_sweep_q + 1'b1;
-    assign next_sweep = fresh_q ? '0 : sweep_q + 13'(sweep_end);
-    assign boundary = frame_start && (next_frame_in_sweep == '0);
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_in_sweep_q <= '0;
@@ -121,27 +377,6 @@ module ceq_aligner #(
     end
 
     // configuration applied at sweep boundaries
-    logic [3:0]   mu_q;
-    logic [3:0]   m_q;
-    logic         hold_q;
-    logic [191:0] delay_q;
-    logic         tag_q;
-    logic         load_due_q;
-
-    logic m_change;
-    logic delay_change;
-    logic set_change;
-    logic apply;
-    logic tag_after;
-    logic [3:0] frame_m;
-
-    assign m_change = (cfg_m != m_q);
-    assign delay_change = (cfg_delay != delay_q);
-    assign set_change = m_change || delay_change || (cfg_mu != mu_q) || (cfg_hold != hold_q) || load_due_q;
-    assign apply = boundary && cfg_valid && set_change;
-    assign tag_after = apply ? !tag_q : tag_q;
-    assign frame_m = ((next_frame_in_sweep == '0) && cfg_valid) ? cfg_m : m_q;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mu_q <= 4'd2;
@@ -172,30 +407,7 @@ module ceq_aligner #(
     assign load_hold = hold_q;
     assign load_delay = delay_q;
 
-    // window flags of the current frame and of a frame starting now
-    logic [PHASES-1:0] first_new;
-    logic [PHASES-1:0] last_new;
-    logic [PHASES-1:0] first_q;
-    logic [PHASES-1:0] last_q;
-    logic [PHASES-1:0] first_beat;
-    logic [PHASES-1:0] last_beat;
-    logic [2:0]        frame_in_sweep_beat;
-
-    always_comb begin
-        logic [12:0] mask;
-        logic [12:0] low;
-        mask = (13'd1 << frame_m) - 13'd1;
-        low = next_sweep & mask;
-        for (int p = 0; p < PHASES; p++) begin
-            last_new[p] = (low == '0) && (next_frame_in_sweep == 3'(p));
-            if (p < PHASES - 1) begin
-                first_new[p] = (low == '0) && (next_frame_in_sweep == 3'(p + 1));
-            end else begin
-                first_new[p] = (next_frame_in_sweep == '0) && (low == ((frame_m == '0) ? 13'd0 : 13'd1));
-            end
-        end
-    end
-
+    // window flags of the current frame
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_q <= '0;
@@ -206,40 +418,7 @@ module ceq_aligner #(
         end
     end
 
-    assign first_beat = frame_start ? first_new : first_q;
-    assign last_beat = frame_start ? last_new : last_q;
-    assign frame_in_sweep_beat = frame_start ? next_frame_in_sweep : frame_in_sweep_q;
-
     // rephase sweep and hold bits
-    logic              rephasing_q;
-    logic              rephase_due_q;
-    logic [PHASES-1:0] hold_phase_q;
-    logic              abandon;
-    logic              start_rephase;
-    logic              rephasing_after;
-    logic [PHASES-1:0] hold_phase_after;
-
-    assign abandon = rephasing_q && frame_error_now;
-    assign start_rephase = boundary && (rephase_due_q || abandon || (apply && delay_change));
-
-    always_comb begin
-        rephasing_after = rephasing_q;
-        hold_phase_after = hold_phase_q;
-        if (!active || abandon) begin
-            rephasing_after = 1'b0;
-            hold_phase_after = '1;
-        end else if (frame_start && rephasing_q) begin
-            hold_phase_after[frame_in_sweep_q] = 1'b0;
-            if (boundary) begin
-                rephasing_after = 1'b0;
-            end
-        end
-        if (start_rephase && active) begin
-            rephasing_after = 1'b1;
-            hold_phase_after = '1;
-        end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rephasing_q <= 1'b0;
@@ -247,65 +426,15 @@ module ceq_aligner #(
             hold_phase_q <= '1;
         end else begin
             rephasing_q <= rephasing_after;
-            hold_phase_q <= hold_phase_after;
-            if (!active || abandon) begin
-                rephase_due_q <= 1'b1;
-            end
-            if (start_rephase && active) begin
-                rephase_due_q <= 1'b0;
-            end
+            rephase_due_q <= sample_case[sample_index].rephase_due;
+            hold_phase_q <= sample_case[sample_index].hold_phase;
         end
     end
 
     // noise queue, holding the two signs and tuser of each sample
-    typedef enum logic [1:0] {
-        NOISE_SEARCH,
-        NOISE_WAIT,
-        NOISE_ALIGNED
-    } noise_state_t;
-
-    noise_state_t noise_state_q;
-
-    logic       lock_after;
-    logic       take;
     logic [2:0] noise_sample;
-    logic       keep_start;
-    logic       queue_live;
-    logic       overflow;
-    logic       becomes_aligned;
-    logic       pop_need;
-    logic       push_candidate;
-    logic       through;
-    logic       queue_push;
-    logic       queue_pop;
-    logic       queue_flush;
-    logic [2:0] queue_head;
-    logic       queue_empty;
-    logic       queue_full;
-    logic [2:0] popped;
-    logic       lagging;
-    logic       mismatch;
-    logic       noise_error_now;
-    logic       noise_aligned;
 
-    assign lock_after = (locked_q && !unlock_now) || frame_start;
-    assign take = noise_tvalid && active && lock_after;
     assign noise_sample = {noise_tuser, noise_tdata[15], noise_tdata[7]};
-    assign keep_start = (noise_state_q == NOISE_SEARCH) && take && noise_tuser;
-    assign queue_live = (noise_state_q != NOISE_SEARCH);
-    assign overflow = queue_live && take && queue_full;
-    assign becomes_aligned = frame_start && ((noise_state_q == NOISE_WAIT) || keep_start);
-    assign pop_need = accepted && (beat_group == '0) && ((noise_state_q == NOISE_ALIGNED) || becomes_aligned);
-    assign push_candidate = keep_start || (queue_live && take && !queue_full);
-    assign through = pop_need && queue_empty && push_candidate;
-    assign queue_push = push_candidate && !through;
-    assign queue_pop = pop_need && !queue_empty;
-    assign popped = queue_empty ? noise_sample : queue_head;
-    assign lagging = pop_need && queue_empty && !push_candidate;
-    assign mismatch = pop_need && !lagging && (popped[2] != frame_start);
-    assign noise_error_now = overflow || lagging || mismatch;
-    assign queue_flush = !active || unlock_now || noise_error_now;
-    assign noise_aligned = becomes_aligned || (noise_state_q == NOISE_ALIGNED);
 
     ceq_noise_queue #(
         .WIDTH (3),
@@ -313,11 +442,11 @@ module ceq_aligner #(
     ) u_noise_queue (
         .clk       (clk),
         .rst_n     (rst_n),
-        .flush     (queue_flush),
+        .flush     (port_case[port_index].flush),
         .offer     (noise_tvalid),
-        .push      (queue_push),
+        .push      (port_case[port_index].push),
         .push_data (noise_sample),
-        .pop       (queue_pop),
+        .pop       (port_case[port_index].pop),
         .head      (queue_head),
         .empty     (queue_empty),
         .full      (queue_full)
@@ -326,20 +455,15 @@ module ceq_aligner #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             noise_state_q <= NOISE_SEARCH;
-        end else if (queue_flush) begin
-            noise_state_q <= NOISE_SEARCH;
-        end else if (becomes_aligned) begin
-            noise_state_q <= NOISE_ALIGNED;
-        end else if (keep_start) begin
-            noise_state_q <= NOISE_WAIT;
+        end else begin
+            noise_state_q <= port_case[port_index].noise_state;
         end
     end
 
     // noise signs of the current channel
-    logic [1:0] sign_q;
     logic [1:0] sign_beat;
 
-    assign sign_beat = (pop_need && !lagging) ? popped[1:0] : sign_q;
+    assign sign_beat = !port_case[port_index].sign_pop ? sign_q : (queue_empty ? noise_sample[1:0] : queue_head[1:0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -349,23 +473,7 @@ module ceq_aligner #(
         end
     end
 
-    // armed bits, a clear wins over a set
-    // a framing or noise error clears the armed bits one cycle late, through the
-    // registered error pulses, to keep the input ports off the long decode. The
-    // beat that saw the error is cancelled in the lane by the same pulse.
-    logic [PHASES-1:0] armed_q;
-    logic [PHASES-1:0] armed_held;
-    logic [PHASES-1:0] armed_set;
-    logic [PHASES-1:0] armed_after;
-    logic              armed_clear;
-    logic              cancel;
-
-    assign cancel = frame_error || noise_error;
-    assign armed_held = cancel ? '0 : armed_q;
-    assign armed_clear = !active || (apply && (m_change || delay_change));
-    assign armed_set = (frame_start && noise_aligned) ? (first_new & ~hold_phase_after) : '0;
-    assign armed_after = armed_clear ? '0 : (armed_held | armed_set);
-
+    // armed bits
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed_q <= '0;
@@ -380,8 +488,8 @@ module ceq_aligner #(
             frame_error <= 1'b0;
             noise_error <= 1'b0;
         end else begin
-            frame_error <= frame_error_now;
-            noise_error <= noise_error_now;
+            frame_error <= sample_case[sample_index].frame_error;
+            noise_error <= port_case[port_index].noise_error;
         end
     end
 
@@ -395,10 +503,32 @@ module ceq_aligner #(
     // beat to the lanes, one register copy per lane
     if (LANES == 4) begin : g_direct
 
-        for (genvar k = 0; k < LANES; k++) begin : g_lane
-            logic [2:0] phase;
+        logic [8:0] beat_addr;
 
-            assign phase = {beat_addr[0], 2'(k)};
+        assign beat_addr = sample_case[sample_index].addr;
+
+        for (genvar k = 0; k < LANES; k++) begin : g_lane
+            logic [SAMPLE_CASES-1:0] first_case;
+            logic [SAMPLE_CASES-1:0] last_case;
+            logic [SAMPLE_CASES-1:0] rephase_case;
+            logic [PORT_CASES-1:0]   armed_case;
+
+            // lane flags of each case, picked by the phase of that case's address
+            for (genvar c = 0; c < SAMPLE_CASES; c++) begin : g_sample_case
+                logic [2:0] phase;
+
+                assign phase = {sample_case[c].addr[0], 2'(k)};
+                assign first_case[c] = sample_case[c].first[phase];
+                assign last_case[c] = sample_case[c].last[phase];
+                assign rephase_case[c] = sample_case[c].rephasing && (sample_case[c].frame_in_sweep == phase);
+            end
+
+            for (genvar c = 0; c < PORT_CASES; c++) begin : g_port_case
+                logic [2:0] phase;
+
+                assign phase = {sample_case[c % SAMPLE_CASES].addr[0], 2'(k)};
+                assign armed_case[c] = port_case[c].armed[phase];
+            end
 
             (* keep *) logic       copy_valid;
             (* keep *) logic       copy_tuser;
@@ -430,10 +560,10 @@ module ceq_aligner #(
                     copy_tuser <= frame_start;
                     copy_addr <= beat_addr;
                     copy_x <= sample_tdata[16*k +: 16];
-                    copy_first <= first_beat[phase];
-                    copy_last <= last_beat[phase];
-                    copy_armed <= armed_after[phase];
-                    copy_rephase <= rephasing_after && (frame_in_sweep_beat == phase);
+                    copy_first <= first_case[sample_index];
+                    copy_last <= last_case[sample_index];
+                    copy_armed <= armed_case[port_index];
+                    copy_rephase <= rephase_case[sample_index];
                     copy_tag <= tag_after;
                     copy_sr <= sign_beat[0];
                     copy_si <= sign_beat[1];
@@ -454,6 +584,17 @@ module ceq_aligner #(
         end
 
     end else begin : g_regroup
+
+        logic [1:0]        beat_group;
+        logic [PHASES-1:0] first_beat;
+        logic [PHASES-1:0] last_beat;
+        logic [2:0]        frame_in_sweep_beat;
+
+        assign beat_group = sample_case[sample_index].group;
+        assign first_beat = sample_case[sample_index].first;
+        assign last_beat = sample_case[sample_index].last;
+        assign frame_in_sweep_beat = sample_case[sample_index].frame_in_sweep;
+
 
         // four-sample beats are cut into three-sample groups at address 4c + g.
         // the third beat of a channel completes two groups, and the second one
