@@ -1,0 +1,89 @@
+TOP := gusty_ceq
+BUILD ?= build/$(TOP)
+LANES ?= 4
+PARAMS := LANES=$(LANES)
+SYNTH_SDC := constraints/func.sdc
+FLOW_SDC := constraints/func.sdc
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(wildcard rtl/*.sv))
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+export FLOW_HOME PDK_ROOT
+
+include tools/tools.mk
+-include flow/backend.mk
+
+.PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
+	equivalence sources-signoff early ci clean-layout
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	$(call synthesize,$(BUILD),$(PARAMS))
+
+synth-lanes3: $(BUILD)/lanes3/synth.v
+
+$(BUILD)/lanes3/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	$(call synthesize,$(BUILD)/lanes3,LANES=3)
+
+# layout through global route, one checkpoint a stage
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+
+floorplan: $(BUILD)/2_floorplan.odb
+scan: $(BUILD)/3_scan.odb
+pdn: $(BUILD)/4_pdn.odb
+place: $(BUILD)/5_place.odb
+stitch: $(BUILD)/6_stitch.odb
+route: $(BUILD)/7_route.odb
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS)
+	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
+	$(call layout_stage,flow/scan.tcl,$(BUILD)/3_scan.log)
+
+$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
+	$(call layout_stage,flow/pdn.tcl,$(BUILD)/4_pdn.log)
+
+$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl
+	$(call layout_stage,flow/place.tcl,$(BUILD)/5_place.log)
+
+$(BUILD)/6_stitch.odb: $(BUILD)/5_place.odb flow/stitch.tcl
+	$(call layout_stage,flow/stitch.tcl,$(BUILD)/6_stitch.log)
+	$(call unconstrained_check,$(BUILD)/6_stitch.log)
+
+$(BUILD)/7_route.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(BUILD)/6_stitch.odb flow/route.tcl
+	$(call layout_stage,flow/route.tcl,$(BUILD)/7_route.log)
+
+# pictures
+images: $(BUILD)/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	test -s $(BUILD)/layout.png && test -s $(BUILD)/congestion.png
+
+# floorplan and scan targets
+check-floorplan: $(BUILD)/placed.def $(BUILD)/3_scan.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/3_scan.def --settings flow/settings.tcl
+
+# a lane 1 macro turned to face its pins south must fail the check
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/layout.def --settings flow/settings.tcl \
+		> $(BUILD)/floorplan_bad.log
+	grep 'FAIL lane 1 macro .* orientation N' $(BUILD)/floorplan_bad.log
+
+# the placed netlist against the RTL
+equivalence: $(BUILD)/placed.v
+	$(call equivalence,$(BUILD)/placed.v,$(BUILD)/equivalence)
+
+# sign-off checks on the sources, and on the constraints and taps of the placed design
+sources-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/sources_signoff
+
+early: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
+
+ci: sources-signoff route check-floorplan check-floorplan-bad equivalence early
+
+clean-layout:
+	rm -f $(BUILD)/*.odb $(BUILD)/placed.* $(BUILD)/*.log $(BUILD)/*.png
