@@ -13,7 +13,7 @@ include tools/tools.mk
 -include flow/backend.mk
 
 .PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
-	equivalence sources-signoff early ci clean-layout
+	equivalence sources-signoff early ci clean-layout model-test
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -83,7 +83,11 @@ sources-signoff:
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
 
-ci: sources-signoff route check-floorplan check-floorplan-bad equivalence early
+# reference model tests
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/placed.* $(BUILD)/*.log $(BUILD)/*.png

@@ -1,0 +1,42 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Before the clock
+tree, clocks are ideal and hold is not yet repaired. Overflow counts global
+route edges over the adjusted capacity. Area is the standard-cell area after
+scan swap, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First synthesis, 4 and 3 lanes
+     - 44e47d4
+     - synthesis
+     - -1.52 (estimate)
+     -
+     -
+     -
+     -
+     - 550,626
+     - first_synthesis.rst
+   * - Placement study
+     - ec2e0aa
+     - global route
+     - +0.67
+     - 0.00
+     - -0.62
+     - 0
+     -
+     - 634,886
+     - placement.rst
