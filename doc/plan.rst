@@ -230,7 +230,9 @@ is an update (from an armed window end, with the 32+32 bit sum ``S``) or a
 rephase. It carries the lane, the address and a one-bit tag that selects the
 configuration set applied when its beat passed the aligner. The engine keeps
 that set and the one before it, since a new set can be applied only a sweep
-after the last, far longer than a job's life.
+after the last, far longer than a job's life. Only a run of early frame starts
+a few beats apart can bring two boundaries within a job's life, and those
+frames carry framing errors, so no job of theirs is an update.
 
 For the job's entry the engine reads ``T`` from the tracked table and computes
 the residual-delay phase from the path's delay ``d`` (signed, 16 bits):
@@ -427,15 +429,47 @@ crosses a macro row vertically. The floorplan follows the west-to-east data
 flow in four horizontal macro rows, one per lane, each with the applied table
 at the west end next to the input registers and the two accumulators to its
 east. The rows alternate their pin side so that two rows share one logic
-channel. The engine sits at mid-height in an east strip that holds no macro
-beside a lane row, so its whole width carries the engine's vertical buses.
+channel: lanes 0 and 1 in the lower half, lanes 2 and 3 in the upper half,
+with the central channel between them. The four tracked tables form a 2x2
+block at the east end of the central channel, their pin rows facing each
+other across an 80 um gap, so the engine's buses reach them horizontally.
+East of the macro rows a strip of at least 450 um holds no macro beside any
+lane row, so its whole width carries the vertical buses to lanes 0 and 3 and
+the output bus to the east edge. The placer puts the engine in the central
+channel next to the tracked tables. Fencing it into the east strip stretched
+every engine-to-lane bus and overflowed the strip (runs, Placement study).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells after scan swap
+     - 634,886 um2
+   * - Macros
+     - 2,126,681 um2
+   * - Core at 56%
+     - 2641.0 x 1867.3 um (4.932 mm2)
+   * - Die
+     - 2681.3 x 1912.7 um
+   * - West strip, input registers and aligner
+     - 120 um
+   * - East strip, free of macros beside the lane rows
+     - at least 450 um
+   * - Macro halo
+     - 10 um
+
+The core is computed by the floorplan script from the scan-swapped netlist.
+The plan's estimate of 5.14 mm2 assumed 0.75 mm2 of cells.
 
 Power grid
 ----------
 
-Metal1 rails, horizontal Metal5 straps of 5 um at a 50 um pitch (crossing the
-macros' Metal4 supply pins) and vertical TopMetal1 straps of 10 um at a 75 um
-pitch per net. A sheet model of the feed at about 135 mA per rail gives about
+Metal1 rails, vertical TopMetal1 straps of 10 um at a 75 um pitch per net
+joined to the rails by via stacks, and horizontal Metal5 straps of 5 um at a
+50 um pitch over the macros, crossing their Metal4 supply pins and rising to
+TopMetal1. Metal5 stays off the standard-cell rows, because there it would
+run parallel to the rails and block their via stacks. A sheet model of the feed at about 135 mA per rail gives about
 14 mV of static drop, against 17 mV allowed (1.6% of 1.08 V at the workload's
 power, which is 2% at 1.25 times the peak workload). Supply enters only at
 three TopMetal1 pins per rail on the north edge and three on the south.
@@ -444,28 +478,40 @@ TopMetal2 belongs to the chip and is not used.
 Size
 ----
 
+The plan's estimates against the first synthesis (commit 44e47d4). The units
+marked alone were synthesized on their own, and the four lanes, the aligner
+and the top are the remainder of the whole count.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Estimated instances
-   * - Lane, each
-     - 4,200
+     - Synthesized
+   * - Lanes (4), aligner with noise queue, top
+     - 18,600
+     - about 15,600
    * - Engine
      - 6,500
-   * - Aligner with noise queue
-     - 1,800
+     - 14,005 (alone)
    * - Ring node and configuration crossing
      - 1,500
-   * - Memory test controller and 16 collars
+     - 2,420 (alone)
+   * - Memory test controller and 28 collars
      - 3,500
+     - about 1,640 (alone)
    * - Total in the synthesized netlist
      - about 30,100
+     - 33,670 (32,672 without buffers and ties)
    * - Added in layout (trees, hold cells, ties, repeaters, spare cells)
      - about 7,000
+     -
 
-The synthesized counts at 4 and 3 lanes, and the choice between them, are in
-the run records.
+The engine is twice its estimate because each entry needs sixteen wide
+products, which take six 16x16 multipliers and two squarers shared over the
+two-cycle slot, and the library has no full-adder cell. The crossing holds
+two copies of the 203-bit configuration, one on each side of the handshake.
+The choice between 4 and 3 lanes is in the run records.
 
 Verification figures
 --------------------
