@@ -386,7 +386,7 @@ Memory test
    * - ``bist_mode`` rises
      - The functional path stops: input beats are dropped, ``m_axis_eq_tvalid`` is low, correlations in flight are discarded. After one idle cycle the macros are under test control.
    * - ``bist_start`` rises while ``bist_mode`` is high and no test runs, after it was seen low with ``bist_mode`` high
-     - ``bist_done`` and ``bist_fail`` go low and a March C- test of all 16 macros starts. It ends within 8,192 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed.
+     - ``bist_done`` and ``bist_fail`` go low and a March C- test of all 16 macros starts. It ends within 8,192 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 5,642nd rising edge after that one.
    * - ``bist_start`` rises while a test runs, or while ``bist_mode`` is low
      - Ignored
    * - ``bist_mode`` falls
@@ -406,7 +406,7 @@ synchronizers. ``test_mode`` bypasses the synchronizers.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Core registers to their reset values, outputs low, sticky status cleared, memory test abandoned. After release the initialization pass writes ``T = A = 1.0`` to every entry (512 cycles) and the core fetches the ring registers. Beats are dropped until the pass ends (``STATUS.init_busy``); the block then waits unlocked for a frame start.
+     - Core registers to their reset values, outputs low, sticky status cleared, memory test abandoned. After release the initialization pass writes ``T = A = 1.0`` to every entry (512 cycles) and the core fetches the ring registers. Beats are dropped until the pass ends (``STATUS.init_busy``); the block then waits unlocked for a frame start. With the ring registers copied during the pass, the first beat that can be accepted is the one sampled at the 515th rising edge of ``clk`` after the first edge that samples ``rst_n`` high.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Ring registers to their reset values and ``ring_out_valid`` low. The core keeps running and applies the reset values at the next sweep boundary, as after a write.
