@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/gusty_ceq/synth.v"
-def = "build/gusty_ceq/final.def"
-gds = "build/gusty_ceq/final.gds"
+def = "build/gusty_ceq/gusty_ceq.def"
+gds = "build/gusty_ceq/gusty_ceq.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -36,3 +36,44 @@ reason = "scan chains are stitched in layout; the RTL declares the ports and tie
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_noise_tdata"]
+reason = "the correlation takes only the sign of each noise component, bits 7 and 15"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets as static levels through capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode", "bist_start"]
+to = ["u_bist_sync.stage1"]
+reason = "asynchronous test inputs, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["status_core", "u_config_cdc.acknowledge", "u_config_cdc.request"]
+reason = "the configuration handshake and the status levels, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func", "bist"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func", "bist"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.transfer_mu", "u_config_cdc.transfer_m", "u_config_cdc.transfer_hold", "u_config_cdc.transfer_delay", "u_config_cdc.transfer_toggle", "u_config_cdc.transfer_fresh"]
+reason = "the transfer register changes only while the acknowledge is low, and the core takes it once the acknowledge has passed its synchronizer and one more stage"
