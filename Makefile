@@ -11,6 +11,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 -include flow/backend.mk
+include scripts/checks.mk
 
 .PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test

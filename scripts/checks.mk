@@ -1,0 +1,38 @@
+# Included by the top Makefile, which gives TOP and BUILD.
+
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+SEED ?= 1
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach model,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+		RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(model).v)
+SCAN_SHIFT := python3 scripts/check_scan_shift.py --netlist $(BUILD)/$(TOP).v --record $(BUILD)/6_stitch.log \
+	--settings flow/settings.tcl --models $(KIT_MODELS) --simulator '$(GATE_SIM)' --seed $(SEED)
+RESET_X := python3 scripts/check_reset_x.py --netlist $(BUILD)/$(TOP).v \
+	--models $(KIT_MODELS) --simulator '$(GATE_SIM)' --seed $(SEED)
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+
+# The final netlist is not a prerequisite, because a missing one must fail the check rather than start the layout flow.
+check-scan:
+	$(SCAN_SHIFT) --out $(CHECKS)/scan
+
+# chain 3 cut halfway must fail
+check-scan-bad:
+	mkdir -p $(CHECKS)/scan_bad
+	$(SCAN_SHIFT) --out $(CHECKS)/scan_bad --cut-chain 3 > $(CHECKS)/scan_bad/check.log; \
+		status=$$?; cat $(CHECKS)/scan_bad/check.log; test $$status -ne 0
+	grep -q '^FAIL scan shift: chains \[3\] ' $(CHECKS)/scan_bad/check.log
+
+check-xprop:
+	$(RESET_X) --out $(CHECKS)/xprop
+
+# the register of m_axis_eq_tuser without its reset must fail
+check-xprop-bad:
+	mkdir -p $(CHECKS)/xprop_bad
+	$(RESET_X) --out $(CHECKS)/xprop_bad --drop-reset m_axis_eq_tuser > $(CHECKS)/xprop_bad/check.log; \
+		status=$$?; cat $(CHECKS)/xprop_bad/check.log; test $$status -ne 0
+	grep -q '^FAIL reset x: m_axis_eq_tuser ' $(CHECKS)/xprop_bad/check.log
