@@ -33,7 +33,7 @@ endef
 # $(call layout_stage,script,log): one stage of the layout flow, failing on a constraint that matches nothing
 # (STA-0363 to STA-0366) or on an exception that covers no path (STA-0471)
 define layout_stage
-	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=tools/hooks $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 	! grep -n 'STA-036[3-6]\|STA-0471' $(2)
 endef
 
