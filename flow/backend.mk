@@ -1,0 +1,83 @@
+# Included by the top Makefile after tools/tools.mk, which gives BUILD, FLOW_SDC, THREADS and layout_stage.
+
+BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)
+KLAYOUT ?= klayout
+VIEW_CORNERS := slow typ fast
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: spares cts detail-route eco final views gds backend backend-checks backend-checks-fail FORCE
+
+spares: $(BUILD)/8_spares.odb
+cts: $(BUILD)/9_cts.odb
+detail-route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/$(TOP).def
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib)
+gds: $(BUILD)/$(TOP).gds
+backend: gds views
+
+# A stage runs again only when the content of its inputs changes. Each stage's sum file lists their checksums and is
+# rewritten only when one differs, so its time stamp moves only then.
+# $(call inputs_sum,sum file,inputs)
+define inputs_sum
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(BUILD)/8_spares.sum: $(BUILD)/6_stitch.odb flow/spares.tcl flow/load.tcl flow/settings.tcl FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/8_spares.odb $(BUILD)/spare_map.txt &: $(BUILD)/8_spares.sum
+	$(call layout_stage,flow/spares.tcl,$(BUILD)/8_spares.log)
+
+$(BUILD)/9_cts.sum: $(BUILD)/8_spares.odb flow/cts.tcl $(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/9_cts.odb: $(BUILD)/9_cts.sum
+	$(call layout_stage,flow/cts.tcl,$(BUILD)/9_cts.log)
+
+$(BUILD)/10_route.sum: $(BUILD)/9_cts.odb flow/detail_route.tcl $(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/10_route.odb: $(BUILD)/10_route.sum
+	$(call layout_stage,flow/detail_route.tcl,$(BUILD)/10_route.log)
+
+$(BUILD)/11_eco.sum: $(BUILD)/10_route.odb flow/eco.tcl $(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.sum
+	$(call layout_stage,flow/eco.tcl,$(BUILD)/11_eco.log)
+
+# hand-off views
+$(BUILD)/12_final.sum: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/$(TOP).def $(BUILD)/$(TOP).v $(BUILD)/$(TOP).spef $(BUILD)/$(TOP).lef &: $(BUILD)/12_final.sum
+	$(call layout_stage,flow/finish.tcl,$(BUILD)/12_final.log)
+
+$(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP).spef flow/views.tcl
+	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)
+
+$(BUILD)/13_gds.sum: $(BUILD)/$(TOP).def flow/gds.py FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/$(TOP).gds: $(BUILD)/13_gds.sum
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(BUILD)/$(TOP).def -rd gds=$@ -rd top=$(TOP) > $(BUILD)/13_gds.log 2>&1 \
+		|| { tail -30 $(BUILD)/13_gds.log; exit 1; }
+
+# own checks on the hand-off layout
+backend-checks: $(BUILD)/$(TOP).def $(BUILD)/spare_map.txt $(BUILD)/$(TOP).gds
+	python3 scripts/check_decap.py --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS)
+	python3 scripts/check_spares.py --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS) --map $(BUILD)/spare_map.txt
+	$(KLAYOUT) -zz -r scripts/check_topmetal2.py -rd gds=$(BUILD)/$(TOP).gds
+
+# each own check seen failing on its bad case
+backend-checks-fail:
+	! python3 scripts/check_decap.py --def tests/cases/decap_short/layout.def --lef $(CELL_LEFS)
+	! python3 scripts/check_spares.py --def tests/cases/spares_far/layout.def --lef $(CELL_LEFS) \
+		--map tests/cases/spares_far/spare_map.txt
+	! $(KLAYOUT) -zz -r scripts/check_topmetal2.py -rd gds=tests/cases/topmetal2/layout.gds.txt

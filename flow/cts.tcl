@@ -1,0 +1,48 @@
+set previous 8_spares
+source flow/scenes.tcl
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# clock tree
+# Liberty's fanout limit of 8 binds clock nets too, so no leaf cluster holds more than eight sinks. The tool's own
+# options (a bound on skew, so that the port registers stay near the mean arrival) come from its hook.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_options {}
+if {[info exists ::env(FLOW_HOOKS)]} {
+    source $::env(FLOW_HOOKS)/cts.tcl
+}
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 8 {*}$tree_options
+report_cts
+
+# The SDCs are read again once the tree stands, so that port delays count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+}
+estimate_parasitics -placement
+
+# setup and hold repair
+# The hold margin covers the gap between these estimates and sign-off's extracted wires, which is widest at the
+# SRAM inputs, whose own hold time is about 1 ns at the slow corner.
+set hold_margin 0.1
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach scene [get_scenes] {
+    puts "cts: [get_name $scene]"
+    report_checks -scenes [get_name $scene] -path_delay min_max -format end -group_path_count 3
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $results/9_cts.odb
+write_def $results/9_cts.def

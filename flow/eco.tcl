@@ -1,0 +1,68 @@
+set previous 10_route
+set ::clock_tree_built 1
+source flow/scenes.tcl
+
+set block [ord::get_db_block]
+lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/11_eco_before.spef
+read_spef $results/11_eco_before.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# room for new cells
+# Only plain fill comes out. The decap stays where it was placed before the first detailed route.
+set removed 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "eco: $removed fill cells removed"
+
+# repair of the last violations
+set hold_margin 0.1
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# route the changes
+set diode sg13g2_antennanp
+set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/11_eco_drc.rpt]
+detailed_route {*}$route_options
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas $diode -ratio_margin 30
+    detailed_route {*}$route_options
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db $results/11_eco.odb
+write_def $results/11_eco.def
+
+# timing after the change
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/11_eco.spef
+read_spef $results/11_eco.spef
+foreach scene [get_scenes] {
+    puts "eco: [get_name $scene]"
+    report_checks -scenes [get_name $scene] -path_delay min_max -format end -group_path_count 3
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators

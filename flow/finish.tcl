@@ -1,0 +1,49 @@
+set previous 11_eco
+set ::clock_tree_built 1
+source flow/scenes.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set design [$block getName]
+
+# layout and netlists
+# Fill and decap carry no logic, so the netlist for simulation leaves them out. The one with supplies keeps
+# them for LVS.
+write_def $results/$design.def
+write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $results/$design.v
+write_verilog -include_pwr_gnd $results/${design}_power.v
+write_abstract_lef -bloat_occupied_layers $results/$design.lef
+
+# constraints as applied, one file a mode
+foreach mode $modes {
+    write_sdc -mode $mode $results/${design}_$mode.sdc
+}
+
+# spare map of the final layout
+set file [open $results/${design}_spares.txt w]
+puts $file "group instance cell x_um y_um"
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+        set box [$inst getBBox]
+        puts $file [format "%s %s %s %.2f %.2f" $group [$inst getName] [[$inst getMaster] getName] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    }
+}
+close $file
+
+# parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/$design.spef
+read_spef $results/$design.spef
+
+foreach scene [get_scenes] {
+    puts "final: [get_name $scene]"
+    report_checks -scenes [get_name $scene] -path_delay min_max -format end -group_path_count 3
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,146 @@
+# Run as: klayout -zz -r flow/gds.py -rd design_def=LAYOUT.def -rd gds=OUT.gds -rd top=NAME
+
+import os
+import sys
+import time
+
+import klayout.db as db
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
+sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
+macro_masters = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+
+# cell layouts
+# Every LEF macro of the DEF is replaced by its layout, found through the macro's FOREIGN name.
+cell_layouts = []
+for path in [os.path.join(platform, "gds", "sg13g2_stdcell.gds")] + \
+        [os.path.join(sram, "gds", master + ".gds") for master in macro_masters]:
+    cell_layout = db.Layout()
+    cell_layout.read(path)
+    cell_layouts.append(cell_layout)
+
+# merge
+technology = db.Technology()
+technology.load(os.path.join(platform, "sg13g2.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.map_file = os.path.join(platform, "sg13g2.map")
+config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
+                    os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
+    [os.path.join(sram, "lef", master + ".lef") for master in macro_masters]
+config.macro_layouts = cell_layouts
+config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(design_def, options)
+if len(layout.top_cells()) != 1:
+    sys.exit(f"gds: {len(layout.top_cells())} top cells after the merge")
+top_cell = layout.top_cell()
+top_cell.name = top
+print(f"gds: merged, {time.process_time():.0f} s", flush=True)
+
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top_cell.cell_index()]
+abstract = [name for name in empty if name.startswith("sg13g2_") or name in macro_masters]
+if abstract:
+    sys.exit(f"gds: no layout for {len(abstract)} cells, such as {abstract[0]}")
+
+dbu = layout.dbu
+die = top_cell.bbox()
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def shapes_near(number, datatypes, box):
+    """Shapes of a layer number and some of its datatypes that touch the box, in every cell."""
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == number and info.datatype in datatypes:
+            region.insert(top_cell.begin_shapes_rec_touching(index, box))
+    return region
+
+
+# cell outlines
+# Standard cells and macros are kept clear of Activ and GatPoly fill as a whole, so no fill comes near their wells,
+# diffusions or gates. The macros block Metal1 to Metal4, and fill inside them would count as a short.
+library_cells = {cell.name for cell_layout in cell_layouts for cell in cell_layout.each_cell()}
+cell_outlines = db.Region()
+macro_outlines = db.Region()
+for instance in top_cell.each_inst():
+    name = instance.cell.name
+    if name in library_cells:
+        cell_outlines.insert(instance.bbox())
+    if name in macro_masters:
+        macro_outlines.insert(instance.bbox())
+cell_outlines.merge()
+outlines = {"cells": cell_outlines, "macros": macro_outlines, "none": db.Region()}
+
+
+# fill patterns, from the kit's fill rules: shape sizes, pitch and clearance to drawn shapes, in um
+# Metal takes large squares first and small ones in what they leave, to reach the density minimum in narrow gaps.
+fills = [
+    # name, layer, shapes as (width, height, pitch x, pitch y), clearance, outlines kept clear
+    ("Activ", 1, [(3.4, 3.4, 5.0, 5.0)], 1.1, "cells"),
+    ("GatPoly", 5, [(5.0, 1.4, 10.0, 2.5)], 1.1, "cells"),
+    ("Metal1", 8, [(1.6, 1.6, 2.02, 2.02), (1.0, 1.0, 1.42, 1.42)], 0.42, "macros"),
+    ("Metal2", 10, [(1.6, 1.6, 2.02, 2.02), (1.0, 1.0, 1.42, 1.42)], 0.42, "macros"),
+    ("Metal3", 30, [(1.6, 1.6, 2.02, 2.02), (1.0, 1.0, 1.42, 1.42)], 0.42, "macros"),
+    ("Metal4", 50, [(1.6, 1.6, 2.02, 2.02), (1.0, 1.0, 1.42, 1.42)], 0.42, "macros"),
+    ("Metal5", 67, [(1.6, 1.6, 2.02, 2.02), (1.0, 1.0, 1.42, 1.42)], 0.42, "none"),
+    ("TopMetal1", 126, [(5.0, 10.0, 8.05, 13.05)], 3.0, "none"),
+]
+
+# Every drawn front-end shape lies inside a cell outline, so Activ and GatPoly fill only need to keep off the outlines
+# and off each other.
+front_end_fill = [1, 5]
+drawn = (0, 2, 4)
+
+# fill in tiles
+tile = int(100.0 / dbu)
+margin = int(5.0 / dbu)
+tiles = [db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+         for x in range(die.left, die.right, tile) for y in range(die.bottom, die.top, tile)]
+origin = db.Point(die.left, die.bottom)
+for name, number, shapes, clearance, kept_clear in fills:
+    patterns = []
+    for index, (width, height, pitch_x, pitch_y) in enumerate(shapes):
+        fill_cell = layout.create_cell(f"{top}_fill_{name}_{index}")
+        fill_cell.shapes(layer(number, 22)).insert(db.DBox(0, 0, width, height))
+        footprint = db.DBox(-(pitch_x - width) / 2, -(pitch_y - height) / 2, width + (pitch_x - width) / 2,
+                            height + (pitch_y - height) / 2).to_itype(dbu)
+        patterns.append((fill_cell.cell_index(), footprint))
+    keep_out = int(clearance / dbu)
+    for box in tiles:
+        search = box.enlarged(margin, margin)
+        free = db.Region(box) - (outlines[kept_clear] & db.Region(search)).sized(keep_out)
+        if free.is_empty():
+            continue
+        if number in front_end_fill:
+            blocked = db.Region()
+            for other in front_end_fill:
+                if other != number:
+                    blocked += shapes_near(other, (22,), search)
+        else:
+            blocked = shapes_near(number, drawn, search)
+        free -= blocked.sized(keep_out)
+        # The small squares find their own origin in each leftover piece.
+        for index, (cell_index, footprint) in enumerate(patterns):
+            left = db.Region()
+            top_cell.fill_region(free, cell_index, footprint, origin if index == 0 else None, left, db.Vector(), None)
+            free = left
+    print(f"gds: {name} fill, {time.process_time():.0f} s", flush=True)
+
+# densities over the die, fill included
+die_area = die.area()
+for name, number, *rest in fills:
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == number and info.datatype in (0, 22):
+            region.insert(top_cell.begin_shapes_rec(index))
+    print(f"gds: {name} density {100 * region.merged().area() / die_area:.1f}%")
+
+layout.write(gds)
+print(f"gds: wrote {gds}")
