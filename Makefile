@@ -14,7 +14,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
-	equivalence sources-signoff early ci clean-layout model-test
+	equivalence sources-signoff early ci clean-layout model-test signoff
 
 # synthesis
 synth: $(BUILD)/synth.v
@@ -89,6 +89,14 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early
+
+# the whole design from the sources to the filled GDS, the project's own checks, then the sign-off run
+OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
+	backend-checks backend-checks-fail
+
+signoff: gds views
+	$(MAKE) $(OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/placed.* $(BUILD)/*.log $(BUILD)/*.png
