@@ -10,25 +10,35 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
--include flow/backend.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 .PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test signoff
 
 # synthesis
+# Every stage's inputs are summed by content (inputs_sum), so a stage runs again only when one of them changes,
+# whatever the files' dates.
+SYNTH_INPUTS = $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+
 synth: $(BUILD)/synth.v
 
-$(BUILD)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(BUILD)/1_synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/synth.v: $(BUILD)/1_synth.sum
 	$(call synthesize,$(BUILD),$(PARAMS))
 
 synth-lanes3: $(BUILD)/lanes3/synth.v
 
-$(BUILD)/lanes3/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+$(BUILD)/lanes3/1_synth.sum: $(SYNTH_INPUTS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/lanes3/synth.v: $(BUILD)/lanes3/1_synth.sum
 	$(call synthesize,$(BUILD)/lanes3,LANES=3)
 
 # layout through global route, one checkpoint a stage
-FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
@@ -37,23 +47,41 @@ place: $(BUILD)/5_place.odb
 stitch: $(BUILD)/6_stitch.odb
 route: $(BUILD)/7_route.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS)
+$(BUILD)/2_floorplan.sum: $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan.tcl
+$(BUILD)/3_scan.sum: $(BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.sum
 	$(call layout_stage,flow/scan.tcl,$(BUILD)/3_scan.log)
 
-$(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb flow/pdn.tcl
+$(BUILD)/4_pdn.sum: $(BUILD)/3_scan.odb flow/pdn.tcl $(FLOW_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/4_pdn.odb: $(BUILD)/4_pdn.sum
 	$(call layout_stage,flow/pdn.tcl,$(BUILD)/4_pdn.log)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb flow/place.tcl
+$(BUILD)/5_place.sum: $(BUILD)/4_pdn.odb flow/place.tcl $(FLOW_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 	$(call layout_stage,flow/place.tcl,$(BUILD)/5_place.log)
 
-$(BUILD)/6_stitch.odb: $(BUILD)/5_place.odb flow/stitch.tcl
+$(BUILD)/6_stitch.sum: $(BUILD)/5_place.odb flow/stitch.tcl $(FLOW_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.sum
 	$(call layout_stage,flow/stitch.tcl,$(BUILD)/6_stitch.log)
 	$(call unconstrained_check,$(BUILD)/6_stitch.log)
 
-$(BUILD)/7_route.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(BUILD)/6_stitch.odb flow/route.tcl
+$(BUILD)/7_route.sum: $(BUILD)/6_stitch.odb flow/route.tcl $(FLOW_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/7_route.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(BUILD)/7_route.sum
 	$(call layout_stage,flow/route.tcl,$(BUILD)/7_route.log)
 
 # pictures

@@ -1,10 +1,13 @@
 include = "signoff/gusty_ceq.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/gusty_ceq"
+
 [files]
-synth = "build/gusty_ceq/synth.v"
-def = "build/gusty_ceq/gusty_ceq.def"
-gds = "build/gusty_ceq/gusty_ceq.gds"
+synth = "$build/synth.v"
+def = "$build/gusty_ceq.def"
+gds = "$build/gusty_ceq.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
