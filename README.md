@@ -11,24 +11,43 @@ SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
 
 ![placed layout](runs/placed_layout.png)
 
-The design is not signed off. The layout has reached global route; the clock
-tree, detailed routing, fill and the full sign-off run are the next work.
+The design is not signed off. The full flow reaches a filled GDS, and the
+sign-off run on it (runs, First full pass) passed every check that it ran but
+two, which failed on spare flip-flops left without a clock; the flow now
+connects them. The decks (DRC and LVS on the filled GDS) are run separately.
+Open items stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 056e142, the last commit that changed `rtl/`.
+The outline that the starting utilization of 56% gives on its scan-swapped
+netlist (634,886 um2 of cells, 2,126,681 um2 of macros) is:
+
+| | Width (um) | Height (um) | Area (um2) |
+| --- | --- | --- | --- |
+| Die | 2681.28 | 1912.68 | 5,128,472 |
+| Core | 2640.96 | 1867.32 | 4,931,517 |
+
+Later RTL changes need a reason from a report, a review or a failing test.
+
+The design is one flat level, so timing across a hierarchy of levels does not
+arise: the sign-off timing check covers every path.
 
 ## Targets and results
 
 | Target | Required | Result | Where measured |
 | --- | --- | --- | --- |
-| Throughput | at least 480 Msamples/s | 480.02 | bench `workload`, sign-off bench check, commit bce04be |
-| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run | bench, all twelve runs, commit bce04be |
-| Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload`, commit bce04be |
-| Starting utilization | 56% | 56.00% (core 2641.0 x 1867.3 um) | floorplan, commit ec2e0aa, runs/placement.rst |
-| Setup at slow with OCV | closed in every mode | +0.61 ns placed, ideal clocks, func only | placement, commit ec2e0aa; not yet after the tree |
-| Hold at slow and fast | closed in every mode | not yet repaired (-0.61 ns before the tree) | placement, commit ec2e0aa |
-| Static IR drop | under 2% at 1.25 times peak power | not yet measured | |
-| Antenna | zero violations | not yet routed | |
-| Spare cells | at least 2% of instances, within 150 um | not yet measured | |
-| Decap | at least 60% of the free row area | not yet measured | |
-| Density fill, DRC, LVS | clean on the filled GDS | not yet built | |
+| Throughput | at least 480 Msamples/s | 480.02 | bench `workload`, sign-off bench check, commit e8e5809 |
+| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run | bench, all twelve runs, commit e8e5809 |
+| Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload`, commit e8e5809 |
+| Starting utilization | 56% | 56.00% | floorplan, commit ec2e0aa, runs/placement.rst |
+| Setup at slow with OCV | closed in every mode | +0.305 ns (func, bist, capture), +11.6 ns (shift) | sign-off slack, runs/first_full_pass.rst |
+| Hold at slow and fast | closed in every mode | +0.084 ns (fast), +0.225 ns (slow) | sign-off slack, runs/first_full_pass.rst |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at the workload) | 0.82% (9.8 mV at 134 mW) | sign-off ir, runs/first_full_pass.rst |
+| Antenna | zero violations | 0 | sign-off antenna, runs/first_full_pass.rst |
+| Spare cells | at least 2% of instances, within 150 um | 2.86%, farthest point 107.5 um | `make backend-checks` on the rebuilt layout, commit b7c3c26 |
+| Decap | at least 60% of the free row area | 70.1% | `make backend-checks`, commit b7c3c26 |
+| Density fill, DRC, LVS | clean on the filled GDS | running | |
 
 ## Layout of the repository
 
