@@ -107,7 +107,7 @@ equivalence: $(BUILD)/placed.v
 
 # sign-off checks on the sources, and on the constraints and taps of the placed design
 sources-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out $(BUILD)/sources_signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/sources_signoff
 
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early

@@ -74,7 +74,7 @@ route, and `make images` draws the layout and congestion pictures into
 `build/gusty_ceq/`.
 
 The test command is `make ci`: the model's tests, `signoff run
-signoff/gusty_ceq.toml --only lock,design,bench,mutants`, the layout flow
+signoff/gusty_ceq.toml --only lock,design,bench,coverage,mutants`, the layout flow
 through global route with its constraint checks, the floorplan and scan check
 (and its failing case), equivalence of the placed netlist with the RTL, and
 `signoff run --early` on the placed design. `.ci/run` installs the packages it
