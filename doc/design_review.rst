@@ -36,7 +36,7 @@ missed, and moderate where only an estimate is wrong.
      - After reset with ``L = 8`` the entries of phase p end a window after p + 1 frames on stale data, and a change of ``L`` from 2^16 to 8 scales a whole window's sum by 2^13.
      - serious
      - An armed bit per phase, cleared by initialization, memory test, framing and noise errors and a change of ``m``, set at the phase's next whole window.
-     - Model tests of a reset and an ``L`` change; bench runs ``reset_core``, ``reset_both`` and ``integration``; gate-level simulation from random starts in sign-off (not yet run).
+     - Model tests of a reset and an ``L`` change; bench runs ``reset_core``, ``reset_both`` and ``integration``; gate-level simulation from random starts in sign-off, passed (runs, First full pass).
    * - 5
      - Lane 3's address 383 and lane 0's address 0 end their windows one cycle apart at the sweep wrap, and an engine that takes one correlation every two cycles loses one.
      - serious
@@ -56,7 +56,7 @@ missed, and moderate where only an estimate is wrong.
      - The platform's 2.2 um straps give about 54 mV of static drop from the six-pin feed at about 135 mA per rail, against 24 mV allowed.
      - serious
      - TopMetal1 straps of 10 um at 75 um per net and Metal5 straps of 5 um at 50 um, about 14 mV in the sheet model.
-     - Sign-off ``ir`` with the six pins per rail as the only supply pins, at the workload's power, limit 1.6% (not yet run).
+     - Sign-off ``ir`` with the six pins per rail as the only supply pins, at the workload's power, limit 1.6%: 0.82% (runs, First full pass).
    * - 9
      - Clock and scan-enable trees, hold cells at the SRAM inputs, ties and repeaters add about 7,000 instances that the size table left out.
      - moderate
