@@ -473,7 +473,8 @@ run parallel to the rails and block their via stacks. A sheet model of the feed 
 14 mV of static drop, against 17 mV allowed (1.6% of 1.08 V at the workload's
 power, which is 2% at 1.25 times the peak workload). Supply enters only at
 three TopMetal1 pins per rail on the north edge and three on the south.
-TopMetal2 belongs to the chip and is not used.
+TopMetal2 belongs to the chip and is not used. The sign-off run measured 9.8 mV
+(0.82%) at the workload's 134 mW (runs, First full pass).
 
 Size
 ----
