@@ -113,7 +113,7 @@ set two_port [$db findMaster $two_port_master]
 set two_port_width [expr {double([$two_port getWidth]) / $dbu}]
 set two_port_height [expr {double([$two_port getHeight]) / $dbu}]
 set row_left [snap [expr {$core_left + $west_strip}] $core_left $site_width]
-set row_right [expr {$row_left + 2 * [snap $two_port_width 0 $site_width] + $two_port_width}]
+set row_right [expr {$row_left + 2 * [snap [expr {$two_port_width + $macro_gap}] 0 $site_width] + $two_port_width}]
 if {$core_right - $row_right < $east_strip_min} {
     error [format "floorplan: east strip %.1f um, under %.1f um" [expr {$core_right - $row_right}] $east_strip_min]
 }
@@ -127,7 +127,7 @@ foreach lane [lsort -integer [dict keys $rows]] {
     set x $row_left
     foreach column {0 1 2} {
         place_macro_at [dict get $rows $lane $column] $x [dict get $lane_bottom $lane] $orientation
-        set x [snap [expr {$x + $two_port_width}] $core_left $site_width]
+        set x [snap [expr {$x + $two_port_width + $macro_gap}] $core_left $site_width]
     }
 }
 
@@ -143,7 +143,7 @@ set block_height [expr {2 * $single_port_height + $tracked_gap}]
 set lower_bottom [snap [expr {($channel_bottom + $channel_top - $block_height) / 2}] $core_bottom $row_height]
 set upper_bottom [snap [expr {$lower_bottom + $single_port_height + $tracked_gap}] $core_bottom $row_height]
 set east_column [snap [expr {$row_right - $single_port_width}] $core_left $site_width floor]
-set west_column [snap [expr {$east_column - $single_port_width}] $core_left $site_width floor]
+set west_column [snap [expr {$east_column - $single_port_width - $macro_gap}] $core_left $site_width floor]
 foreach lane [lsort -integer [dict keys $tracked]] {
     set x [expr {$lane % 2 ? $east_column : $west_column}]
     if {$lane < 2} {

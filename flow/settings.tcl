@@ -24,6 +24,8 @@ set south_channel 150.0
 set north_channel 150.0
 set tracked_gap 80.0
 set macro_halo 10.0
+# Macros side by side keep their wells and buried n-layers apart (NBL.c asks 3.2 um of p-well between them).
+set macro_gap 5.0
 
 # macro roles, matched against instance names
 set applied_pattern {applied}

@@ -14,7 +14,7 @@ MANUFACTURING_GRID = 5
 ALLOWED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SETTINGS = [
     "tech_lef", "cell_lef", "sram_dir", "macro_masters", "single_port_master", "two_port_master",
-    "utilization", "outline_aspect", "east_strip_min", "macro_halo", "applied_pattern",
+    "utilization", "outline_aspect", "east_strip_min", "macro_halo", "macro_gap", "applied_pattern",
     "accumulator_real_pattern", "accumulator_imag_pattern", "lane_pattern", "pin_edges",
     "signal_layers", "max_routing_layer", "scan_masters", "scan_chain_count", "ring_chain",
     "synchronizer_pattern", "supply_pins_per_edge",
@@ -213,6 +213,16 @@ def check_macros(report, design, masters, settings):
     for index, first in enumerate(names):
         for second in names[index + 1:]:
             report.check(not overlap(boxes[first], boxes[second]), f"{first} overlaps {second}")
+
+    # side by side, macros keep their wells apart
+    gap = round(float(settings["macro_gap"]) * dbu)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            if min(a[3], b[3]) <= max(a[1], b[1]):
+                continue
+            distance = max(b[0] - a[2], a[0] - b[2])
+            report.check(distance >= gap, f"{first} and {second} stand {distance / dbu:.2f} um apart, under {settings['macro_gap']} um")
 
     # halos: a placement blockage around every macro, and no cell inside one
     halo = round(float(settings["macro_halo"]) * dbu)
