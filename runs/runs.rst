@@ -40,3 +40,13 @@ scan swap, macros excluded.
      -
      - 634,886
      - placement.rst
+   * - First full pass
+     - b7c3c26
+     - filled GDS, sign-off
+     - +0.305
+     - 0.00
+     - +0.084
+     - 0
+     - 36 (and TM2.c)
+     - 785,675
+     - first_full_pass.rst, decks_first.rst
