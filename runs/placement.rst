@@ -44,6 +44,9 @@ slack +0.61 ns with no slew, capacitance or fanout violation, global route
 inputs, to be repaired after the clock tree. The placed netlist is equivalent
 to the RTL (scan enable held low, scan outputs removed).
 
+The pictures below are of the later placement with 5 um between macros
+(commit d3f7d52, runs, Full pass with separated macros).
+
 .. image:: placed_layout.png
 
 .. image:: placed_congestion.png

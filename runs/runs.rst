@@ -50,3 +50,13 @@ scan swap, macros excluded.
      - 36 (and TM2.c)
      - 785,675
      - first_full_pass.rst, decks_first.rst
+   * - Full pass with separated macros
+     - d3f7d52
+     - filled GDS, sign-off OPEN
+     - +0.536
+     - 0.00
+     - +0.029
+     - 0
+     - TM2.c only
+     - 774,380
+     - final_pass.rst

@@ -11,11 +11,10 @@ SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
 
 ![placed layout](runs/placed_layout.png)
 
-The design is not signed off. The full flow reaches a filled GDS, and the
-sign-off run on it (runs, First full pass) passed every check that it ran but
-two, which failed on spare flip-flops left without a clock; the flow now
-connects them. The decks (DRC and LVS on the filled GDS) are run separately.
-Open items stand in `signoff/pending`.
+The design is not signed off. The complete sign-off run on the filled GDS of
+commit d3f7d52 ends OPEN: 28 checks pass, and the one failing item is the
+kit's minimum TopMetal2 density, which the requirements leave to the chip
+because TopMetal2 belongs to it (`signoff/pending`, runs/final_pass.rst).
 
 ## RTL freeze
 
@@ -35,19 +34,25 @@ arise: the sign-off timing check covers every path.
 
 ## Targets and results
 
+Figures of the layout come from the sign-off run of runs/final_pass.rst
+(commit d3f7d52, build folder build/r3), and the bench figures from the same
+run's bench check.
+
 | Target | Required | Result | Where measured |
 | --- | --- | --- | --- |
-| Throughput | at least 480 Msamples/s | 480.02 | bench `workload`, sign-off bench check, commit e8e5809 |
-| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run | bench, all twelve runs, commit e8e5809 |
-| Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload`, commit e8e5809 |
-| Starting utilization | 56% | 56.00% | floorplan, commit ec2e0aa, runs/placement.rst |
-| Setup at slow with OCV | closed in every mode | +0.305 ns (func, bist, capture), +11.6 ns (shift) | sign-off slack, runs/first_full_pass.rst |
-| Hold at slow and fast | closed in every mode | +0.084 ns (fast), +0.225 ns (slow) | sign-off slack, runs/first_full_pass.rst |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at the workload) | 0.82% (9.8 mV at 134 mW) | sign-off ir, runs/first_full_pass.rst |
-| Antenna | zero violations | 0 | sign-off antenna, runs/first_full_pass.rst |
-| Spare cells | at least 2% of instances, within 150 um | 2.86%, farthest point 107.5 um | `make backend-checks` on the rebuilt layout, commit b7c3c26 |
-| Decap | at least 60% of the free row area | 70.1% | `make backend-checks`, commit b7c3c26 |
-| Density fill, DRC, LVS | clean on the filled GDS | running | |
+| Throughput | at least 480 Msamples/s | 480.02 | bench `workload` |
+| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0 | bench, all twelve runs |
+| Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload` |
+| Setup at slow with OCV | closed in every mode | +0.536 ns (func, bist, capture), +12.0 ns (shift) | sign-off slack |
+| Hold at slow and fast | closed in every mode | +0.029 ns (fast), +0.205 ns (slow) | sign-off slack |
+| Starting utilization | 56% | 56.00% (58.8% after layout) | floorplan log; sign-off placement |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at the workload) | 0.82% (9.8 mV at 135.4 mW) | sign-off ir, six pins per rail |
+| Antenna | zero violations | 0 | sign-off antenna |
+| Spare cells | at least 2% of instances, within 150 um | 2.87%, farthest point 107.2 um | `make backend-checks` |
+| Decap | at least 60% of the free row area | 70.1% | `make backend-checks` |
+| Density fill Metal1 to TopMetal1, DRC | clean on the filled GDS | clean but TM2.c (TopMetal2 minimum, pending) | sign-off drc |
+| LVS | clean on the filled GDS | clean | sign-off lvs |
+| BIST and scan on the final netlist | pass in simulation | bench `bist` on the final netlist (sign-off gatesim); scan shift through all 8 chains | sign-off gatesim; `make check-scan` |
 
 ## Layout of the repository
 
