@@ -29,7 +29,7 @@ scan swap, macros excluded.
      -
      -
      - 550,626
-     - first_synthesis.rst
+     - First synthesis and the lane count
    * - Placement study
      - ec2e0aa
      - global route
@@ -39,7 +39,7 @@ scan swap, macros excluded.
      - 0
      -
      - 634,886
-     - placement.rst
+     - Placement study
    * - First full pass
      - b7c3c26
      - filled GDS, sign-off
@@ -49,7 +49,7 @@ scan swap, macros excluded.
      - 0
      - 36 (and TM2.c)
      - 785,675
-     - first_full_pass.rst, decks_first.rst
+     - First full pass; First DRC and LVS of the filled GDS
    * - Full pass with separated macros
      - d3f7d52
      - filled GDS, sign-off OPEN
@@ -59,4 +59,4 @@ scan swap, macros excluded.
      - 0
      - TM2.c only
      - 774,380
-     - final_pass.rst
+     - Full pass with separated macros

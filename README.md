@@ -14,7 +14,7 @@ SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
 The design is not signed off. The complete sign-off run on the filled GDS of
 commit d3f7d52 ends OPEN: 28 checks pass, and the one failing item is the
 kit's minimum TopMetal2 density, which the requirements leave to the chip
-because TopMetal2 belongs to it (`signoff/pending`, runs/final_pass.rst).
+because TopMetal2 belongs to it (`signoff/pending`; run record Full pass with separated macros).
 
 ## RTL freeze
 
@@ -34,7 +34,7 @@ arise: the sign-off timing check covers every path.
 
 ## Targets and results
 
-Figures of the layout come from the sign-off run of runs/final_pass.rst
+Figures of the layout come from the sign-off run of the run record Full pass with separated macros
 (commit d3f7d52, build folder build/r3), and the bench figures from the same
 run's bench check.
 
