@@ -95,11 +95,15 @@ $(BUILD)/layout.png: $(BUILD)/placed.def flow/picture.tcl
 check-floorplan: $(BUILD)/placed.def $(BUILD)/3_scan.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/3_scan.def --settings flow/settings.tcl
 
-# a lane 1 macro turned to face its pins south must fail the check
-check-floorplan-bad:
+# a lane 1 macro turned to face its pins south must fail the check, and so must a die one row taller than the
+# frozen outline
+check-floorplan-bad: $(BUILD)/placed.def $(BUILD)/3_scan.odb
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/layout.def --settings flow/settings.tcl \
 		> $(BUILD)/floorplan_bad.log
 	grep 'FAIL lane 1 macro .* orientation N' $(BUILD)/floorplan_bad.log
+	! python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --floorplan $(BUILD)/3_scan.def \
+		--settings tests/cases/floorplan_outline/settings.tcl > $(BUILD)/floorplan_outline.log
+	grep 'FAIL die 0.00 0.00 2681.28 1912.68 um, frozen outline 0.00 0.00 2681.28 1916.46 um' $(BUILD)/floorplan_outline.log
 
 # the placed netlist against the RTL
 equivalence: $(BUILD)/placed.v

@@ -33,27 +33,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core and die
-# The die keeps the outline's aspect, so the core is solved from its area and the margin.
+# frozen outline
 set row_height [expr {double([[$db findMaster sg13g2_inv_1] getHeight]) / $dbu}]
 set site_width [expr {double([[$db findMaster sg13g2_inv_1] getWidth]) / $dbu}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set margin_term [expr {2 * ($outline_aspect * $margin_y - $margin_x)}]
-set core_height [expr {(-$margin_term + sqrt($margin_term * $margin_term + 4 * $outline_aspect * $core_area)) / (2 * $outline_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.2f%%" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height \
-    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+lassign $core_area margin_x margin_y core_right core_top
+set core_width [expr {$core_right - $margin_x}]
+set core_height [expr {$core_top - $margin_y}]
+set die_width [lindex $die_area 2]
+set die_height [lindex $die_area 3]
+set outline_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $outline_utilization}]]
+if {$outline_utilization > $utilization_limit} {
+    error [format "floorplan: the netlist needs %.2f%% of the frozen core, over the limit of %.1f%%" \
+        [expr {100 * $outline_utilization}] [expr {100 * $utilization_limit}]]
+}
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform_dir/make_tracks.tcl
 
 # macros by role and lane

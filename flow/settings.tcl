@@ -15,9 +15,13 @@ set results $::env(FLOW_RESULTS)
 set sdc_file $::env(FLOW_SDC)
 
 # floorplan
+# The outline was frozen with the RTL, from the scan netlist at 56% utilization and 1.4 wide to 1 high. A netlist
+# that would need more than the utilization limit in this core stops the floorplan.
+set die_area {0 0 2681.28 1912.68}
+set core_area {20.16 22.68 2661.12 1890.00}
 set utilization 0.56
+set utilization_limit 0.565
 set outline_aspect 1.4
-set core_margin 20.0
 set west_strip 120.0
 set east_strip_min 450.0
 set south_channel 150.0

@@ -14,7 +14,7 @@ MANUFACTURING_GRID = 5
 ALLOWED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 SETTINGS = [
     "tech_lef", "cell_lef", "sram_dir", "macro_masters", "single_port_master", "two_port_master",
-    "utilization", "outline_aspect", "east_strip_min", "macro_halo", "macro_gap", "applied_pattern",
+    "die_area", "core_area", "utilization", "outline_aspect", "east_strip_min", "macro_halo", "macro_gap", "applied_pattern",
     "accumulator_real_pattern", "accumulator_imag_pattern", "lane_pattern", "pin_edges",
     "signal_layers", "max_routing_layer", "scan_masters", "scan_chain_count", "ring_chain",
     "synchronizer_pattern", "supply_pins_per_edge",
@@ -161,6 +161,22 @@ def overlap(first, second):
 
 def is_excluded(master_name):
     return re.search(r"fill|decap|tap|antenna", master_name) is not None
+
+
+def core_of(design, masters):
+    row_height = round(masters["sg13g2_inv_1"]["size"][1] * design["dbu"])
+    return (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + row_height)
+
+
+def check_outline(report, design, masters, settings):
+    dbu = design["dbu"]
+    for name, found in (("die", design["die"]), ("core", core_of(design, masters))):
+        wanted = [round(float(value) * dbu) for value in tcl_list(settings[f"{name}_area"])]
+        report.check(list(found) == wanted,
+                     f"{name} {' '.join(f'{value / dbu:.2f}' for value in found)} um, frozen outline "
+                     f"{' '.join(f'{value / dbu:.2f}' for value in wanted)} um")
+        print(f"{name}: {(found[2] - found[0]) / dbu:.2f} x {(found[3] - found[1]) / dbu:.2f} um")
 
 
 def check_utilization(report, design, masters, settings):
@@ -466,6 +482,8 @@ def main():
     floorplan = read_def(arguments.floorplan) if arguments.floorplan else placed
 
     report = Report()
+    check_outline(report, floorplan, masters, settings)
+    check_outline(report, placed, masters, settings)
     check_utilization(report, floorplan, masters, settings)
     check_macros(report, placed, masters, settings)
     check_pins(report, placed, settings)
