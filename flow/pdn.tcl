@@ -60,6 +60,11 @@ foreach name {VDD VSS} {
         error "pdn: only [llength $straps] full-height TopMetal1 straps on $name"
     }
     set straps [lsort -integer -index 0 $straps]
+    # one supply port a rail, with a pin on each tap
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
     foreach edge {north south} {
         for {set index 0} {$index < $supply_pins_per_edge} {incr index} {
             set target [expr {[$die xMin] + ($index + 0.5) * $die_width / $supply_pins_per_edge}]
@@ -69,10 +74,6 @@ foreach name {VDD VSS} {
                     set best $strap
                 }
             }
-            set bterm [odb::dbBTerm_create $net ${name}_${edge}_$index]
-            $bterm setSigType [$net getSigType]
-            $bterm setIoType INOUT
-            $bterm setSpecial
             set bpin [odb::dbBPin_create $bterm]
             if {$edge eq "north"} {
                 odb::dbBox_create $bpin $topmetal1 [lindex $best 0] [expr {[$die yMax] - $pin_depth}] [lindex $best 1] [$die yMax]
