@@ -8,7 +8,7 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: spares cts detail-route eco final views gds backend backend-checks backend-checks-fail FORCE
+.PHONY: spares cts detail-route eco final views gds backend handoff final-image backend-checks backend-checks-fail FORCE
 
 spares: $(BUILD)/8_spares.odb
 cts: $(BUILD)/9_cts.odb
@@ -18,6 +18,16 @@ final: $(BUILD)/$(TOP).def
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib)
 gds: $(BUILD)/$(TOP).gds
 backend: gds views
+
+MODES := func bist shift capture
+HANDOFF := $(BUILD)/$(TOP).gds $(BUILD)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib) \
+	$(BUILD)/$(TOP).v $(BUILD)/$(TOP)_power.v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(BUILD)/$(TOP)_$(mode).sdc) \
+	$(BUILD)/$(TOP)_spares.txt
+
+# every view that chip integration receives
+handoff: $(HANDOFF)
+	@ls -l $(HANDOFF)
 
 # A stage runs again only when the content of its inputs changes. Each stage's sum file lists their checksums and is
 # rewritten only when one differs, so its time stamp moves only then.
@@ -56,18 +66,36 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.sum
 $(BUILD)/12_final.sum: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/$(TOP).def $(BUILD)/$(TOP).v $(BUILD)/$(TOP).spef $(BUILD)/$(TOP).lef &: $(BUILD)/12_final.sum
+$(BUILD)/$(TOP).def $(BUILD)/$(TOP).v $(BUILD)/$(TOP)_power.v $(BUILD)/$(TOP).lef \
+$(foreach mode,$(MODES),$(BUILD)/$(TOP)_$(mode).sdc) $(BUILD)/$(TOP)_spares.txt &: $(BUILD)/12_final.sum
 	$(call layout_stage,flow/finish.tcl,$(BUILD)/12_final.log)
 
-$(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP).spef flow/views.tcl
-	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)
-
-$(BUILD)/13_gds.sum: $(BUILD)/$(TOP).def flow/gds.py FORCE
+# Parasitics at each corner, extracted by the open extractor, since the router's own extraction gave about 5% more
+# capacitance than the sign-off timing reads (tools/README.rst).
+$(BUILD)/13_extract.sum: $(BUILD)/$(TOP).def flow/extract.tcl flow/settings.tcl FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/$(TOP).gds: $(BUILD)/13_gds.sum
-	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(BUILD)/$(TOP).def -rd gds=$@ -rd top=$(TOP) > $(BUILD)/13_gds.log 2>&1 \
-		|| { tail -30 $(BUILD)/13_gds.log; exit 1; }
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).spef) &: $(BUILD)/13_extract.sum
+	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) openroad -threads $(THREADS) -no_init -exit flow/extract.tcl \
+		> $(BUILD)/13_extract.log 2>&1 || { tail -20 $(BUILD)/13_extract.log; exit 1; }
+
+$(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP)_%.spef $(BUILD)/11_eco.odb flow/views.tcl constraints/func.sdc
+	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)
+
+$(BUILD)/14_gds.sum: $(BUILD)/$(TOP).def flow/gds.py FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/$(TOP).gds: $(BUILD)/14_gds.sum
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(BUILD)/$(TOP).def -rd gds=$@ -rd top=$(TOP) > $(BUILD)/14_gds.log 2>&1 \
+		|| { tail -30 $(BUILD)/14_gds.log; exit 1; }
+
+# picture of the final routed layout
+final-image: $(BUILD)/final_layout.png
+
+$(BUILD)/final_layout.png: $(BUILD)/$(TOP).def flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) openroad -threads $(THREADS) -no_init -exit \
+		flow/final_picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
+	test -s $@
 
 # own checks on the hand-off layout
 backend-checks: $(BUILD)/$(TOP).def $(BUILD)/spare_map.txt $(BUILD)/$(TOP).gds

@@ -31,10 +31,11 @@ foreach inst [$block getInsts] {
 }
 close $file
 
-# parasitics
+# parasitics for the stage's own report
+# The hand-off parasitics come from the extraction stage, which matches the sign-off timing.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/$design.spef
-read_spef $results/$design.spef
+write_spef $results/12_final.spef
+read_spef $results/12_final.spef
 
 foreach scene [get_scenes] {
     puts "final: [get_name $scene]"

@@ -23,8 +23,9 @@ proc set_driving_cell {args} {}
 read_sdc constraints/func.sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
-read_spef $results/$design.spef
+read_spef $results/${design}_$corner.spef
 
 report_worst_slack -max
 report_worst_slack -min
+report_clock_latency -clock {clk ring_clk}
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
