@@ -70,3 +70,8 @@ define equivalence
 		"report_json: 'report.json'" > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# $(call activity_check,log): the router only warns where a dump's clock differs from the constraints' (STA-1452)
+define activity_check
+	if grep -n 'STA-1452' $(1); then echo "FAIL activity: the dump's clock differs from the constraints, see $(1)"; exit 1; fi
+endef
