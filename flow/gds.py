@@ -6,6 +6,13 @@ import time
 
 import klayout.db as db
 
+
+# KLayout ends with status 0 on sys.exit with a message, so the message is printed and the status given as a number.
+def fail(message):
+    print(message, flush=True)
+    sys.exit(1)
+
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 macro_masters = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
@@ -34,7 +41,7 @@ config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(design_def, options)
 if len(layout.top_cells()) != 1:
-    sys.exit(f"gds: {len(layout.top_cells())} top cells after the merge")
+    fail(f"gds: {len(layout.top_cells())} top cells after the merge")
 top_cell = layout.top_cell()
 top_cell.name = top
 print(f"gds: merged, {time.process_time():.0f} s", flush=True)
@@ -42,7 +49,7 @@ print(f"gds: merged, {time.process_time():.0f} s", flush=True)
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top_cell.cell_index()]
 abstract = [name for name in empty if name.startswith("sg13g2_") or name in macro_masters]
 if abstract:
-    sys.exit(f"gds: no layout for {len(abstract)} cells, such as {abstract[0]}")
+    fail(f"gds: no layout for {len(abstract)} cells, such as {abstract[0]}")
 
 dbu = layout.dbu
 die = top_cell.bbox()
