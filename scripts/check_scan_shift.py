@@ -13,6 +13,17 @@ from gate_sim import Netlist, simulate
 BENCH = Path(__file__).with_name("scan_shift_tb.sv")
 CHAIN_RECORD = re.compile(r"^stitch: chain (\d+), (\d+) flip-flops", re.M)
 CHAIN_RESULT = re.compile(r"^chain (\d+): (\d+) flip-flops, (\d+) of (\d+) bits wrong(, inverted)?", re.M)
+# The dump starts once every chain is full, so that no flip-flop is still unknown in it.
+DUMP = """module scan_shift_dump;
+    initial begin
+        repeat ({edges}) @(posedge scan_shift_tb.clk);
+        $dumpfile("{file}");
+        $dumpvars(0, scan_shift_tb.dut);
+    end
+endmodule
+
+bind scan_shift_tb scan_shift_dump dump ();
+"""
 
 
 def read_settings(path, names):
@@ -40,6 +51,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=120.0)
     parser.add_argument("--cut-chain", type=int, help="cut this chain halfway in a copy of the netlist")
+    parser.add_argument("--vcd", help="write the activity of the shift to this file, from the edge that fills the "
+                        "longest chain")
     arguments = parser.parse_args()
 
     # chains as stitched
@@ -74,9 +87,20 @@ def main():
         netlist.reconnect(flop, "SCD", "1'b0", netlist_path)
         print(f"chain {chain} cut after {lengths[chain] // 2} flip-flops, at the scan input of {flop}")
 
+    # activity dump
+    extra_files = []
+    if arguments.vcd:
+        vcd = Path(arguments.vcd).resolve()
+        vcd.parent.mkdir(parents=True, exist_ok=True)
+        vcd.unlink(missing_ok=True)
+        dump = Path(arguments.out) / "dump.sv"
+        dump.parent.mkdir(parents=True, exist_ok=True)
+        dump.write_text(DUMP.format(edges=max(lengths.values()), file=vcd))
+        extra_files.append(dump)
+
     # shift
     plusargs = [f"+chain{chain}={length}" for chain, length in sorted(lengths.items())]
-    status, output, seconds = simulate(arguments.simulator, [*arguments.models, netlist_path, BENCH],
+    status, output, seconds = simulate(arguments.simulator, [*arguments.models, netlist_path, BENCH, *extra_files],
                                        "scan_shift_tb", arguments.seed, plusargs, arguments.out, arguments.timeout)
     results = {int(chain): (int(wrong), int(compared), bool(inverted))
                for chain, _, wrong, compared, inverted in CHAIN_RESULT.findall(output)}
@@ -92,6 +116,8 @@ def main():
         return fail(f"chains {broken} do not shift through their length ({seconds:.1f} s)")
     if status:
         return fail(f"the simulator ended with status {status}, see {Path(arguments.out) / 'simulation.log'}")
+    if arguments.vcd and not vcd.is_file():
+        return fail(f"no activity written to {vcd}")
     compared = min(compared for _, compared, _ in results.values())
     print(f"PASS scan shift: {chains} chains, {flops} flip-flops, {compared} bits through each ({seconds:.1f} s)")
     return 0

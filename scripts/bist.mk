@@ -1,0 +1,62 @@
+# Included by the top Makefile after scripts/checks.mk, which gives CHECKS, SEED, KIT_MODELS, GATE_SIM and SCAN_SHIFT,
+# and after tools/tools.mk, which gives layout_stage and activity_check.
+
+BIST := python3 scripts/check_bist.py --netlist $(BUILD)/$(TOP).v --models $(KIT_MODELS) --simulator '$(GATE_SIM)' \
+	--seed $(SEED)
+MODE_POWER := $(BUILD)/mode_power
+
+.PHONY: check-bist check-bist-bad mode-power mode-power-bad
+
+# memory test
+# The final netlist is not a prerequisite, because a missing one must fail the check rather than start the layout flow.
+check-bist:
+	$(BIST) --out $(CHECKS)/bist
+
+# bit 7 of one accumulator's read data held low must fail
+check-bist-bad:
+	mkdir -p $(CHECKS)/bist_bad
+	$(BIST) --out $(CHECKS)/bist_bad --stuck-bit 'g_lane[2].u_lane.u_accumulator_im.u_macro' 'A_DOUT[7]' \
+		> $(CHECKS)/bist_bad/check.log; status=$$?; cat $(CHECKS)/bist_bad/check.log; test $$status -ne 0
+	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad/check.log
+
+# power of the memory test and of scan shift
+mode-power: $(MODE_POWER)/report.txt
+
+$(MODE_POWER)/bist.vcd: FORCE
+	$(BIST) --out $(MODE_POWER)/bist --vcd $@
+
+$(MODE_POWER)/shift.vcd: FORCE
+	$(SCAN_SHIFT) --out $(MODE_POWER)/shift --vcd $@
+
+$(MODE_POWER)/bist.txt: FLOW_SDC := constraints/bist.sdc
+$(MODE_POWER)/bist.txt: POWER_SCOPE := bist_tb/dut
+$(MODE_POWER)/shift.txt: FLOW_SDC := constraints/shift.sdc
+$(MODE_POWER)/shift.txt: POWER_SCOPE := scan_shift_tb/dut
+
+$(MODE_POWER)/%.txt: $(MODE_POWER)/%.vcd $(BUILD)/$(TOP)_typ.spef flow/mode_power.tcl flow/settings.tcl
+	$(if $(value activity_check),,@echo "FAIL activity: no activity_check in tools/tools.mk"; exit 1)
+	POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ $(call layout_stage,flow/mode_power.tcl,$(MODE_POWER)/$*.log)
+	$(call activity_check,$(MODE_POWER)/$*.log)
+
+$(MODE_POWER)/report.txt: $(MODE_POWER)/bist.txt $(MODE_POWER)/shift.txt
+	for report in $^; do cat $$report; echo; done > $@
+	cat $@
+
+# the memory test's activity against the shift clock, and against a scope that is not the design, must fail
+$(MODE_POWER)/mismatch.vcd $(MODE_POWER)/unscoped.vcd: $(MODE_POWER)/bist.vcd
+	ln -sf bist.vcd $@
+
+$(MODE_POWER)/mismatch.txt: FLOW_SDC := constraints/shift.sdc
+$(MODE_POWER)/mismatch.txt: POWER_SCOPE := bist_tb/dut
+$(MODE_POWER)/unscoped.txt: FLOW_SDC := constraints/bist.sdc
+$(MODE_POWER)/unscoped.txt: POWER_SCOPE := bist_tb
+
+mode-power-bad:
+	mkdir -p $(MODE_POWER)
+	for case in mismatch unscoped; do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MODE_POWER)/$$case.txt \
+			> $(MODE_POWER)/$$case.make.log 2>&1; status=$$?; grep '^FAIL' $(MODE_POWER)/$$case.make.log; \
+		test $$status -ne 0 || exit 1; \
+	done
+	grep -q '^FAIL activity: ' $(MODE_POWER)/mismatch.make.log
+	grep -q '^FAIL mode power: [0-9]* of [0-9]* pins without activity from ' $(MODE_POWER)/unscoped.make.log
