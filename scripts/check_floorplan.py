@@ -125,15 +125,19 @@ def _take(design, section, words):
     elif section == "PINS":
         name = unescape(words[1])
         net = re.search(r"\+ NET (\S+)", text)
-        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", text)
-        entry = {"net": unescape(net.group(1)) if net else name, "special": "+ SPECIAL" in text}
-        if layer and place:
-            dx1, dy1, dx2, dy2 = (int(layer.group(index)) for index in range(2, 6))
-            x, y = int(place.group(2)), int(place.group(3))
-            entry.update(layer=layer.group(1), box=(x + min(dx1, dx2), y + min(dy1, dy2),
-                                                     x + max(dx1, dx2), y + max(dy1, dy2)))
-            design["layers"].add(layer.group(1))
+        entry = {"net": unescape(net.group(1)) if net else name, "special": "+ SPECIAL" in text, "boxes": []}
+        # a supply pin has one PORT for each tap
+        for port in re.split(r"\+ PORT", text)[1:] or [text]:
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", port)
+            if layer and place:
+                dx1, dy1, dx2, dy2 = (int(layer.group(index)) for index in range(2, 6))
+                x, y = int(place.group(2)), int(place.group(3))
+                entry["boxes"].append((layer.group(1), (x + min(dx1, dx2), y + min(dy1, dy2),
+                                                        x + max(dx1, dx2), y + max(dy1, dy2))))
+                design["layers"].add(layer.group(1))
+        if entry["boxes"]:
+            entry.update(layer=entry["boxes"][0][0], box=entry["boxes"][0][1])
         design["pins"][name] = entry
     elif section == "NETS":
         name = unescape(words[1])
@@ -341,9 +345,10 @@ def check_pins(report, design, settings):
     for net in ("VDD", "VSS"):
         places = defaultdict(int)
         for pin in design["pins"].values():
-            if pin["special"] and pin["net"] == net and "box" in pin:
-                report.check(pin["layer"] == "TopMetal1", f"{net} pin on {pin['layer']}")
-                places[edge_of(pin["box"], die)] += 1
+            if pin["special"] and pin["net"] == net:
+                for layer, box in pin["boxes"]:
+                    report.check(layer == "TopMetal1", f"{net} pin on {layer}")
+                    places[edge_of(box, die)] += 1
         report.check(dict(places) == {"top": count, "bottom": count},
                      f"{net} pins by edge {dict(places)}, {count} north and {count} south expected")
 
