@@ -12,6 +12,10 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/bist.mk
+include scripts/views.mk
+include scripts/density.mk
+include scripts/fill_timing.mk
 
 .PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test signoff
@@ -122,13 +126,24 @@ model-test:
 
 ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early
 
-# the whole design from the sources to the filled GDS, the project's own checks, then the sign-off run
+# the whole design from the sources to the filled GDS and every hand-off view, the project's own checks with their
+# bad cases, the sign-off run, then the read-back of the views against the sign-off timing
+SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
-	backend-checks backend-checks-fail
+	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
+	check-bist check-bist-bad mode-power mode-power-bad
 
-signoff: gds views
-	$(MAKE) $(OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# A failing own check does not stop the sign-off run, so one run reports every miss, but it fails the target, and
+# so does any verdict but SIGNOFF PASS (OPEN ends with status 0).
+signoff: handoff final-image
+	status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 \
+		| tee $(BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || status=1; \
+	$(MAKE) -k check-views check-views-bad SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	test $$status -eq 0 && echo 'PASS make signoff: sign-off run and every own check' \
+		|| { echo 'FAIL make signoff: see the failures above'; exit 1; }
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/placed.* $(BUILD)/*.log $(BUILD)/*.png

@@ -459,8 +459,12 @@ every engine-to-lane bus and overflowed the strip (runs, Placement study).
    * - Macro halo
      - 10 um
 
-The core is computed by the floorplan script from the scan-swapped netlist.
-The plan's estimate of 5.14 mm2 assumed 0.75 mm2 of cells.
+The core was solved from the scan-swapped netlist at 56% and 1.4 to 1, with
+a 20 um margin rounded up to the site and row grid, and frozen with the RTL.
+Since then the die and core are settings of the floorplan. The floorplan
+prints the utilization that the netlist gives in them and stops when it
+would exceed 56.5%. The plan's estimate of 5.14 mm2 assumed 0.75 mm2 of
+cells.
 
 Power grid
 ----------
@@ -475,6 +479,50 @@ power, which is 2% at 1.25 times the peak workload). Supply enters only at
 three TopMetal1 pins per rail on the north edge and three on the south.
 TopMetal2 belongs to the chip and is not used. The sign-off run measured 9.8 mV
 (0.82%) at the workload's 134 mW (runs, First full pass).
+
+Density fill
+------------
+
+The flow's GDS script adds fill squares on Activ, GatPoly, Metal1 to Metal5
+and TopMetal1 wherever the drawn layout leaves room, with the kit's fill
+spacing to every drawn shape. TopMetal2 gets no fill, because the chip draws
+its own grid there. The density rules are the kit's own: the global minimum
+and maximum of each layer, and the minimum and maximum coverage of every
+800 x 800 um window on Activ and Metal1 to Metal5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Global density
+     - Any 800 x 800 um window
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+   * - GatPoly
+     - at least 15%
+     -
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+   * - TopMetal1
+     - 25% to 70%
+     -
+
+The sign-off run measures no density on this block, since the kit's deck
+holds the whole layout to the global TopMetal2 minimum, which only the chip
+can meet. ``make check-density`` therefore runs the kit's density deck on the
+final filled GDS and fails on any marker of a rule other than TopMetal2's
+(TM2.c and TM2.d), on a rule missing from its output, on an output line that
+it does not understand, and when the deck does not run to its end. It also
+measures every layer's global and window density itself and prints both
+figures. The TopMetal2 rules are left to the chip.
+
+Fill goes into the GDS alone, so the routed database that the timing runs
+read has none. ``make fill-timing`` inserts the same fill squares into a copy
+of the routed layout, extracts it, and times every mode at the slow and fast
+corners with the fill held at ground, which is the upper bound of its
+coupling. The run records give the slacks before and after.
 
 Size
 ----
