@@ -4,13 +4,16 @@ Integration notes
 gusty_ceq is delivered as a hard block for the chip's top level. It sits
 between the channelizer on its west edge and the beamformer on its east edge,
 with the register ring on its north edge and the test ports on its south
-edge. Eight copies serve a 48-antenna, dual-polarization station.
+edge. Eight copies serve a 48-antenna, dual-polarization station. The
+figures below come from the release run (README, Targets and results) unless
+a paragraph names another run.
 
 Hand-off views
 --------------
 
-``make gds views`` builds every view under ``build/gusty_ceq/``. None of them
-is committed.
+``make handoff`` builds every view from a clean checkout into
+``build/gusty_ceq/``, and ``make signoff`` builds them as its first step.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -21,46 +24,281 @@ is committed.
      - ``gusty_ceq.gds``
    * - Abstract
      - ``gusty_ceq.lef``
-   * - Timing models, one corner each
+   * - Timing models at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C)
      - ``gusty_ceq_slow.lib``, ``gusty_ceq_typ.lib``, ``gusty_ceq_fast.lib``
    * - Final netlist, without and with supply pins
      - ``gusty_ceq.v``, ``gusty_ceq_power.v``
-   * - Parasitics
-     - ``gusty_ceq.spef``
-   * - Constraints per mode
+   * - Parasitics of the routed layout, one file a corner
+     - ``gusty_ceq_slow.spef``, ``gusty_ceq_typ.spef``, ``gusty_ceq_fast.spef``
+   * - Constraints of each mode as applied to the final layout
      - ``gusty_ceq_func.sdc``, ``gusty_ceq_bist.sdc``, ``gusty_ceq_shift.sdc``, ``gusty_ceq_capture.sdc``
-   * - Spare cells, group and position of each
+   * - Spare-cell map
      - ``gusty_ceq_spares.txt``
-   * - Placed layout (DEF)
+   * - Placed and routed layout
      - ``gusty_ceq.def``
 
-Each timing model is written in a session with that corner alone, so the fast
+Each timing model is written in a session with its corner alone, so the fast
 model carries the fast clock-to-output delays. The models are written from
-constraints without a driving cell on the clock port.
+the functional constraints without a driving cell on the inputs, because the
+chip's own drivers take that place. The parasitics are extracted with the
+kit's rules and scaled as the sign-off timing scales them (capacitance times
+1.12 at slow and 0.88 at fast).
+
+``make check-views`` reads the views back against the layout and the
+sign-off timing, as described in Checks of the views below.
 
 Outline and supply
 ------------------
 
-The die is 2681.28 x 1912.68 um and the core 2640.96 x 1867.32 um, frozen with
-the RTL. Signals use Metal1 to Metal5 only. The supply pins are three
-TopMetal1 pins per rail on the north edge and three on the south edge, and
-they are the block's only supply pins. The chip's TopMetal2 grid must drop
-onto them. The block draws nothing on TopMetal2, so the chip may route its
-grid over the whole outline. ``VDDARRAY`` of the SRAMs is joined to ``VDD``
-inside the block.
+The outline was frozen with the RTL.
 
-The block's own static drop is 9.8 mV (0.82%) at the workload's power of
-134 mW, fed at its twelve pins. The chip's grid down to those pins shares the
-rest of the 2% budget at 1.25 times the peak workload.
+.. list-table::
+   :header-rows: 1
 
-Clocks and timing at the boundary
----------------------------------
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Area (um2)
+   * - Die
+     - 0, 0
+     - 2681.28, 1912.68
+     - 5,128,472
+   * - Core
+     - 20.16, 22.68
+     - 2661.12, 1890.00
+     - 4,931,517
 
-``clk`` and ``ring_clk`` enter on the west and north edges and are
-asynchronous to each other. Port budgets count from the mean clock arrival at
-the block's registers (about 2.6 ns of insertion at the slow corner), so the
-chip's clock tree must deliver ``clk`` to the channelizer and beamformer
-registers balanced with the block's port registers.
+Signals use Metal1 to Metal5 only, and the supply straps TopMetal1. The
+abstract obstructs Metal1 to TopMetal1 over the whole outline, and the block
+draws nothing on TopVia2 or TopMetal2, so the chip may route its grid and its
+own signals on TopMetal2 over the whole outline.
+
+The block has one supply pin per rail, ``VDD`` and ``VSS``, each with six
+TopMetal1 shapes of 10 um width on the north and south edges. They are the
+ends of the block's TopMetal1 straps, and the only places where supply enters.
+The chip's TopMetal2 grid must drop onto all twelve. ``VDDARRAY`` of the
+SRAMs is joined to ``VDD`` inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edges
+     - Strap centres (x, um)
+   * - ``VDD``
+     - north and south
+     - 451.41, 1351.41, 2251.41
+   * - ``VSS``
+     - north and south
+     - 488.91, 1313.91, 2213.91
+
+Pins
+----
+
+Every signal pin is one rectangle on the edge that the data flow gives it.
+The table is printed from the abstract of the release run by
+``python3 scripts/pin_table.py build/gusty_ceq/gusty_ceq.lef``. Positions run
+along the edge from the lower or left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Pins
+     - Layer
+     - Position along the edge (um)
+   * - west
+     - ``clk``
+     - 1
+     - Metal3
+     - 962.30 to 962.50
+   * - west
+     - ``rst_n``
+     - 1
+     - Metal3
+     - 975.74 to 975.94
+   * - west
+     - ``s_axis_noise_tdata``
+     - 16
+     - Metal3
+     - 2.30 to 1904.26
+   * - west
+     - ``s_axis_noise_tuser``
+     - 1
+     - Metal3
+     - 954.62 to 954.82
+   * - west
+     - ``s_axis_noise_tvalid``
+     - 1
+     - Metal3
+     - 919.10 to 919.30
+   * - west
+     - ``s_axis_sample_tdata``
+     - 64
+     - Metal3
+     - 182.78 to 1583.62
+   * - west
+     - ``s_axis_sample_tuser``
+     - 1
+     - Metal3
+     - 889.34 to 889.54
+   * - west
+     - ``s_axis_sample_tvalid``
+     - 1
+     - Metal3
+     - 879.74 to 879.94
+   * - north
+     - ``VDD``
+     - 3
+     - TopMetal1
+     - 446.41 to 2256.41
+   * - north
+     - ``VSS``
+     - 3
+     - TopMetal1
+     - 483.91 to 2218.91
+   * - north
+     - ``ring_clk``
+     - 1
+     - Metal2
+     - 727.76 to 727.96
+   * - north
+     - ``ring_in_data``
+     - 8
+     - Metal2
+     - 626.96 to 670.84
+   * - north
+     - ``ring_in_valid``
+     - 1
+     - Metal2
+     - 611.00 to 611.20
+   * - north
+     - ``ring_out_data``
+     - 8
+     - Metal2
+     - 605.96 to 612.88
+   * - north
+     - ``ring_out_valid``
+     - 1
+     - Metal2
+     - 622.76 to 622.96
+   * - north
+     - ``ring_rst_n``
+     - 1
+     - Metal2
+     - 602.60 to 602.80
+   * - east
+     - ``m_axis_eq_tdata``
+     - 96
+     - Metal3
+     - 81.98 to 1840.90
+   * - east
+     - ``m_axis_eq_tuser``
+     - 1
+     - Metal3
+     - 1135.10 to 1135.30
+   * - east
+     - ``m_axis_eq_tvalid``
+     - 1
+     - Metal3
+     - 679.10 to 679.30
+   * - south
+     - ``VDD``
+     - 3
+     - TopMetal1
+     - 446.41 to 2256.41
+   * - south
+     - ``VSS``
+     - 3
+     - TopMetal1
+     - 483.91 to 2218.91
+   * - south
+     - ``bist_done``
+     - 1
+     - Metal2
+     - 1129.28 to 1129.48
+   * - south
+     - ``bist_fail``
+     - 1
+     - Metal2
+     - 1131.80 to 1132.00
+   * - south
+     - ``bist_mode``
+     - 1
+     - Metal2
+     - 1047.80 to 1048.00
+   * - south
+     - ``bist_start``
+     - 1
+     - Metal2
+     - 1074.68 to 1074.88
+   * - south
+     - ``scan_en``
+     - 1
+     - Metal2
+     - 1183.04 to 1183.24
+   * - south
+     - ``scan_in``
+     - 8
+     - Metal2
+     - 2.00 to 8.08
+   * - south
+     - ``scan_out``
+     - 8
+     - Metal2
+     - 1364.48 to 1392.40
+   * - south
+     - ``test_mode``
+     - 1
+     - Metal2
+     - 1075.52 to 1075.72
+
+Clocks and port budgets
+-----------------------
+
+``clk`` (120 MHz) enters on the west edge and ``ring_clk`` (25 MHz) on the
+north edge. The two are asynchronous in every mode, and every crossing is
+synchronized inside the block. Both clock pins appear in the timing models
+as clock pins, with the setup, hold and clock-to-output arcs of the ports
+that they time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk``, earliest to latest register or macro pin
+     - 1.55 to 2.08
+     - 1.00 to 1.34
+     - 0.70 to 0.94
+   * - ``clk``, mean arrival at the 541 port registers
+     - 1.92
+     - 1.24
+     - 0.86
+   * - ``ring_clk``, earliest to latest register
+     - 0.84 to 0.95
+     - 0.55 to 0.62
+     - 0.39 to 0.45
+   * - ``ring_clk``, mean arrival at the 241 port registers
+     - 0.95
+     - 0.62
+     - 0.44
+
+The ranges are the rising-edge insertion delays from the clock pin, as the
+session that writes each timing model reports them on the extracted layout.
+The earliest ``clk`` sinks are the applied tables' write clocks. The mean
+arrivals at the port registers are the sign-off run's, and the spread of the
+port registers around them is at most 0.12 ns.
+
+The port budgets count from the mean arrival of the clock at the block's
+port registers, not from the clock pin. The chip's clock tree must therefore
+deliver ``clk`` to the registers of the channelizer and the beamformer at the
+time that it reaches the block's port registers, which is the mean arrival
+above after the clock pin (1.92 ns at slow). The timing models include that delay in
+their arcs, so a top-level timing run with the models sees it directly.
 
 .. list-table::
    :header-rows: 1
@@ -72,30 +310,164 @@ registers balanced with the block's port registers.
    * - Noise inputs
      - arrive 3.7 ns after the clock
    * - Equalized output
-     - leaves 4.2 ns before the next clock, into 30 fF
-   * - Ring
-     - 18 ns in and out
+     - valid 4.2 ns before the next clock, into 30 fF
+   * - Ring inputs and outputs
+     - 18 ns, on ``ring_clk``
    * - Test ports
      - 20 ns, and every port 20 ns in scan shift
 
 ``bist_mode``, ``bist_start``, ``rst_n`` and ``ring_rst_n`` are asynchronous
 inputs with a 20 ns bound to their synchronizers. ``bist_done`` and
-``bist_fail`` are static once the memory test ends.
+``bist_fail`` are static once the memory test ends and are bounded by 20 ns.
 
-Test
-----
+Power
+-----
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-hold the ``clk`` registers and chain 7 the ``ring_clk`` registers, so no chain
-mixes clocks. ``test_mode`` high bypasses both reset synchronizers and opens
-every clock gate. Scan shift runs at 25 MHz on both clocks. The memory test
-runs through the ports as Interface of gusty_ceq, Memory test, describes.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Activity
+     - Power at typical (mW)
+     - Macros (mW)
+     - Source
+   * - Functional, peak workload
+     - bench ``workload`` run: calibration at full rate on full-scale noise, engine sweeping
+     - 135.4
+     - 71.7
+     - sign-off power check
+   * - Memory test
+     - March test of all 16 macros on the final netlist, ``clk`` at 120 MHz
+     - 79.6
+     - 54.6
+     - ``make mode-power``
+   * - Scan shift
+     - 256 bits through every chain at 25 MHz
+     - 29.6
+     - 11.5
+     - ``make mode-power``
+
+Each figure comes from the activity of a simulation on the extracted layout
+at the typical corner (1.2 V, 25 C). The macros' share rests on the SRAM
+models' internal power for the activity seen at their pins, so it is an
+estimate. The memory test and scan shift draw less than the workload, so the
+workload sizes the grid. The sign-off's drop analysis takes the workload's
+currents at the same corner, against its 1.2 V supply.
+
+The block's own static drop at the workload's power, fed at its twelve pins,
+is 9.79 mV on ``VDD`` (0.82%) and 8.98 mV on ``VSS`` (0.75%).
+
+The requirements allow a static drop of 2% per rail at 1.25 times the peak
+workload's power (169 mW). The block's own drop grows in proportion with the
+power, to about 1.02% (12.2 mV) there, so about 0.98% (11.8 mV at 1.2 V) is
+left to the chip's grid from its supply down to the block's pins.
+
+Reset
+-----
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers. ``rst_n`` must stay low for at least 4 ``clk``
+cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either may be
+asserted alone. After ``rst_n`` is released the block writes every
+coefficient table once (512 cycles) and drops input beats until that pass
+ends. The first beat that can be accepted is the one sampled at the 515th
+rising edge of ``clk`` after the first edge that samples ``rst_n`` high.
+Interface of gusty_ceq, Resets, gives the effect of each reset in full.
+
+Test access
+-----------
+
+``test_mode`` high bypasses both reset synchronizers and opens every clock
+gate. Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` while
+``scan_en`` is high. Chains 0 to 6 hold the ``clk`` registers and chain 7
+the ``ring_clk`` registers, so no chain mixes clocks and no lockup latch is
+needed. Shift runs at 25 MHz on both clocks, and every test port is budgeted
+at 20 ns in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0 to 5
+     - ``clk``
+     - 760
+   * - 6
+     - ``clk``
+     - 758
+   * - 7
+     - ``ring_clk``
+     - 462
+
+The chains hold all 5,780 functional flip-flops. The 276 spare flip-flops
+are placed after the chains are stitched and are on none.
+``make check-scan`` shifts 256 bits through every chain of the final netlist
+in simulation.
+
+The memory test runs a March C- test of all 16 macros through their own test
+ports. With ``bist_mode`` high, a rising ``bist_start`` starts it, and
+``bist_done`` rises at the 5,642nd rising edge of ``clk`` after the edge that
+first samples ``bist_start`` high. ``bist_fail`` is then high if any macro
+failed. Interface of gusty_ceq, Memory test, gives the full sequence.
 
 Spare cells
 -----------
 
-Spare groups of two NAND2, two NOR2, two inverters, a MUX2, two flip-flops and
-a buffer lie on a grid of at most 150 um over the standard-cell area, with
-their inputs tied low and the flip-flops clocked by ``clk`` and held in reset.
-A metal-only change reconnects them. ``gusty_ceq_spares.txt`` lists every
-group's cells and positions.
+Spare groups of two NAND2, two NOR2, two inverters, a MUX2, two flip-flops
+and a buffer are placed on a grid of 200 um pitch, so that a group lies
+within 150 um of every point of the standard-cell area. Their inputs are tied
+low through their own tie cells, and the flip-flops are clocked by ``clk``
+and held in reset, so every output is constant.
+
+``gusty_ceq_spares.txt`` has one line per cell with the columns ``group``,
+``instance``, ``cell``, ``x_um`` and ``y_um`` (lower left corner of the
+cell), after a title line. A metal-only change picks the group nearest the
+logic to be changed, disconnects the inputs of the cells it needs from their
+tie nets, and wires them on the existing metal layers, so that the base
+layers of the GDS stay as they are.
+
+Checks of the views
+-------------------
+
+``make check-views`` compares the views with the layout and the sign-off
+timing, and ``make signoff`` runs it after the sign-off run. Every port of
+the netlist must have one pin in the abstract on the side and layer that the
+floorplan gives it, the supply pins must be the three TopMetal1 shapes per
+rail and edge described above, the obstructions must cover Metal1 to Metal5
+over the outline, and nothing may lie on TopMetal2. The slow model's setup
+at the sample, noise and ring inputs must be no more than 25 ps (a tenth of
+the setup uncertainty) better than the sign-off timing of the same ports, and
+its delay to the equalized and ring outputs must agree with it within 25 ps
+either way. An input may read worse in the model, because the sign-off
+records only the worst path of each endpoint, which need not be the input's
+own worst path. ``clk`` and ``ring_clk`` must be clock pins with their arcs.
+In the release run the outputs agreed within 5 ps, and the inputs read from
+48 ps worse (``s_axis_sample_tvalid``) to 2 ps better.
+``make check-views-bad`` moves one sample pin to the east edge and drops one
+south ``VSS`` shape, and the check must fail on both.
+
+Open items
+----------
+
+The block is signed off. These are the limits of what was measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What stands
+   * - Metal fill and timing
+     - The fill goes into the GDS alone. Timed with the fill held at ground in a copy of the routed layout, the worst setup slack at slow falls from 0.536 ns to 0.153 ns (``func``, ``g_lane[2].u_lane.job_valid`` to ``u_engine.queue_head[2]``) and the worst hold slack at fast rises from 0.029 ns to 0.048 ns. Floating fill and the typical corner were not timed.
+   * - TopMetal2 density
+     - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
+   * - Equivalence
+     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 590 of its 21,805 compare points rest on 20,000 random cycles rather than a full proof. Scan is checked by the shift simulation.
+   * - Views read-back
+     - Only the slow model is compared with the sign-off timing. The sign-off records a path for 1 of the 4 read noise inputs and 3 of the 9 ring inputs, so the others are not compared.
+   * - Mode power
+     - The macros' share of every figure is an estimate from their typical models.
+   * - Abstract
+     - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
+   * - Mutants
+     - Seven mutants of the sign-off's mutation run survive the testbench. Each was read against the interface specification, and the reason it goes uncaught is recorded in runs, Bench, mutants and coverage.
