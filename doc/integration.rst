@@ -442,8 +442,10 @@ its delay to the equalized and ring outputs must agree with it within 25 ps
 either way. An input may read worse in the model, because the sign-off
 records only the worst path of each endpoint, which need not be the input's
 own worst path. ``clk`` and ``ring_clk`` must be clock pins with their arcs.
-In the release run the outputs agreed within 5 ps, and the inputs read from
-48 ps worse (``s_axis_sample_tvalid``) to 2 ps better.
+In the release run the outputs agreed within 5 ps. The sample and noise
+inputs read from 48 ps worse (``s_axis_sample_tvalid``) to 2 ps better, and
+the ring inputs up to 535 ps worse (``ring_in_data[7]``), against the
+18 ns budget on a 40 ns clock.
 ``make check-views-bad`` moves one sample pin to the east edge and drops one
 south ``VSS`` shape, and the check must fail on both.
 

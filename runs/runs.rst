@@ -60,3 +60,13 @@ scan swap, macros excluded.
      - TM2.c only
      - 774,380
      - Full pass with separated macros
+   * - Release 1.0
+     - 700c1ab
+     - filled GDS, views, own checks, sign-off PASS
+     - +0.536
+     - 0.00
+     - +0.029
+     - 125 edges over the adjustment, all with free tracks
+     - clean
+     - 774,380
+     - Release 1.0
