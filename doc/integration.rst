@@ -435,19 +435,50 @@ timing, and ``make signoff`` runs it after the sign-off run. Every port of
 the netlist must have one pin in the abstract on the side and layer that the
 floorplan gives it, the supply pins must be the three TopMetal1 shapes per
 rail and edge described above, the obstructions must cover Metal1 to Metal5
-over the outline, and nothing may lie on TopMetal2. The slow model's setup
-at the sample, noise and ring inputs must be no more than 25 ps (a tenth of
-the setup uncertainty) better than the sign-off timing of the same ports, and
-its delay to the equalized and ring outputs must agree with it within 25 ps
-either way. An input may read worse in the model, because the sign-off
-records only the worst path of each endpoint, which need not be the input's
-own worst path. ``clk`` and ``ring_clk`` must be clock pins with their arcs.
-In the release run the outputs agreed within 5 ps. The sample and noise
-inputs read from 48 ps worse (``s_axis_sample_tvalid``) to 2 ps better, and
-the ring inputs up to 535 ps worse (``ring_in_data[7]``), against the
-18 ns budget on a 40 ns clock.
-``make check-views-bad`` moves one sample pin to the east edge and drops one
-south ``VSS`` shape, and the check must fail on both.
+over the outline, and nothing may lie on TopMetal2. ``clk`` and ``ring_clk``
+must be clock pins with their arcs in the slow and the fast model.
+
+The timing models are compared with the sign-off timing of the same ports in
+a parent session that holds only the model: the slow model on setup, the
+fast model on hold. At the sample, noise and ring inputs a model may not read
+better than the sign-off by more than a tenth of the clock's uncertainty for
+the check (25 ps for setup, 5 ps for hold). An input may read worse in the
+model, because the sign-off records only the worst path of each endpoint,
+which need not be the input's own worst path. At the equalized and ring
+outputs the model must agree with the sign-off within the same tolerance
+either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slow model, setup (ps)
+     - Fast model, hold (ps)
+   * - Sample inputs
+     - -48 to +2
+     - -51 to -1
+   * - Noise inputs
+     - 0 (1 port compared)
+     - -124 to -1 (3 ports)
+   * - Ring inputs
+     - -535 to +2 (3 ports)
+     - -2 (1 port)
+   * - Equalized outputs
+     - -5 to -1
+     - 0 to +1
+   * - Ring outputs
+     - -5 to -3
+     - +1 to +2
+
+The table gives the model's slack minus the sign-off's, on the views and
+sign-off output of the release run. The ring inputs read up to 535 ps worse
+(``ring_in_data[7]``) against the 18 ns budget on a 40 ns clock.
+
+``make check-views-bad`` moves one sample pin to the east edge, drops one
+south ``VSS`` shape and gives the slow model in place of the fast one, which
+stands for a fast model written with the slow corner's delays. The check must
+fail on all three. With the slow model in its place, the outputs' hold slack reads
+1.3 ns to 2.0 ns better than the sign-off's.
 
 Open items
 ----------
@@ -466,7 +497,7 @@ The block is signed off. These are the limits of what was measured.
    * - Equivalence
      - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 590 of its 21,805 compare points rest on 20,000 random cycles rather than a full proof. Scan is checked by the shift simulation.
    * - Views read-back
-     - Only the slow model is compared with the sign-off timing. The sign-off records a path for 1 of the 4 read noise inputs and 3 of the 9 ring inputs, so the others are not compared.
+     - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a setup path for 1 of the 4 read noise inputs and 3 of the 9 ring inputs, and a hold path for 3 and 1 of them, so the others are not compared at that check.
    * - Mode power
      - The macros' share of every figure is an estimate from their typical models.
    * - Abstract

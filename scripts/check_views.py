@@ -24,8 +24,10 @@ RAILS = {"VDD": "POWER", "VSS": "GROUND"}
 EDGE_NAMES = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
 # An obstruction may leave a pin's own layer open this far around the pin, for the router's access.
 ACCESS_MARGIN_UM = 1.0
-# A difference under a tenth of the clock's setup uncertainty counts as agreement.
+# A difference under a tenth of the clock's uncertainty for the check counts as agreement.
 TOLERANCE_SHARE = 0.1
+# Each model is compared at its own corner: the slow one on setup, the fast one on hold.
+SIDES = {"max": {"check": "setup", "corner": "slow"}, "min": {"check": "hold", "corner": "fast"}}
 SETTINGS = ("pin_edges", "pin_hor_layer", "pin_ver_layer", "supply_pins_per_edge")
 
 
@@ -257,12 +259,13 @@ def model_cell(liberty, top):
     return pins, supplies
 
 
-def read_signoff(folder):
-    found = sorted(glob.glob(os.path.join(folder, "timing", "func", "slow*", "sta.tsv")))
+def read_signoff(folder, corner, sections):
+    found = sorted(glob.glob(os.path.join(folder, "timing", "func", f"{corner}*", "sta.tsv")))
     if len(found) != 1:
-        raise Unreadable(f"{folder}: expected one timing/func/slow*/sta.tsv, found {len(found)}")
-    record = {"path": found[0], "clocks": {}, "uncertainty": {}, "derate": {}, "drivers": {}, "loads": {},
-              "delays": defaultdict(dict), "references": {}, "ports": {}, "slack": {}, "ended": False}
+        raise Unreadable(f"{folder}: expected one timing/func/{corner}*/sta.tsv, found {len(found)}")
+    record = {"path": found[0], "clocks": {}, "uncertainty": {"max": {}, "min": {}}, "derate": {}, "drivers": {},
+              "loads": {}, "delays": defaultdict(dict), "references": {}, "ports": {},
+              "slack": {"max": {}, "min": {}}, "ended": False}
     with open(found[0]) as table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip("\n").split("\t")
@@ -272,9 +275,12 @@ def read_signoff(folder):
                 raise Unreadable(f"{found[0]}:{number}: {line.strip()[:100]} ({error})")
     if not record["ended"]:
         raise Unreadable(f"{found[0]}: the sign-off record has no end line")
-    for section in ("clocks", "derate", "ports", "slack"):
+    for section in ("clocks", "derate", "ports"):
         if not record[section]:
             raise Unreadable(f"{found[0]}: no {section} in the sign-off record")
+    for side in sections:
+        if not record["slack"][side] or not record["uncertainty"][side]:
+            raise Unreadable(f"{found[0]}: no {SIDES[side]['check']} slack or uncertainty in the sign-off record")
     return record
 
 
@@ -292,18 +298,21 @@ def take_record(record, fields):
         record["references"][(fields[1], fields[2])] = float(fields[3])
     elif kind == "port":
         record["ports"][fields[1]] = {"direction": fields[2], "meets": fields[6:]}
-    elif kind == "slack" and fields[1] == "max":
+    elif kind == "slack" and fields[1] in SIDES:
+        check = SIDES[fields[1]]["check"]
         role, at_port, slack, end, start = fields[2], fields[3] == "1", float(fields[4]), fields[5], fields[6]
-        port = end if at_port and role == "output setup" else start if role == "setup" else None
+        port = end if at_port and role == f"output {check}" else start if role == check else None
         if port is not None:
-            record["slack"][port] = min(slack, record["slack"].get(port, slack))
+            slacks = record["slack"][fields[1]]
+            slacks[port] = min(slack, slacks.get(port, slack))
     elif kind == "sdc":
         take_constraint(record, fields[1], fields[2:])
 
 
 def take_constraint(record, command, arguments):
-    if command == "set_clock_uncertainty" and arguments[0] == "-setup":
-        record["uncertainty"][arguments[2]] = float(arguments[1])
+    if command == "set_clock_uncertainty" and arguments[0] in ("-setup", "-hold"):
+        side = "max" if arguments[0] == "-setup" else "min"
+        record["uncertainty"][side][arguments[2]] = float(arguments[1])
     elif command == "set_timing_derate":
         side = arguments[0].lstrip("-")
         if len(arguments) != 2 or side not in ("early", "late"):
@@ -476,22 +485,22 @@ def group_of(port):
     return None, None
 
 
-def check_model(report, model_pins, model_supplies, ports, supply_names, signoff):
+def check_model(report, title, model_pins, model_supplies, ports, supply_names, signoff):
     for name in sorted(set(ports) ^ set(model_pins)):
         where = "netlist" if name in ports else "model"
-        report.fail(f"{name} is a port of the {where} only (netlist against timing model)")
+        report.fail(f"{name} is a port of the {where} only (netlist against the {title} model)")
     for name in sorted(set(ports) & set(model_pins)):
         if model_pins[name]["direction"] != ports[name]:
-            report.fail(f"{name} is {model_pins[name]['direction']} in the model, {ports[name]} in the netlist")
+            report.fail(f"{name} is {model_pins[name]['direction']} in the {title} model, {ports[name]} in the netlist")
     for name in sorted(set(model_supplies) ^ supply_names):
-        report.fail(f"{name} is a supply pin of only one of the model and the abstract")
+        report.fail(f"{name} is a supply pin of only one of the {title} model and the abstract")
 
     clocks = {clock["port"]: name for name, clock in signoff["clocks"].items()}
     marked = {name for name, pin in model_pins.items() if pin["clock"]}
     for name in sorted(set(clocks) - marked):
-        report.fail(f"{name} carries clock {clocks[name]} but is no clock pin in the model")
+        report.fail(f"{name} carries clock {clocks[name]} but is no clock pin in the {title} model")
     for name in sorted(marked - set(clocks)):
-        report.fail(f"{name} is a clock pin in the model but carries no clock in the sign-off")
+        report.fail(f"{name} is a clock pin in the {title} model but carries no clock in the sign-off")
 
     timed, unread, arcs = defaultdict(list), defaultdict(list), defaultdict(int)
     for name in sorted(ports):
@@ -509,7 +518,8 @@ def check_model(report, model_pins, model_supplies, ports, supply_names, signoff
             continue
         pin_arcs = model_pins.get(name, {}).get("arcs", [])
         if not meets:
-            report.check(not pin_arcs, f"{name} meets nothing inside, yet the model gives it {len(pin_arcs)} arcs")
+            report.check(not pin_arcs, f"{name} meets nothing inside, yet the {title} model gives it "
+                                       f"{len(pin_arcs)} arcs")
             unread[label].append(name)
             continue
         wanted = {("setup_rising", clock), ("hold_rising", clock)} if direction == "input" else {("rising_edge", clock)}
@@ -517,14 +527,16 @@ def check_model(report, model_pins, model_supplies, ports, supply_names, signoff
         missing = wanted - found
         stray = {related for related, _ in pin_arcs} - {clock}
         if missing:
-            report.fail(f"{name} lacks {' and '.join(sorted(kind for kind, _ in missing))} to {clock} in the model")
+            report.fail(f"{name} lacks {' and '.join(sorted(kind for kind, _ in missing))} to {clock} in the "
+                        f"{title} model")
         if stray:
-            report.fail(f"{name} has arcs to {', '.join(sorted(stray))} in the model, the sign-off clocks it by {clock}")
+            report.fail(f"{name} has arcs to {', '.join(sorted(stray))} in the {title} model, the sign-off clocks "
+                        f"it by {clock}")
         if not missing and not stray:
             arcs[label] += 1
         timed[label].append(name)
     for label, _, _ in GROUPS:
-        print(f"model arcs: {label}: {arcs[label]} of {len(timed[label])} read ports with their clock's arcs, "
+        print(f"model arcs: {title}: {label}: {arcs[label]} of {len(timed[label])} read ports with their clock's arcs, "
               f"{len(unread[label])} unread ports without arcs")
     return timed
 
@@ -546,34 +558,37 @@ def wrapper_netlist(top, ports, path):
         netlist.write("endmodule\n")
 
 
-def reference_latency(signoff, clock, reference):
+def reference_latency(signoff, clock, reference, side):
     if reference is None:
         return 0.0
     middle = signoff["references"].get((clock, reference))
     if middle is None:
         raise Unreadable(f"the sign-off record gives no latency for reference pin {reference}")
     early, late = signoff["derate"].get("early", 1.0), signoff["derate"].get("late", 1.0)
-    return middle * 2 * late / (early + late)
+    return middle * 2 * (late if side == "max" else early) / (early + late)
 
 
-def parent_session(arguments, top, ports, timed, signoff, folder):
+def parent_session(arguments, corner, top, ports, timed, signoff, folder):
+    side, liberty, cell_liberty = corner["side"], corner["liberty"], corner["cell_liberty"]
     wrapper = os.path.join(folder, "parent.v")
     wrapper_netlist(top, ports, wrapper)
-    lines = [f"read_liberty {{{os.path.abspath(arguments.cell_liberty)}}}",
-             f"read_liberty {{{os.path.abspath(arguments.liberty)}}}",
+    lines = [f"read_liberty {{{os.path.abspath(cell_liberty)}}}",
+             f"read_liberty {{{os.path.abspath(liberty)}}}",
              f"read_verilog {{{wrapper}}}", "link_design views_parent"]
 
     # clocks and on-chip variation as the sign-off applied them
+    option = "-setup" if side == "max" else "-hold"
     for name, clock in signoff["clocks"].items():
         lines.append(f"create_clock -name {name} -period {clock['period']} [get_ports {{{clock['port']}}}]")
-        if name in signoff["uncertainty"]:
-            lines.append(f"set_clock_uncertainty -setup {signoff['uncertainty'][name]} [get_clocks {name}]")
+        if name in signoff["uncertainty"][side]:
+            lines.append(f"set_clock_uncertainty {option} {signoff['uncertainty'][side][name]} [get_clocks {name}]")
     lines.append("set_propagated_clock [all_clocks]")
-    for side, factor in signoff["derate"].items():
-        lines.append(f"set_timing_derate -{side} {factor}")
+    for derate, factor in signoff["derate"].items():
+        lines.append(f"set_timing_derate -{derate} {factor}")
 
     # The budgets count from the reference register's clock arrival, which only the block knows, so each delay
-    # carries that arrival. The sign-off takes the late arrival for input and output budgets alike.
+    # carries that arrival. The sign-off takes the late arrival for setup budgets, inputs and outputs alike, and
+    # the early one for hold.
     compared = [name for names in timed.values() for name in names]
     for name in compared + [clock["port"] for clock in signoff["clocks"].values()]:
         if name in signoff["drivers"]:
@@ -581,17 +596,19 @@ def parent_session(arguments, top, ports, timed, signoff, folder):
         if name in signoff["loads"]:
             lines.append(f"set_load -pin_load {signoff['loads'][name] / 1000} [get_ports {{{name}}}]")  # fF to pF
     for name in compared:
-        value, clock, reference = signoff["delays"][name]["max"]
+        if side not in signoff["delays"][name]:
+            raise Unreadable(f"{name} has no -{side} delay in the sign-off's constraints")
+        value, clock, reference = signoff["delays"][name][side]
         if ports[name] == "input":
-            delay = value + reference_latency(signoff, clock, reference)
-            lines.append(f"set_input_delay -max -clock {clock} {delay:.6f} [get_ports {{{name}}}]")
+            delay = value + reference_latency(signoff, clock, reference, side)
+            lines.append(f"set_input_delay -{side} -clock {clock} {delay:.6f} [get_ports {{{name}}}]")
         else:
-            delay = value - reference_latency(signoff, clock, reference)
-            lines.append(f"set_output_delay -max -clock {clock} {delay:.6f} [get_ports {{{name}}}]")
+            delay = value - reference_latency(signoff, clock, reference, side)
+            lines.append(f"set_output_delay -{side} -clock {clock} {delay:.6f} [get_ports {{{name}}}]")
 
     lines.append("foreach {port side} {" + " ".join(
         f"{{{name}}} {'-from' if ports[name] == 'input' else '-to'}" for name in compared) + "} {")
-    lines.append("    set paths [find_timing_paths $side [get_ports $port] -path_delay max]")
+    lines.append(f"    set paths [find_timing_paths $side [get_ports $port] -path_delay {side}]")
     lines.append("    puts \"views\\t$port\\t[expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : {none}}]\"")
     lines.append("}")
     script = os.path.join(folder, "parent.tcl")
@@ -618,45 +635,51 @@ def parent_session(arguments, top, ports, timed, signoff, folder):
     return slacks
 
 
-def check_timing(report, arguments, top, ports, timed, signoff):
-    folder = os.path.abspath(arguments.out)
+def check_timing(report, arguments, corner, top, ports, timed, signoff):
+    side, name_of_corner = corner["side"], SIDES[corner["side"]]["corner"]
+    check = SIDES[side]["check"]
+    folder = os.path.join(os.path.abspath(arguments.out), name_of_corner)
     os.makedirs(folder, exist_ok=True)
-    slacks = parent_session(arguments, top, ports, timed, signoff, folder)
+    slacks = parent_session(arguments, corner, top, ports, timed, signoff, folder)
     with open(os.path.join(folder, "ports.tsv"), "w") as table:
         table.write("port\tgroup\tsignoff_ns\tmodel_ns\tdifference_ns\ttolerance_ns\n")
         for label, _, direction in GROUPS:
             names = timed.get(label, [])
             differences = []
             for name in names:
-                model, signed = slacks[name], signoff["slack"].get(name)
+                model, signed = slacks[name], signoff["slack"][side].get(name)
                 if model is None:
-                    report.fail(f"{name}: the model gives no path, the sign-off times it")
+                    report.fail(f"{name}: the {name_of_corner} model gives no {check} path, the sign-off times it")
                     continue
                 if signed is None:
                     continue
-                clock = signoff["delays"][name]["max"][1]
-                if clock not in signoff["uncertainty"]:
-                    raise Unreadable(f"the sign-off record gives no setup uncertainty for {clock}")
-                tolerance = TOLERANCE_SHARE * signoff["uncertainty"][clock]
+                clock = signoff["delays"][name][side][1]
+                if clock not in signoff["uncertainty"][side]:
+                    raise Unreadable(f"the sign-off record gives no {check} uncertainty for {clock}")
+                tolerance = TOLERANCE_SHARE * signoff["uncertainty"][side][clock]
                 difference = model - signed
                 differences.append((difference, name))
                 table.write(f"{name}\t{label}\t{signed:.4f}\t{model:.4f}\t{difference:+.4f}\t{tolerance:.4f}\n")
                 if difference > tolerance:
-                    report.fail(f"{name}: the model's slack is {model:.3f} ns, the sign-off's {signed:.3f} ns, "
-                                f"{difference * 1000:.0f} ps optimistic, {tolerance * 1000:.0f} ps allowed")
+                    report.fail(f"{name}: the {name_of_corner} model's {check} slack is {model:.3f} ns, the "
+                                f"sign-off's {signed:.3f} ns, {difference * 1000:.0f} ps optimistic, "
+                                f"{tolerance * 1000:.0f} ps allowed")
                 # The sign-off records each endpoint's worst path only, so an input that shares an endpoint
                 # with a worse one can show a better slack there than its own worst. Its model may read worse.
                 elif direction == "output" and -difference > tolerance:
-                    report.fail(f"{name}: the model's slack is {model:.3f} ns, the sign-off's {signed:.3f} ns, "
-                                f"{-difference * 1000:.0f} ps pessimistic, {tolerance * 1000:.0f} ps allowed")
+                    report.fail(f"{name}: the {name_of_corner} model's {check} slack is {model:.3f} ns, the "
+                                f"sign-off's {signed:.3f} ns, {-difference * 1000:.0f} ps pessimistic, "
+                                f"{tolerance * 1000:.0f} ps allowed")
             if not names:
                 continue
             if not differences:
-                report.fail(f"{label}: the sign-off names no port of this group as a path's start or end")
+                report.fail(f"{label}: the {name_of_corner} sign-off names no port of this group as a {check} "
+                            f"path's start or end")
                 continue
             high, low = max(differences), min(differences)
-            print(f"timing: {label}: {len(differences)} of {len(names)} read ports compared, model slack minus "
-                  f"sign-off slack from {low[0] * 1000:+.0f} ps ({low[1]}) to {high[0] * 1000:+.0f} ps ({high[1]})")
+            print(f"timing: {name_of_corner} {check}: {label}: {len(differences)} of {len(names)} read ports "
+                  f"compared, model slack minus sign-off slack from {low[0] * 1000:+.0f} ps ({low[1]}) to "
+                  f"{high[0] * 1000:+.0f} ps ({high[1]})")
 
 
 class Report:
@@ -678,8 +701,10 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--power-netlist")
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--cell-liberty", required=True)
+    parser.add_argument("--liberty", required=True, help="the slow model")
+    parser.add_argument("--cell-liberty", required=True, help="the cells' slow library")
+    parser.add_argument("--fast-liberty", required=True)
+    parser.add_argument("--fast-cell-liberty", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--signoff", required=True)
@@ -689,8 +714,9 @@ def main():
 
     report = Report()
     try:
-        for path in (arguments.lef, arguments.netlist, arguments.liberty, arguments.cell_liberty, arguments.settings,
-                     arguments.layout, arguments.power_netlist or arguments.netlist):
+        for path in (arguments.lef, arguments.netlist, arguments.liberty, arguments.cell_liberty,
+                     arguments.fast_liberty, arguments.fast_cell_liberty, arguments.settings, arguments.layout,
+                     arguments.power_netlist or arguments.netlist):
             if not os.path.isfile(path):
                 raise Unreadable(f"{path} is missing")
         settings = read_settings(arguments.settings)
@@ -705,15 +731,20 @@ def main():
         if arguments.top not in macros or macros[arguments.top]["size"] is None:
             raise Unreadable(f"{arguments.lef}: no macro {arguments.top} with a size")
         design = read_def(arguments.layout)
-        model_pins, model_supplies = model_cell(read_liberty(arguments.liberty), arguments.top)
-        signoff = read_signoff(arguments.signoff)
-        print(f"compared: {arguments.lef}, {arguments.netlist}, {arguments.liberty} against {arguments.layout} "
-              f"and {signoff['path']}")
+        corners = [{"side": "max", "liberty": arguments.liberty, "cell_liberty": arguments.cell_liberty},
+                   {"side": "min", "liberty": arguments.fast_liberty, "cell_liberty": arguments.fast_cell_liberty}]
+        for corner in corners:
+            corner["model"] = model_cell(read_liberty(corner["liberty"]), arguments.top)
+            corner["signoff"] = read_signoff(arguments.signoff, SIDES[corner["side"]]["corner"], [corner["side"]])
+            print(f"compared: {arguments.lef}, {arguments.netlist}, {corner['liberty']} against {arguments.layout} "
+                  f"and {corner['signoff']['path']}")
 
         supply_names = check_pins(report, macros[arguments.top], ports, supply_ports, design, settings)
         check_obstructions(report, macros[arguments.top])
-        timed = check_model(report, model_pins, model_supplies, ports, supply_names, signoff)
-        check_timing(report, arguments, arguments.top, ports, timed, signoff)
+        for corner in corners:
+            title = SIDES[corner["side"]]["corner"]
+            timed = check_model(report, title, *corner["model"], ports, supply_names, corner["signoff"])
+            check_timing(report, arguments, corner, arguments.top, ports, timed, corner["signoff"])
     except (Unreadable, OSError, subprocess.TimeoutExpired) as error:
         report.fail(f"can't be checked: {error}")
 

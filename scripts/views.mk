@@ -4,10 +4,12 @@ SIGNOFF_OUT ?= build/signoff/$(TOP)
 VIEWS_OUT ?= $(BUILD)/checks/views
 CHECK_VIEWS = python3 scripts/check_views.py --top $(TOP) --netlist $(BUILD)/$(TOP).v \
 	--power-netlist $(BUILD)/$(TOP)_power.v --liberty $(BUILD)/$(TOP)_slow.lib \
-	--cell-liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --settings flow/settings.tcl \
+	--cell-liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--fast-cell-liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib --settings flow/settings.tcl \
 	--def $(BUILD)/$(TOP).def --signoff $(SIGNOFF_OUT) --timer '$(PNR) -threads $(THREADS) -exit'
 
 # the first sample bit moved to the east edge, and the first south pin of VSS left out
+# The slow model also stands in for the fast one, as a multi-corner session would write it.
 BAD_LEF_EDIT = /^  SIZE / { width = $$2 } \
 	/^  PIN VSS$$/ { supply = 1 } \
 	/^  END VSS$$/ { supply = 0 } \
@@ -22,12 +24,15 @@ BAD_LEF_EDIT = /^  SIZE / { width = $$2 } \
 # The views and the sign-off's output are no prerequisites, because a missing one must fail the check.
 check-views:
 	mkdir -p $(VIEWS_OUT)
-	$(CHECK_VIEWS) --lef $(BUILD)/$(TOP).lef --out $(VIEWS_OUT)
+	$(CHECK_VIEWS) --lef $(BUILD)/$(TOP).lef --fast-liberty $(BUILD)/$(TOP)_fast.lib --out $(VIEWS_OUT)
 
 check-views-bad:
 	mkdir -p $(VIEWS_OUT)/bad
 	awk '$(BAD_LEF_EDIT)' $(BUILD)/$(TOP).lef > $(VIEWS_OUT)/bad/$(TOP).lef
-	$(CHECK_VIEWS) --lef $(VIEWS_OUT)/bad/$(TOP).lef --out $(VIEWS_OUT)/bad > $(VIEWS_OUT)/bad/check.log; \
+	$(CHECK_VIEWS) --lef $(VIEWS_OUT)/bad/$(TOP).lef --fast-liberty $(BUILD)/$(TOP)_slow.lib --out $(VIEWS_OUT)/bad \
+		> $(VIEWS_OUT)/bad/check.log; \
 		status=$$?; cat $(VIEWS_OUT)/bad/check.log; test $$status -ne 0
 	grep -q '^FAIL views: s_axis_sample_tdata\[0\] is on the east edge, the floorplan gives west$$' $(VIEWS_OUT)/bad/check.log
 	grep -q '^FAIL views: VSS has 2 pins on the south edge, 3 expected$$' $(VIEWS_OUT)/bad/check.log
+	grep -q '^FAIL views: m_axis_eq_tdata\[0\]: the fast model.s hold slack is .* optimistic, 5 ps allowed$$' \
+		$(VIEWS_OUT)/bad/check.log
