@@ -70,3 +70,13 @@ scan swap, macros excluded.
      - clean
      - 774,380
      - Release 1.0
+   * - Fast model in the views read-back
+     - bd90a47
+     - filled GDS, views, own checks, sign-off PASS
+     - +0.536
+     - 0.00
+     - +0.029
+     - 125 edges over the adjustment, all with free tracks
+     - clean
+     - 774,380
+     - Fast model in the views read-back

@@ -29,6 +29,11 @@ so the design is signed off. The run took 99 minutes. Its record is runs,
 Release 1.0, and `runs/signoff.csv` holds its main figures, written by
 `--record` (the record check is N/A in a recording run).
 
+Commit bd90a47 adds the fast timing model's hold to the read-back of the
+views. One `make signoff THREADS=4` from a clean checkout of that commit, in
+a new build folder, ended with the same two lines in 99 minutes, on the same
+layout and with the same figures (runs, Fast model in the views read-back).
+
 ## Targets and results
 
 Every figure comes from the release run (commit 700c1ab, run record Release
@@ -68,7 +73,8 @@ released netlist, and the integration notes (`doc/integration.rst`).
 Open, and described in the integration notes: the fill's timing effect is
 measured with the fill at ground only; the sign-off equivalence proof leaves
 590 of 21,805 compare points to random simulation; the view read-back
-compares only the slow model and only the inputs that the sign-off names; the
+compares the slow model on setup and the fast one on hold, not the typical
+one, and only the inputs that the sign-off names; the
 macros' share of the mode power figures is an estimate; seven mutants survive
 the testbench (runs, Bench, mutants and coverage).
 
