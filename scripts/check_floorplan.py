@@ -141,7 +141,9 @@ def _take(design, section, words):
         design["pins"][name] = entry
     elif section == "NETS":
         name = unescape(words[1])
-        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", text)]
+        # terminals come before the first option, routing points after it
+        terminals = text.split(" + ", 1)[0]
+        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", terminals)]
         design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", text))
     elif section == "SPECIALNETS":
         design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\w+)", text))
