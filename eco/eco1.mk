@@ -8,7 +8,7 @@ ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 ECO_SIGNOFF_OUT := $(ECO_BUILD)/signoff
 ECO_COPIED := rtl tb model tests/cases design.json
 
-.PHONY: eco1-sources eco1-model-test eco1-synth eco1-layout eco1-handoff eco1-image
+.PHONY: eco1-sources eco1-model-test eco1-synth eco1-layout eco1-handoff eco1-image eco1-sources-signoff
 
 # patched sources
 # The release sources are copied into the build folder and patched there. The copy's design description names
@@ -155,3 +155,8 @@ $(ECO_BUILD)/final_layout.png: $(ECO_BUILD)/$(TOP).def flow/final_picture.tcl
 		-exit flow/final_picture.tcl > $(ECO_BUILD)/final_picture.log 2>&1 \
 		|| { tail -20 $(ECO_BUILD)/final_picture.log; exit 1; }
 	test -s $@
+
+# sign-off checks on the patched sources
+eco1-sources-signoff: $(ECO_SRC)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j 4 \
+		--out $(ECO_BUILD)/sources_signoff
