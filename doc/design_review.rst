@@ -90,3 +90,51 @@ terms and 32-bit accumulators; SRAM read slack of about 0.65 ns at the slow
 corner with 5% OCV and a register at the macro pins; the port budgets; two
 delay cells per SRAM input for hold; utilization as the placer and the
 sign-off count it; the spare grid and decap area; the scan shift budgets.
+
+Metal-only change, ECO 1
+------------------------
+
+The change that holds the loop after reset and reads ``ID`` as version 2
+(Integration notes, ECO 1) was read the same way against the interface, the
+specification and the release 1.0 RTL and netlist before it was made. The
+proposal was restated as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - E1
+     - A ring reset alone cannot hold the loop at once. The core keeps its last set while the ring is in reset and applies the reset values at the sweep boundary that a write at the release reaches; at ``m = 0`` the windows of phases 1 to 7 end before that boundary and still update.
+     - serious
+     - The interface states it so: after a ring reset alone the hold takes effect at that boundary, and earlier windows still update.
+     - Bench run ``hold``: every phase 1 to 7 coefficient moves before the boundary after a ring reset alone, and none in the 18 frames after it; model test of the same case.
+   * - E2
+     - The core's hold copies are the wrong place for the change. After a core reset the initialization pass runs before the first copy of the ring's registers is taken, and no phase is armed before the rephase sweep, so their reset values are never used; inverters there would sit on 120 MHz paths. The pass also writes ``T = 1.0``, so coefficients compared from before a reset fail a correct design.
+     - serious
+     - Only the ring node's ``LOOP.hold`` register changes its reset value. Coefficients are compared from the end of the initialization pass.
+     - Bench run ``hold``: no tracked coefficient changes after both resets, and after a core reset alone with the ring's ``LOOP.hold`` set; sign-off equivalence of the ECO netlist with the patched RTL.
+   * - E3
+     - The ``ID`` is a constant folded into the ring node's read multiplexer, not a register. Bit 4 of the read value takes the ID select through one AOI input, and bit 5 has no ID term, so both need new logic behind the read multiplexer.
+     - serious
+     - The netlist was traced from the ``read_low`` registers back to the decode of address 0x00. A spare NAND2 takes over the AOI's data inputs for bit 4, and the AOI, its data inputs tied low, gives the inverted ID select for bit 5 (spare inverter and NAND2).
+     - Bench run ``hold`` and every run's boot read ``ID`` as 0xCE24; sign-off equivalence and gate-level simulation of the ECO netlist.
+   * - E4
+     - The scan chain runs through the ``LOOP.hold`` register, which now holds the inverted bit. A chain taken from the inverter's output would add a cell to the chain's timing and change the pattern that the tester shifts.
+     - moderate
+     - The chain stays on the register's own output, so the shifted bit is the stored, inverted one. Scan patterns of release 1.1 load and unload ``LOOP.hold`` inverted (Integration notes, ECO 1).
+     - ``make eco1-checks``: scan shift through all eight chains of the ECO netlist; sign-off ``frozen`` (clock tree and placement unchanged).
+   * - E5
+     - The router moves neighbouring wires when it routes a few nets, and the metal fill exists only in the GDS, so a comparison of layouts cannot show that the filled GDS keeps its base layers.
+     - serious
+     - Every other net is held during the ECO route, the changed layers are recorded, and an own check compares the two filled GDS files layer by layer and fails on any change below Metal1.
+     - Sign-off ``frozen`` with ``base_layers`` and the unchanged layers; ``make check-base-layers`` and its bad case.
+   * - E6
+     - A fix of the multi-mode timing script, which the clock tree, route, ECO and final stages of release 1.0 source, would change the layout that the ECO starts from.
+     - serious
+     - The script stays as it is; the cause of its slack error is recorded, and the fix waits for the next full release.
+     - Runs, Multi-mode slack error of the router; release 1.0's layout rebuilt in the ECO's ``make signoff``.

@@ -5,15 +5,17 @@ gusty_ceq is delivered as a hard block for the chip's top level. It sits
 between the channelizer on its west edge and the beamformer on its east edge,
 with the register ring on its north edge and the test ports on its south
 edge. Eight copies serve a 48-antenna, dual-polarization station. The
-figures below come from the release run (README, Targets and results) unless
-a paragraph names another run.
+figures below come from the release 1.1 run (README, Targets and results)
+unless a paragraph names another run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/gusty_ceq/``, and ``make signoff`` builds them as its first step.
-None of them is committed.
+The chip takes release 1.1, the layout of ECO 1 below. ``make eco1-handoff``
+builds its views from a clean checkout into ``build/gusty_ceq/eco1/``, after
+release 1.0's layout, whose views ``make handoff`` builds into
+``build/gusty_ceq/``. ``make signoff`` builds both as its first steps. The
+file names are the same in both folders, and none of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +428,101 @@ cell), after a title line. A metal-only change picks the group nearest the
 logic to be changed, disconnects the inputs of the cells it needs from their
 tie nets, and wires them on the existing metal layers, so that the base
 layers of the GDS stay as they are.
+
+ECO 1
+-----
+
+Release 1.1 is release 1.0 with one metal-only change. ``LOOP`` resets to
+0x0102, with ``hold`` set, so the tracking loop stays held after power-up
+until the control software has written the delays and released it, and
+``ID`` reads 0xCE24 (version 2), so software can tell the two layouts apart.
+Interface of gusty_ceq, Registers and Resets, gives the outcome of each reset.
+Every cell of release 1.0 stays where it was placed, fill and decap included.
+Five spare cells are taken from the spare map and wired on Metal1 to Metal3.
+
+The change is kept as release 1.0's sources and flow, which still build
+release 1.0's layout, with a patch and a stage on top. ``eco/`` holds the
+patch of the RTL, the testbench and the reference model, which make applies to
+a copy in ``build/gusty_ceq/eco1/src/``. The patched RTL is synthesized as the
+release was, and that netlist is the reference of the ECO's sign-off
+equivalence. ``flow/eco1.tcl`` edits release 1.0's final database, and
+release 1.0's final, extraction, view and GDS scripts then write the ECO's
+hand-off views into ``build/gusty_ceq/eco1/`` (``make eco1-handoff``). Its
+sign-off configuration is ``signoff/gusty_ceq_eco1.toml``.
+
+``LOOP.hold`` is the only register whose reset value changes. After a core
+reset the core takes the ring's ``LOOP`` before any window is armed, so the
+core's own copies of the hold bit and the configuration transfer register
+(which has no reset) stay as they are. The register
+``u_ring_node.loop_hold`` keeps the inverted bit behind one spare inverter on
+its data and one on its output, so its reset to 0 reads as ``hold`` set. The
+scan chain stays on the register's own output: release 1.1's scan patterns
+load and unload this bit inverted.
+
+The ``ID`` is a constant folded into the ring node's read multiplexer. The
+decode of address 0x00 is one net, ``_01660_``, that runs up to Metal5. It
+enters bit 4 of the read value through the B1 input of the AOI ``_30450_``,
+and bit 5 has no ID term. A spare NAND2 takes over the AOI's two data inputs,
+which leaves bit 4 without the ID term. With those inputs tied low, the AOI
+gives the inverted ID select, which a spare inverter and NAND2 OR into bit 5
+ahead of the ``read_low[5]`` load multiplexer. Bit 4 takes one gate and bit 5
+two, and the decode net is not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Lower left (um)
+     - Function
+   * - ``spare_045_inv_0``
+     - ``sg13g2_inv_1``
+     - 807.36, 1099.98
+     - Inverts the data of ``u_ring_node.loop_hold``
+   * - ``spare_045_inv_1``
+     - ``sg13g2_inv_1``
+     - 808.80, 1099.98
+     - Inverts its output onto net ``u_ring_node.loop_hold``
+   * - ``spare_037_nand2_0``
+     - ``sg13g2_nand2_1``
+     - 655.68, 956.34
+     - Bit 4 of the read value without the ID term, in place of ``_30450_``
+   * - ``spare_031_inv_0``
+     - ``sg13g2_inv_1``
+     - 517.92, 1099.98
+     - Inverts bit 5 of the read value
+   * - ``spare_031_nand2_0``
+     - ``sg13g2_nand2_1``
+     - 508.32, 1099.98
+     - Bit 5 OR the ID select, into ``read_low[5]``
+
+Each cell comes from the nearest group whose tie nets run on Metal1 to Metal3
+and that no earlier edit used. The spare map of release 1.1,
+``gusty_ceq_spares.txt``, adds a ``state`` column that marks these five
+``used``. Without them the spares are 2.85% of the instances, and the
+farthest point of the rows lies 107.2 um from a group.
+
+The stage reconnects the cells, removes the wires of the 15 nets whose pins
+changed and routes them again on Metal2 and Metal3, with Metal1 at the pins.
+For that route every other net is made special wiring, so the router leaves
+its wires where they are. Every touched net ran on Metal1 to Metal3 in release
+1.0, and the stage stops if one did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets rerouted
+     - Role
+   * - ``u_ring_node.loop_hold``, ``eco1_loop_hold_n``, ``eco1_loop_hold_d_n``, ``_27652_``
+     - Output, stored bit, inverted data and data of the hold register
+   * - ``net8382``, ``u_ring_node.delay_word[52]``, ``_02442_``
+     - Inputs and output of bit 4's term, moved from ``_30450_`` to the NAND2
+   * - ``eco1_id_select_n``
+     - Inverted ID select
+   * - ``_02457_``, ``eco1_read_bit5_n``, ``eco1_read_bit5``
+     - Bit 5 of the read value, inverted, and with the ID select
+   * - ``spare_031_low_0``, ``spare_031_low_1``, ``spare_037_low_0``, ``spare_045_low_1``
+     - Tie nets that lost the used inputs; ``spare_037_low_0`` also ties ``_30450_``'s data inputs
 
 Checks of the views
 -------------------

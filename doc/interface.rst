@@ -320,12 +320,12 @@ All registers are 16 bits wide and live in the ``ring_clk`` domain.
    * - 0x00
      - ``ID``
      - RO
-     - 0xCE14
-     - 0xCE, then version 1, then the lane count
+     - 0xCE24
+     - 0xCE, then version 2, then the lane count
    * - 0x01
      - ``LOOP``
      - RW
-     - 0x0002
+     - 0x0102
      - ``[3:0] mu`` loop-gain shift; ``[7:4] m`` integration exponent; ``[8] hold``; other bits read 0
    * - 0x02
      - ``COMMAND``
@@ -346,6 +346,12 @@ All registers are 16 bits wide and live in the ``ring_clk`` domain.
 A write of 14 or 15 to ``LOOP.m`` stores 13. The integration length is
 ``L = 8 * 2^m`` frames. ``LOOP.hold`` set keeps every tracked coefficient as
 it is, while the applied coefficients still follow the delays.
+
+``LOOP`` resets with ``hold`` set, so the loop stays held after power-up
+until the control software has written the delays and then a ``LOOP`` value
+with ``hold`` clear. Release 1.0 of the layout reads ``ID`` as 0xCE14 and
+resets ``LOOP`` to 0x0002, with ``hold`` clear. Release 1.1 (ECO 1) gives the
+values in the table.
 
 The ``STATUS`` bits come from the core clock domain through two-stage
 synchronizers, so they lag the core by up to three ``ring_clk`` cycles.
@@ -406,13 +412,13 @@ synchronizers. ``test_mode`` bypasses the synchronizers.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Core registers to their reset values, outputs low, sticky status cleared, memory test abandoned. After release the initialization pass writes ``T = A = 1.0`` to every entry (512 cycles) and the core fetches the ring registers. Beats are dropped until the pass ends (``STATUS.init_busy``); the block then waits unlocked for a frame start. With the ring registers copied during the pass, the first beat that can be accepted is the one sampled at the 515th rising edge of ``clk`` after the first edge that samples ``rst_n`` high.
+     - Core registers to their reset values, outputs low, sticky status cleared, memory test abandoned. After release the initialization pass writes ``T = A = 1.0`` to every entry (512 cycles) and the core fetches the ring registers. Beats are dropped until the pass ends (``STATUS.init_busy``); the block then waits unlocked for a frame start. With the ring registers copied during the pass, the first beat that can be accepted is the one sampled at the 515th rising edge of ``clk`` after the first edge that samples ``rst_n`` high. The core's own copy of ``LOOP`` is the ring's: with ``LOOP.hold`` set in the ring, no tracked coefficient changes after the pass until a ``LOOP`` write with ``hold`` clear has taken effect at a sweep boundary, and with it clear the loop resumes tracking once the phases are armed again after the pass.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Ring registers to their reset values and ``ring_out_valid`` low. The core keeps running and applies the reset values at the next sweep boundary, as after a write.
+     - Ring registers to their reset values and ``ring_out_valid`` low. The core keeps running with its last set. The reset values, ``LOOP.hold`` set among them, are copied as a write received at the release of the reset would be, and take effect at the sweep boundary that such a write reaches. Windows that end before that boundary still update the tracked coefficients.
    * - Both
      - the longer of the two
-     - As each alone. The core's initialization pass ends only once it holds a copy of the ring registers.
+     - As each alone. The core's initialization pass ends only once it holds a copy of the ring registers, so the loop is held from the end of the pass until a ``LOOP`` write with ``hold`` clear has taken effect at a sweep boundary.
 
 No port accepts a transfer while the logic behind it is in reset: sample and
 noise beats are dropped from the assertion of ``rst_n`` until the
