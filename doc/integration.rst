@@ -524,6 +524,37 @@ its wires where they are. Every touched net ran on Metal1 to Metal3 in release
    * - ``spare_031_low_0``, ``spare_031_low_1``, ``spare_037_low_0``, ``spare_045_low_1``
      - Tie nets that lost the used inputs; ``spare_037_low_0`` also ties ``_30450_``'s data inputs
 
+The filled GDS differs from release 1.0's on Via1, Metal2, Via2 and Metal3,
+and the metal fill of Metal2 and Metal3 is redrawn around the new wires by
+release 1.0's merge and fill. Metal1, Via3 and every layer above it, and all
+base layers are unchanged (``make check-base-layers``, and sign-off
+``frozen`` against release 1.0's final DEF with ``base_layers`` and the
+unchanged layers). The abstract equals release 1.0's byte for byte.
+
+The worst sign-off slack of every mode is the same before and after the
+change, since the change touches only ``ring_clk`` logic of the ring node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Hold, slow (ns)
+   * - ``func``, ``bist``, ``capture``
+     - +0.536 before and after
+     - +0.029 before and after
+     - +0.205 before and after
+   * - ``shift``
+     - +12.019 before and after
+     - +0.029 before and after
+     - +0.205 before and after
+
+At the register itself the setup slack at slow falls from 18.166 ns to
+17.730 ns and the hold slack at fast rises from 0.316 ns to 0.513 ns. The scan
+path from the stored bit to ``u_ring_node.delay_word[23]`` keeps 0.204 ns of
+hold at fast (0.233 ns before). Runs, ECO 1, gives the paths.
+
 Checks of the views
 -------------------
 
@@ -592,7 +623,11 @@ The block is signed off. These are the limits of what was measured.
    * - TopMetal2 density
      - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
    * - Equivalence
-     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 590 of its 21,805 compare points rest on 20,000 random cycles rather than a full proof. Scan is checked by the shift simulation.
+     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 589 of its 21,805 compare points in release 1.1 (590 in release 1.0) rest on 20,000 random cycles rather than a full proof. The ECO netlist is proved equal to the resynthesized patched RTL at every register, output and macro input. Scan is checked by the shift simulation.
+   * - Scan patterns of release 1.1
+     - ``u_ring_node.loop_hold`` holds the inverted ``LOOP.hold``, and the chain shifts the stored bit. Patterns written for release 1.0 read and load that bit inverted on release 1.1.
+   * - Stage timing reports
+     - The layout stages' own worst slacks read up to 0.13 ns better on setup and 0.07 ns better on hold than the sign-off's, because they time on the router's nominal extraction unscaled by corner (runs, Slack of the multi-mode layout sessions). Only the sign-off figures count. The fix waits for the next full release, since release 1.0's scripts build the layout that ECO 1 starts from.
    * - Views read-back
      - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a setup path for 1 of the 4 read noise inputs and 3 of the 9 ring inputs, and a hold path for 3 and 1 of them, so the others are not compared at that check.
    * - Mode power

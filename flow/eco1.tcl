@@ -273,7 +273,17 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 foreach net $held {
     $net clearSpecial
 }
+
+# route checks with every net in place
+# Antenna faults may be mended by routing alone, since a diode would change the base layers.
 detailed_route -check_only -output_drc $results/11_eco_check.rpt
+if {[file size $results/11_eco_check.rpt] > 0} {
+    error "eco: routing violations in $results/11_eco_check.rpt"
+}
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+    error "eco: $antenna_nets nets break the antenna rules"
+}
 
 # metal only
 # The router must not have cured an antenna with a diode, and nothing else may have added or removed a cell.
@@ -281,8 +291,6 @@ set end_cells [llength [$block getInsts]]
 if {$end_cells != $start_cells} {
     error "eco: $start_cells cells before the change, $end_cells after"
 }
-set antenna_nets [check_antennas]
-puts "eco: antenna violations $antenna_nets"
 
 write_db $results/11_eco.odb
 write_def $results/11_eco.def
