@@ -589,7 +589,7 @@ either way.
      - 0 (1 port compared)
      - -124 to -1 (3 ports)
    * - Ring inputs
-     - -535 to +2 (3 ports)
+     - -537 to +2 (3 ports)
      - -2 (1 port)
    * - Equalized outputs
      - -5 to -1
@@ -599,8 +599,9 @@ either way.
      - +1 to +2
 
 The table gives the model's slack minus the sign-off's, on the views and
-sign-off output of the release run. The ring inputs read up to 535 ps worse
-(``ring_in_data[7]``) against the 18 ns budget on a 40 ns clock.
+sign-off output of the release 1.1 run. Release 1.0's differ by 2 ps at
+most. The ring inputs read up to 537 ps worse (``ring_in_data[7]``) against
+the 18 ns budget on a 40 ns clock.
 
 ``make check-views-bad`` moves one sample pin to the east edge, drops one
 south ``VSS`` shape and gives the slow model in place of the fast one, which

@@ -365,6 +365,15 @@ the newest one at each sweep boundary. A changed clear toggle clears the
 sticky status bits at once. A ring reset clears no status bit: the first copy
 after it is compared with the toggle's reset value.
 
+In release 1.1 (ECO 1) ``LOOP.hold`` resets set in the ring node, and nowhere
+else. After a core reset the pass ends only once the core holds a copy, no
+phase is armed before the rephase, and the first boundary applies that copy,
+so the reset values of the core's own copy of ``LOOP`` are never used. The
+hold therefore follows the ring's ``LOOP.hold`` from the end of the pass.
+After a ring reset alone the reset values reach the core as a write received
+at the release would, and windows that end before the boundary that applies
+them still update.
+
 Status bits go to the ring domain as levels through two-stage synchronizers.
 
 Clocks, resets and modes

@@ -80,3 +80,23 @@ scan swap, macros excluded.
      - clean
      - 774,380
      - Fast model in the views read-back
+   * - Multi-mode slack of the layout sessions
+     - bd90a47 (layout)
+     - timing sessions on the final layout
+     - +0.661 in the stage session, +0.5345 with corner parasitics
+     - 0.00
+     - +0.101 in the stage session, +0.0292 with corner parasitics
+     -
+     -
+     - 774,380
+     - Slack of the multi-mode layout sessions
+   * - ECO 1, release 1.1
+     - 2b048a4
+     - ECO on the routed database, filled GDS, views, own checks on both layouts, both sign-off runs PASS
+     - +0.536
+     - 0.00
+     - +0.029
+     - 7 edges over the adjustment in the incremental route, all with free tracks
+     - clean
+     - 774,380
+     - ECO 1, release 1.1

@@ -16,3 +16,20 @@ gusty_ceq,setup_slack_ns,0.536208
 gusty_ceq,synth_cells,33802
 gusty_ceq,timed_endpoints,67740
 gusty_ceq,wire_length_um,3.59626e+06
+gusty_ceq-eco1,bench_lane_latency_cycles,7
+gusty_ceq-eco1,bench_refresh_cycles,3072
+gusty_ceq-eco1,bench_throughput_msps,480.02
+gusty_ceq-eco1,cell_area_um2,774380
+gusty_ceq-eco1,core_area_um2,4.93152e+06
+gusty_ceq-eco1,die_area_um2,5.12843e+06
+gusty_ceq-eco1,excepted_endpoints,8998
+gusty_ceq-eco1,exceptions,17
+gusty_ceq-eco1,hold_slack_ns,0.029261
+gusty_ceq-eco1,lane_latency_spread_cycles,0
+gusty_ceq-eco1,max_delays_ns,20
+gusty_ceq-eco1,period_ns,8.333
+gusty_ceq-eco1,power_mw,134.919
+gusty_ceq-eco1,setup_slack_ns,0.536208
+gusty_ceq-eco1,synth_cells,33809
+gusty_ceq-eco1,timed_endpoints,67740
+gusty_ceq-eco1,wire_length_um,3.59769e+06
