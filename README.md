@@ -40,7 +40,7 @@ so release 1.1 is signed off. Its record is runs, ECO 1, release 1.1, and
 (the record check is N/A in a recording run) beside release 1.0's, against
 which release 1.0's run passed its record check.
 
-Release 1.0's sources and scripts are unchanged, so the same checkout still
+Release 1.0's sources and layout scripts are unchanged, so the same checkout still
 builds release 1.0's layout into `build/gusty_ceq/` (`make handoff`), and
 ECO 1 starts from it. The change to the RTL, testbench and model is a patch
 in `eco/` that make applies to a copy in the build folder, and the ECO is a
