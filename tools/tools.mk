@@ -2,6 +2,8 @@
 SYNTH := gatesyn
 PNR := laypnr
 EQUIV := eqcheck
+SIMULATOR := poppy
+TOOL_PROGRAMS := $(SYNTH) $(PNR) $(EQUIV) $(SIMULATOR)
 THREADS ?= 4
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
