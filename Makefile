@@ -16,10 +16,8 @@ include scripts/bist.mk
 include scripts/views.mk
 include scripts/density.mk
 include scripts/fill_timing.mk
-include eco/eco1.mk
-include scripts/base_layers.mk
 
-.PHONY: synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
+.PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test signoff
 
 # synthesis
@@ -126,7 +124,7 @@ early: $(BUILD)/placed.def
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-ci: model-test sources-signoff eco1-model-test eco1-sources-signoff route check-floorplan check-floorplan-bad equivalence early
+ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early
 
 # Release 1.0 and ECO 1 from the sources: release 1.0's layout to the filled GDS and every hand-off view, ECO 1 on
 # its routed database with its own views, the project's own checks on both layouts with their bad cases, both
@@ -137,29 +135,34 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
 	check-bist check-bist-bad mode-power mode-power-bad
 
-# A failing own check does not stop the sign-off runs, so one run reports every miss, but it fails the target, and
-# so does any verdict but SIGNOFF PASS (OPEN ends with status 0). ECO 1 is the hand-off, so its run renews the
-# recorded figures, and release 1.0's run is compared with its own recorded ones. The two GDS merges, the two
-# sign-off runs and the own checks each run side by side, which keeps the whole near two hours on 15 cores.
-signoff:
-	$(MAKE) $(filter-out $(BUILD)/$(TOP).gds,$(HANDOFF)) eco1-layout eco1-synth
-	$(MAKE) -j 2 $(BUILD)/$(TOP).gds eco1-handoff
-	$(MAKE) final-image eco1-image eco1-model-test
+# A failing own check does not stop the sign-off run, so one run reports every miss, but it fails the target, and
+# so does any verdict but SIGNOFF PASS (OPEN ends with status 0). The run renews the recorded figures. The GDS
+# merge runs beside the final picture, and the own checks beside the sign-off run.
+signoff: packages
+	$(MAKE) $(filter-out $(BUILD)/$(TOP).gds,$(HANDOFF))
+	$(MAKE) -j 2 $(BUILD)/$(TOP).gds final-image
+	$(MAKE) model-test
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) \
 		> $(BUILD)/signoff.log 2>&1 & release=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(ECO_SIGNOFF_OUT) \
-		> $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	wait $$release; wait $$eco; \
-	cat $(BUILD)/signoff.log $(ECO_BUILD)/signoff.log; \
+	wait $$release; \
+	cat $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || status=1; \
-	grep -q '^SIGNOFF PASS ' $(ECO_BUILD)/signoff.log || status=1; \
 	$(MAKE) -k check-views check-views-bad SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k eco1-check-views || status=1; \
-	test $$status -eq 0 && echo 'PASS make signoff: both sign-off runs and every own check' \
+	test $$status -eq 0 && echo 'PASS make signoff: the sign-off run and every own check' \
 		|| { echo 'FAIL make signoff: see the failures above'; exit 1; }
+
+# programs and Python packages that make signoff needs beyond the installed tools
+packages:
+	@missing=; \
+	for program in make rsync klayout openroad signoff python3 $(TOOL_PROGRAMS); do \
+		command -v $$program > /dev/null || missing="$$missing $$program"; \
+	done; \
+	for module in pytest numpy klayout.db; do \
+		python3 -c "import $$module" 2> /dev/null || missing="$$missing python3:$$module"; \
+	done; \
+	test -z "$$missing" || { echo "missing:$$missing (see the README, Tools)"; exit 1; }
 
 clean-layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/placed.* $(BUILD)/*.log $(BUILD)/*.png

@@ -42,9 +42,9 @@
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=integration",
-      "+test=bist",
-      "+test=ring",
-      "+test=loop_gain"
+      "+test=ring,bist",
+      "+test=loop_gain",
+      "+test=hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ ONE = 0x4000
 LATENCY = 7
 EITHER_CYCLES = 96
 NOISE_DEPTH = 8
+VERSION = 2
 
 UPDATE = "update"
 REPHASE = "rephase"
@@ -113,6 +114,10 @@ class Config:
         return Config(self.mu, self.m, self.hold, tuple(delays))
 
 
+# the ring node resets LOOP to 0x0102, so the loop is held until a write clears the hold
+RING_RESET = Config(hold=True)
+
+
 @dataclass
 class Status:
     frame_error: bool = False
@@ -134,11 +139,12 @@ class CeqModel:
         if lanes not in (3, 4):
             raise ValueError("lanes must be 3 or 4")
         self.lanes = lanes
+        self.identity = 0xCE00 | VERSION << 4 | lanes
         self.sweep = 8 if lanes == 4 else 6
         self.target = self.sweep * 256
         self.frame_modulus = self.sweep << 13
         self.slots = [self._slots(beat) for beat in range(FRAME_BEATS)]
-        self.ring_copy = config or Config()
+        self.ring_copy = config or RING_RESET
         self.status = Status()
         self.jobs = []
         self.reset()
@@ -173,7 +179,7 @@ class CeqModel:
         self.ring_copy = config
 
     def ring_reset(self):
-        self.ring_copy = Config()
+        self.ring_copy = RING_RESET
 
     def clear_status(self):
         self.status.frame_error = False
