@@ -139,7 +139,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 # so does any verdict but SIGNOFF PASS (OPEN ends with status 0). The run renews the recorded figures. The GDS
 # merge runs beside the final picture, and the own checks beside the sign-off run.
 signoff: packages
-	$(MAKE) $(filter-out $(BUILD)/$(TOP).gds,$(HANDOFF))
+	$(MAKE) $(filter-out $(BUILD)/$(TOP).gds,$(HANDOFF)) final-timing
 	$(MAKE) -j 2 $(BUILD)/$(TOP).gds final-image
 	$(MAKE) model-test
 	status=0; \

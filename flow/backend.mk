@@ -1,6 +1,6 @@
 # Included by the top Makefile after tools/tools.mk, which gives BUILD, FLOW_SDC, THREADS and layout_stage.
 
-BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl $(wildcard constraints/*.sdc)
+BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl flow/test_enables.tcl $(wildcard constraints/*.sdc)
 KLAYOUT ?= klayout
 VIEW_CORNERS := slow typ fast
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -8,7 +8,7 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: spares cts detail-route eco final views gds backend handoff final-image backend-checks backend-checks-fail FORCE
+.PHONY: spares cts detail-route eco final final-timing views gds backend handoff final-image backend-checks backend-checks-fail FORCE
 
 spares: $(BUILD)/8_spares.odb
 cts: $(BUILD)/9_cts.odb
@@ -56,11 +56,27 @@ $(BUILD)/10_route.sum: $(BUILD)/9_cts.odb flow/detail_route.tcl $(BACKEND_SETTIN
 $(BUILD)/10_route.odb: $(BUILD)/10_route.sum
 	$(call layout_stage,flow/detail_route.tcl,$(BUILD)/10_route.log)
 
-$(BUILD)/11_eco.sum: $(BUILD)/10_route.odb flow/eco.tcl $(BACKEND_SETTINGS) FORCE
+# Parasitics at each corner, extracted by the open extractor, since the router's own extraction gave about 5% more
+# capacitance than the sign-off timing reads and cannot be scaled by corner (tools/README.rst).
+# $(call extract,layout name,parasitics name,log)
+define extract
+	EXTRACT_LAYOUT=$(1) EXTRACT_PARASITICS=$(2) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) \
+		openroad -threads $(THREADS) -no_init -exit flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+$(BUILD)/10_extract.sum: $(BUILD)/10_route.odb flow/extract.tcl flow/settings.tcl FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/10_route_slow.spef $(BUILD)/10_route_fast.spef &: $(BUILD)/10_extract.sum
+	$(call extract,10_route,10_route,$(BUILD)/10_extract.log)
+
+# the last repairs, timed on the routed layout's corner parasitics
+$(BUILD)/11_eco.sum: $(BUILD)/10_route.odb $(BUILD)/10_route_slow.spef $(BUILD)/10_route_fast.spef flow/eco.tcl \
+	$(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.sum
-	$(call layout_stage,flow/eco.tcl,$(BUILD)/11_eco.log)
+	FLOW_CORNER_SPEF=$(BUILD)/10_route $(call layout_stage,flow/eco.tcl,$(BUILD)/11_eco.log)
 
 # hand-off views
 $(BUILD)/12_final.sum: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_SETTINGS) FORCE
@@ -70,14 +86,21 @@ $(BUILD)/$(TOP).def $(BUILD)/$(TOP).v $(BUILD)/$(TOP)_power.v $(BUILD)/$(TOP).le
 $(foreach mode,$(MODES),$(BUILD)/$(TOP)_$(mode).sdc) $(BUILD)/$(TOP)_spares.txt &: $(BUILD)/12_final.sum
 	$(call layout_stage,flow/finish.tcl,$(BUILD)/12_final.log)
 
-# Parasitics at each corner, extracted by the open extractor, since the router's own extraction gave about 5% more
-# capacitance than the sign-off timing reads (tools/README.rst).
 $(BUILD)/13_extract.sum: $(BUILD)/$(TOP).def flow/extract.tcl flow/settings.tcl FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).spef) &: $(BUILD)/13_extract.sum
-	FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) openroad -threads $(THREADS) -no_init -exit flow/extract.tcl \
-		> $(BUILD)/13_extract.log 2>&1 || { tail -20 $(BUILD)/13_extract.log; exit 1; }
+	$(call extract,$(TOP),$(TOP),$(BUILD)/13_extract.log)
+
+# final timing of every mode and corner on the hand-off parasitics
+final-timing: $(BUILD)/13_timing.rpt
+
+$(BUILD)/13_timing.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef flow/final_timing.tcl \
+	$(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/13_timing.rpt: $(BUILD)/13_timing.sum
+	FLOW_CORNER_SPEF=$(BUILD)/$(TOP) $(call layout_stage,flow/final_timing.tcl,$(BUILD)/13_timing.log)
 
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP)_%.spef $(BUILD)/11_eco.odb flow/views.tcl constraints/func.sdc
 	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)
@@ -101,6 +124,7 @@ $(BUILD)/final_layout.png: $(BUILD)/$(TOP).def flow/final_picture.tcl
 backend-checks: $(BUILD)/$(TOP).def $(BUILD)/spare_map.txt $(BUILD)/$(TOP).gds
 	python3 scripts/check_decap.py --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS)
 	python3 scripts/check_spares.py --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS) --map $(BUILD)/spare_map.txt
+	python3 scripts/check_spare_clock.py --netlist $(BUILD)/$(TOP).v --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS)
 	$(KLAYOUT) -zz -r scripts/check_topmetal2.py -rd gds=$(BUILD)/$(TOP).gds
 
 # each own check seen failing on its bad case
@@ -108,4 +132,7 @@ backend-checks-fail:
 	! python3 scripts/check_decap.py --def tests/cases/decap_short/layout.def --lef $(CELL_LEFS)
 	! python3 scripts/check_spares.py --def tests/cases/spares_far/layout.def --lef $(CELL_LEFS) \
 		--map tests/cases/spares_far/spare_map.txt
+	! python3 scripts/check_spare_clock.py --netlist $(BUILD)/$(TOP).v --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS) \
+		--free-clock spare_000_flop_1 > $(BUILD)/spare_clock_bad.log
+	grep -q '^FAIL spare clock (netlist): spare_000_flop_1 clocked from ' $(BUILD)/spare_clock_bad.log
 	! $(KLAYOUT) -zz -r scripts/check_topmetal2.py -rd gds=tests/cases/topmetal2/layout.gds.txt

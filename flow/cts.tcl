@@ -17,10 +17,8 @@ report_cts
 
 # The SDCs are read again once the tree stands, so that port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
-}
 estimate_parasitics -placement
+read_mode_constraints
 
 # setup and hold repair
 # The hold margin covers the gap between these estimates and sign-off's extracted wires, which is widest at the

@@ -9,10 +9,11 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
-# timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/11_eco_before.spef
-read_spef $results/11_eco_before.spef
+# timing on the routed layout's corner parasitics
+foreach scene [get_scenes] {
+    puts "eco before: [get_name $scene]"
+    report_checks -scenes [get_name $scene] -path_delay min_max -format end -group_path_count 3
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -53,16 +54,4 @@ check_placement -verbose
 write_db $results/11_eco.odb
 write_def $results/11_eco.def
 
-# timing after the change
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/11_eco.spef
-read_spef $results/11_eco.spef
-foreach scene [get_scenes] {
-    puts "eco: [get_name $scene]"
-    report_checks -scenes [get_name $scene] -path_delay min_max -format end -group_path_count 3
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# The timing after the change is reported by the final timing stage, on the open extractor's corner parasitics.

@@ -30,21 +30,3 @@ foreach inst [$block getInsts] {
     }
 }
 close $file
-
-# parasitics for the stage's own report
-# The hand-off parasitics come from the extraction stage, which matches the sign-off timing.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/12_final.spef
-read_spef $results/12_final.spef
-
-foreach scene [get_scenes] {
-    puts "final: [get_name $scene]"
-    report_checks -scenes [get_name $scene] -path_delay min_max -format end -group_path_count 3
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_clock_skew
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area

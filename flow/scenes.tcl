@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/test_enables.tcl
 
 # libraries by corner
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -10,6 +11,17 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $results/$previous.odb
 
+# corner parasitics
+# A stage on a routed layout times each corner on the open extractor's file of that corner, whose capacitance is
+# scaled as sign-off scales it. The router's own extraction is nominal and would serve every scene alike.
+set corners {slow fast}
+set corner_parasitics [info exists ::env(FLOW_CORNER_SPEF)]
+if {$corner_parasitics} {
+    foreach corner $corners {
+        read_spef -name $corner $::env(FLOW_CORNER_SPEF)_$corner.spef
+    }
+}
+
 # every mode at both corners
 # Scan shift is timed as a mode of its own, so that the chains get hold repair.
 set modes {func bist shift capture}
@@ -17,7 +29,22 @@ foreach mode $modes {
     read_sdc -mode $mode constraints/$mode.sdc
 }
 foreach mode $modes {
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    foreach corner $corners {
+        set scene_options [list -mode $mode -liberty [set ${corner}_libs]]
+        if {$corner_parasitics} {
+            lappend scene_options -spef $corner
+        }
+        define_scene ${mode}_$corner {*}$scene_options
+    }
 }
 source $platform_dir/setRC.tcl
+
+# The constraints are read again once the scenes and their parasitics stand, so that port delays count from the
+# registers' mean clock arrival with those wires.
+proc read_mode_constraints {} {
+    foreach mode $::modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    free_gate_test_enables {shift capture}
+}
+read_mode_constraints
