@@ -14,11 +14,13 @@ set spare_cells {
     inv_0   sg13g2_inv_1
     inv_1   sg13g2_inv_1
     mux2    sg13g2_mux2_1
+    clock_gate sg13g2_slgcp_1
     flop_0  sg13g2_dfrbpq_1
     flop_1  sg13g2_dfrbpq_1
     buf     sg13g2_buf_1
 }
 set spare_clock clk
+set test_enable_port test_mode
 set spare_pitch 200.0
 set spare_reach 150.0
 set tie_fanout 8
@@ -127,13 +129,14 @@ foreach {role master_name} $spare_cells {
     set master [$db findMaster $master_name]
     incr group_width [$master getWidth]
     foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne "CLK"} {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ni {CLK SCE}} {
             incr load_count
         }
     }
 }
 incr group_width [expr {($load_count + $tie_fanout - 1) / $tie_fanout * [$tielo getWidth]}]
 set clock_net [[$block findBTerm $spare_clock] getNet]
+set test_enable_net [[$block findBTerm $test_enable_port] getNet]
 set group_index 0
 set map {}
 set kept {}
@@ -143,6 +146,8 @@ foreach anchor $anchors {
     incr group_index
     set offset [expr {-$group_width / 2}]
     set loads {}
+    set gated_net [odb::dbNet_create $block ${group}_clock]
+    $gated_net setSigType CLOCK
     foreach {role master_name} $spare_cells {
         set master [$db findMaster $master_name]
         set inst [odb::dbInst_create $block $master ${group}_$role]
@@ -153,15 +158,26 @@ foreach anchor $anchors {
             if {[$mterm getIoType] ne "INPUT"} {
                 continue
             }
-            # the clock pin is of type CLOCK, the others SIGNAL
-            if {[$mterm getName] eq "CLK"} {
+            # The flip-flops are clocked through the group's gate, whose enable is tied low and whose test enable
+            # is test_mode, so that they stand still in function and are clocked in the test modes. An ECO that
+            # takes one drives the enable from a net that is high in operation.
+            if {[$mterm getName] eq "CLK" && [string match flop* $role]} {
+                [$inst findITerm CLK] connect $gated_net
+            } elseif {[$mterm getName] eq "CLK"} {
                 [$inst findITerm CLK] connect $clock_net
+            } elseif {[$mterm getName] eq "SCE"} {
+                [$inst findITerm SCE] connect $test_enable_net
             } elseif {[$mterm getSigType] eq "SIGNAL"} {
                 lappend loads [$inst findITerm [$mterm getName]]
             }
         }
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getName] eq "GCLK"} {
+                [$inst findITerm GCLK] connect $gated_net
+            }
+        }
         dict lappend map $group $inst
-        if {![string match flop* $role]} {
+        if {$role ni {clock_gate flop_0 flop_1}} {
             lappend kept $inst
         }
     }
@@ -186,8 +202,8 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Gates and ties are kept as they stand. The flip-flops stay free, because the tree builder stops on a sink
-# under dont_touch.
+# Logic gates and ties are kept as they stand. The flip-flops and their clock gate stay free, because the tree
+# builder stops on a sink under dont_touch, and the gate's branch must be part of the balanced tree.
 foreach inst $kept {
     set_dont_touch [$inst getName]
     $inst setPlacementStatus FIRM
