@@ -40,6 +40,10 @@ reason = "scan chains are stitched in layout; the RTL declares the ports and tie
 [power]
 workload = "test=workload"
 
+[[goal]]
+figure = "power_mw"            # release 2.0's power recovery, from 134.9 mW in release 1.1
+max = 127.0
+
 [[allow]]
 what = "unread_input"
 names = ["s_axis_noise_tdata"]
