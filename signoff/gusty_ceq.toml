@@ -80,3 +80,18 @@ reason = "ring reset, asserted asynchronously and released through its synchroni
 scheme = "qualified"
 from = ["u_config_cdc.transfer_mu", "u_config_cdc.transfer_m", "u_config_cdc.transfer_hold", "u_config_cdc.transfer_delay", "u_config_cdc.transfer_toggle", "u_config_cdc.transfer_fresh"]
 reason = "the transfer register changes only while the acknowledge is low, and the core takes it once the acknowledge has passed its synchronizer and one more stage"
+
+[[extra_bench]]
+top = "gusty_ceq_gate_tb"
+files = ["tb/ceq_ref_pkg.sv", "tb/gusty_ceq_gate_tb.sv"]
+plusargs = [
+  "+test=boundary",
+  "+test=sweep",
+  "+test=gaps +seed=2",
+  "+test=framing +seed=4",
+  "+test=reset_core +seed=5",
+  "+test=reset_both +seed=7",
+  "+test=reset_ring +seed=3",
+  "+test=bist +seed=6",
+  "+test=ring_regs",
+]
