@@ -3,6 +3,7 @@ module ceq_aligner #(
 ) (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode,
     input  logic                init_busy,
     input  logic                bist_active,
 
@@ -361,29 +362,51 @@ module ceq_aligner #(
         end
     end
 
+    // Registers that change only at a frame start are clocked only in a cycle that carries tvalid and tuser, and
+    // while the reset is asserted, so that a simulation starting in reset applies it. The enables come straight
+    // from the ports, because the full frame start and the apply decision arrive too late for a gate, and
+    // frame_start and apply still select the load.
+    logic frame_clk;
+    logic boundary_clk;
+
+    ceq_clock_gate u_gate_frame (
+        .clk         (clk),
+        .enable      ((sample_tvalid && sample_tuser) || !rst_n),
+        .test_enable (test_mode),
+        .gclk        (frame_clk)
+    );
+
+    ceq_clock_gate u_gate_boundary (
+        .clk         (clk),
+        .enable      ((sample_tvalid && sample_tuser && sweep_start) || !rst_n),
+        .test_enable (test_mode),
+        .gclk        (boundary_clk)
+    );
+
     // frame number, kept as frame in sweep and sweep count
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_in_sweep_q <= '0;
-            sweep_q <= '0;
             fresh_q <= 1'b1;
         end else if (!active) begin
             fresh_q <= 1'b1;
         end else if (frame_start) begin
+            fresh_q <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_in_sweep_q <= '0;
+            sweep_q <= '0;
+        end else if (frame_start) begin
             frame_in_sweep_q <= next_frame_in_sweep;
             sweep_q <= next_sweep;
-            fresh_q <= 1'b0;
         end
     end
 
     // configuration applied at sweep boundaries
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mu_q <= 4'd2;
-            m_q <= '0;
-            hold_q <= 1'b0;
-            delay_q <= '0;
-            tag_q <= 1'b0;
             load_due_q <= 1'b1;
             load <= 1'b0;
         end else begin
@@ -391,13 +414,24 @@ module ceq_aligner #(
             if (!active) begin
                 load_due_q <= 1'b1;
             end else if (apply) begin
-                mu_q <= cfg_mu;
-                m_q <= cfg_m;
-                hold_q <= cfg_hold;
-                delay_q <= cfg_delay;
-                tag_q <= !tag_q;
                 load_due_q <= 1'b0;
             end
+        end
+    end
+
+    always_ff @(posedge boundary_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mu_q <= 4'd2;
+            m_q <= '0;
+            hold_q <= 1'b0;
+            delay_q <= '0;
+            tag_q <= 1'b0;
+        end else if (apply) begin
+            mu_q <= cfg_mu;
+            m_q <= cfg_m;
+            hold_q <= cfg_hold;
+            delay_q <= cfg_delay;
+            tag_q <= !tag_q;
         end
     end
 
@@ -408,7 +442,7 @@ module ceq_aligner #(
     assign load_delay = delay_q;
 
     // window flags of the current frame
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge frame_clk or negedge rst_n) begin
         if (!rst_n) begin
             first_q <= '0;
             last_q <= '0;

@@ -1,6 +1,7 @@
 module ceq_config_cdc (
     input  logic           ring_clk,
     input  logic           ring_rst_n,
+    input  logic           test_mode,
     input  logic [3:0]     loop_mu,
     input  logic [3:0]     loop_m,
     input  logic           loop_hold,
@@ -63,15 +64,22 @@ module ceq_config_cdc (
 
     // transfer register
     // keep it out of the ring reset, because a reset during a copy must leave the core the old set whole
-    always_ff @(posedge ring_clk) begin
-        if (load) begin
-            transfer_mu <= loop_mu;
-            transfer_m <= loop_m;
-            transfer_hold <= loop_hold;
-            transfer_delay <= delay;
-            transfer_toggle <= clear_toggle;
-            transfer_fresh <= fresh;
-        end
+    logic transfer_clk;
+
+    ceq_clock_gate u_gate_transfer (
+        .clk         (ring_clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gclk        (transfer_clk)
+    );
+
+    always_ff @(posedge transfer_clk) begin
+        transfer_mu <= loop_mu;
+        transfer_m <= loop_m;
+        transfer_hold <= loop_hold;
+        transfer_delay <= delay;
+        transfer_toggle <= clear_toggle;
+        transfer_fresh <= fresh;
     end
 
     // core side
@@ -120,25 +128,39 @@ module ceq_config_cdc (
     // configuration copy
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_valid <= 1'b0;
             cfg_new <= 1'b0;
             clear_pulse <= 1'b0;
+        end else begin
+            cfg_new <= capture;
+            clear_pulse <= capture && cfg_valid && clear_change;
+        end
+    end
+
+    // clocked on a capture, and while the reset is asserted so that a simulation starting in reset applies it
+    logic cfg_clk;
+
+    ceq_clock_gate u_gate_cfg (
+        .clk         (clk),
+        .enable      (capture || !rst_n),
+        .test_enable (test_mode),
+        .gclk        (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_valid <= 1'b0;
             cfg_mu <= 4'd2;
             cfg_m <= 4'd0;
             cfg_hold <= 1'b0;
             cfg_delay <= '0;
             cfg_toggle <= 1'b0;
         end else begin
-            cfg_new <= capture;
-            clear_pulse <= capture && cfg_valid && clear_change;
-            if (capture) begin
-                cfg_valid <= 1'b1;
-                cfg_mu <= transfer_mu;
-                cfg_m <= transfer_m;
-                cfg_hold <= transfer_hold;
-                cfg_delay <= transfer_delay;
-                cfg_toggle <= transfer_toggle;
-            end
+            cfg_valid <= 1'b1;
+            cfg_mu <= transfer_mu;
+            cfg_m <= transfer_m;
+            cfg_hold <= transfer_hold;
+            cfg_delay <= transfer_delay;
+            cfg_toggle <= transfer_toggle;
         end
     end
 

@@ -17,6 +17,7 @@ module ceq_engine #(
     input  logic                cfg_hold,
     input  logic [191:0]        cfg_delay,
 
+    input  logic [LANES-1:0]    job_next,
     input  logic [LANES-1:0]    job_valid,
     input  logic [LANES-1:0]    job_rephase,
     input  logic [LANES-1:0]    job_tag,
@@ -96,23 +97,36 @@ module ceq_engine #(
     // initialization pass
     logic       init_run;
     logic [8:0] init_count;
+    logic       init_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            init_run   <= 1'b1;
-            init_count <= '0;
-            init_busy  <= 1'b1;
+            init_run  <= 1'b1;
+            init_busy <= 1'b1;
         end else begin
             if (start_init) begin
-                init_run   <= 1'b1;
-                init_count <= '0;
-            end else if (init_run) begin
-                init_count <= init_count + 9'd1;
-                if (init_count == 9'd511) begin
-                    init_run <= 1'b0;
-                end
+                init_run <= 1'b1;
+            end else if (init_run && (init_count == 9'd511)) begin
+                init_run <= 1'b0;
             end
             init_busy <= start_init || init_run || !cfg_valid;
+        end
+    end
+
+    ceq_clock_gate u_gate_init (
+        .clk         (clk),
+        .enable      (start_init || init_run || !rst_n),
+        .test_enable (test_mode),
+        .gclk        (init_clk)
+    );
+
+    always_ff @(posedge init_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_count <= '0;
+        end else if (start_init) begin
+            init_count <= '0;
+        end else begin
+            init_count <= init_count + 9'd1;
         end
     end
 
@@ -175,6 +189,10 @@ module ceq_engine #(
                     || (pop && (queue_count == 2'd2));
     assign load_tail = accept && (((queue_count == 2'd1) && !pop) || ((queue_count == 2'd2) && pop));
 
+    logic [1:0] queue_count_next;
+
+    assign queue_count_next = bist_active ? 2'd0 : (queue_count + {1'b0, accept} - {1'b0, pop});
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase          <= 1'b0;
@@ -183,18 +201,39 @@ module ceq_engine #(
         end else begin
             phase          <= !phase;
             queue_overflow <= push && !accept;
-            if (bist_active) begin
-                queue_count <= '0;
-            end else begin
-                queue_count <= queue_count + {1'b0, accept} - {1'b0, pop};
-            end
+            queue_count    <= queue_count_next;
         end
     end
 
+    // queue_head ends the worst setup path and stays on the free clock
     always_ff @(posedge clk) begin
         if (load_head) begin
             queue_head <= (queue_count == 2'd2) ? queue_tail : in_entry;
         end
+    end
+
+    // The tail loads only when a job arrives behind a waiting one, which the lanes announce a cycle ahead. Its
+    // clock is enabled from a register on that forecast, because the intake decode is too late for a gate. The
+    // forecast can only be wider than load_tail, which still selects the load.
+    logic tail_due;
+    logic tail_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tail_due <= 1'b0;
+        end else begin
+            tail_due <= (|job_next) && ((queue_count_next == 2'd2) || ((queue_count_next == 2'd1) && phase));
+        end
+    end
+
+    ceq_clock_gate u_gate_tail (
+        .clk         (clk),
+        .enable      (tail_due),
+        .test_enable (test_mode),
+        .gclk        (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
         if (load_tail) begin
             queue_tail <= in_entry;
         end

@@ -1,6 +1,7 @@
 module ceq_lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        bist_active,
 
     input  logic        in_valid,
@@ -21,6 +22,7 @@ module ceq_lane (
     output logic [1:0]  out_group,
     output logic [23:0] out_y,
 
+    output logic        job_next,
     output logic        job_valid,
     output logic        job_rephase,
     output logic        job_tag,
@@ -288,6 +290,9 @@ module ceq_lane (
         end
     end
 
+    // a hand-over one cycle ahead, for the engine's queue clock
+    assign job_next = handover_s7;
+
     // sum at stage 8, the first frame of a window takes the term alone
     logic [31:0] term_re;
     logic [31:0] term_im;
@@ -329,6 +334,7 @@ module ceq_lane (
     // macros
     ceq_sram_tp512x32 u_applied (
         .clk         (clk),
+        .test_mode   (test_mode),
         .a_men       (app_read),
         .a_wen       (1'b0),
         .a_ren       (app_read),
@@ -356,6 +362,7 @@ module ceq_lane (
 
     ceq_sram_tp512x32 u_accumulator_re (
         .clk         (clk),
+        .test_mode   (test_mode),
         .a_men       (acc_read),
         .a_wen       (1'b0),
         .a_ren       (acc_read),
@@ -383,6 +390,7 @@ module ceq_lane (
 
     ceq_sram_tp512x32 u_accumulator_im (
         .clk         (clk),
+        .test_mode   (test_mode),
         .a_men       (acc_read),
         .a_wen       (1'b0),
         .a_ren       (acc_read),
@@ -410,6 +418,7 @@ module ceq_lane (
 
     ceq_sram_sp512x32 u_tracked (
         .clk       (clk),
+        .test_mode (test_mode),
         .men       (trk_men),
         .wen       (trk_wen),
         .ren       (trk_ren),

@@ -3,6 +3,7 @@ module ceq_ring_node #(
 ) (
     input  logic                ring_clk,
     input  logic                ring_rst_n,
+    input  logic                test_mode,
     input  logic [7:0]          ring_in_data,
     input  logic                ring_in_valid,
     output logic [7:0]          ring_out_data,
@@ -96,75 +97,141 @@ module ceq_ring_node #(
     end
 
     // byte handling
+    // Each register is clocked only on the bytes that can load it, and while the reset is asserted. A simulation
+    // that starts in reset sees no falling edge on it and applies it only on a clock edge.
+    logic in_reset;
+    logic take_clk;
+    logic address_clk;
+    logic data_clk;
+
+    assign in_reset = !ring_rst_n;
+
+    ceq_clock_gate u_gate_take (
+        .clk         (ring_clk),
+        .enable      (take || in_reset),
+        .test_enable (test_mode),
+        .gclk        (take_clk)
+    );
+
+    ceq_clock_gate u_gate_address (
+        .clk         (ring_clk),
+        .enable      ((take && (byte_index == 2'd1)) || in_reset),
+        .test_enable (test_mode),
+        .gclk        (address_clk)
+    );
+
+    ceq_clock_gate u_gate_data (
+        .clk         (ring_clk),
+        .enable      ((take && (byte_index == 2'd2)) || in_reset),
+        .test_enable (test_mode),
+        .gclk        (data_clk)
+    );
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             ring_out_valid <= 1'b0;
+        end else begin
+            ring_out_valid <= take;
+        end
+    end
+
+    always_ff @(posedge take_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             ring_out_data <= 8'h00;
             local_read <= 1'b0;
             local_write <= 1'b0;
+        end else begin
+            case (byte_index)
+                2'd0: begin
+                    local_read <= here && (op == OP_READ);
+                    local_write <= here && (op == OP_WRITE);
+                    if (here) begin
+                        ring_out_data <= RESPONSE;
+                    end else if (addressed) begin
+                        ring_out_data <= {op, hop - 6'd1};
+                    end else begin
+                        ring_out_data <= ring_in_data;
+                    end
+                end
+                2'd1: begin
+                    ring_out_data <= ring_in_data;
+                end
+                2'd2: begin
+                    ring_out_data <= local_read ? read_value[15:8] : ring_in_data;
+                end
+                default: begin
+                    ring_out_data <= local_read ? read_low : ring_in_data;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge address_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             address <= 8'h00;
+        end else begin
+            address <= ring_in_data;
+        end
+    end
+
+    always_ff @(posedge data_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             data_high <= 8'h00;
             read_low <= 8'h00;
         end else begin
-            ring_out_valid <= take;
-            if (take) begin
-                case (byte_index)
-                    2'd0: begin
-                        local_read <= here && (op == OP_READ);
-                        local_write <= here && (op == OP_WRITE);
-                        if (here) begin
-                            ring_out_data <= RESPONSE;
-                        end else if (addressed) begin
-                            ring_out_data <= {op, hop - 6'd1};
-                        end else begin
-                            ring_out_data <= ring_in_data;
-                        end
-                    end
-                    2'd1: begin
-                        address <= ring_in_data;
-                        ring_out_data <= ring_in_data;
-                    end
-                    2'd2: begin
-                        data_high <= ring_in_data;
-                        read_low <= read_value[7:0];
-                        ring_out_data <= local_read ? read_value[15:8] : ring_in_data;
-                    end
-                    default: begin
-                        ring_out_data <= local_read ? read_low : ring_in_data;
-                    end
-                endcase
-            end
+            data_high <= ring_in_data;
+            read_low <= read_value[7:0];
         end
     end
 
     // register write
+    logic loop_clk;
+
     assign write_strobe = take && (byte_index == 2'd3) && local_write;
     assign write_value = {data_high, ring_in_data};
 
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    ceq_clock_gate u_gate_loop (
+        .clk         (ring_clk),
+        .enable      ((write_strobe && (address == ADDR_LOOP)) || in_reset),
+        .test_enable (test_mode),
+        .gclk        (loop_clk)
+    );
+
+    always_ff @(posedge loop_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             loop_mu <= 4'd2;
             loop_m <= 4'd0;
             loop_hold <= 1'b1;
+        end else begin
+            loop_mu <= write_value[3:0];
+            loop_m <= (write_value[7:4] > M_LIMIT) ? M_LIMIT : write_value[7:4];
+            loop_hold <= write_value[8];
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
             clear_toggle <= 1'b0;
-        end else if (write_strobe) begin
-            if (address == ADDR_LOOP) begin
-                loop_mu <= write_value[3:0];
-                loop_m <= (write_value[7:4] > M_LIMIT) ? M_LIMIT : write_value[7:4];
-                loop_hold <= write_value[8];
-            end
-            if (address == ADDR_COMMAND && write_value[0]) begin
-                clear_toggle <= !clear_toggle;
-            end
+        end else if (write_strobe && (address == ADDR_COMMAND) && write_value[0]) begin
+            clear_toggle <= !clear_toggle;
         end
     end
 
     // delay registers
     for (genvar p = 0; p < 12; p++) begin : g_delay
-        always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+        logic delay_clk;
+
+        ceq_clock_gate u_gate (
+            .clk         (ring_clk),
+            .enable      ((write_strobe && (address == ADDR_DELAY + 8'(p))) || in_reset),
+            .test_enable (test_mode),
+            .gclk        (delay_clk)
+        );
+
+        always_ff @(posedge delay_clk or negedge ring_rst_n) begin
             if (!ring_rst_n) begin
                 delay_word[p] <= '0;
-            end else if (write_strobe && address == ADDR_DELAY + 8'(p)) begin
+            end else begin
                 delay_word[p] <= write_value;
             end
         end

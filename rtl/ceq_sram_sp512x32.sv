@@ -1,5 +1,6 @@
 module ceq_sram_sp512x32 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -36,8 +37,27 @@ module ceq_sram_sp512x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
-    // read data register at the macro pins
+    // The macro changes A_DOUT only on an edge that reads, so the register at its pins is clocked only on the
+    // edge after one. The read is taken after the macro's own BIST_EN select, from a register to keep the enable
+    // short.
+    logic read;
+    logic read_q;
+    logic dout_clk;
+
+    assign read = bist_en ? (bist_men && bist_ren) : (men && ren);
+
     always_ff @(posedge clk) begin
+        read_q <= read;
+    end
+
+    ceq_clock_gate u_gate_dout (
+        .clk         (clk),
+        .enable      (read_q),
+        .test_enable (test_mode),
+        .gclk        (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk) begin
         dout <= macro_dout;
     end
 

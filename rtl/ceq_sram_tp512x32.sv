@@ -1,5 +1,6 @@
 module ceq_sram_tp512x32 (
     input  logic        clk,
+    input  logic        test_mode,
     input  logic        a_men,
     input  logic        a_wen,
     input  logic        a_ren,
@@ -68,6 +69,28 @@ module ceq_sram_tp512x32 (
     // read data registers at the macro pins
     always_ff @(posedge clk) begin
         a_dout <= macro_a_dout;
+    end
+
+    // The macro changes B_DOUT only on an edge that reads port B, so the register is clocked only on the edge
+    // after one. The read is taken after the macro's own BIST_EN select, from a register to keep the enable short.
+    logic b_read;
+    logic b_read_q;
+    logic b_dout_clk;
+
+    assign b_read = bist_en ? (b_bist_men && b_bist_ren) : (b_men && b_ren);
+
+    always_ff @(posedge clk) begin
+        b_read_q <= b_read;
+    end
+
+    ceq_clock_gate u_gate_b_dout (
+        .clk         (clk),
+        .enable      (b_read_q),
+        .test_enable (test_mode),
+        .gclk        (b_dout_clk)
+    );
+
+    always_ff @(posedge b_dout_clk) begin
         b_dout <= macro_b_dout;
     end
 

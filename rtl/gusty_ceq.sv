@@ -140,6 +140,7 @@ module gusty_ceq #(
     ) u_ring_node (
         .ring_clk       (ring_clk),
         .ring_rst_n     (ring_core_rst_n),
+        .test_mode      (test_mode),
         .ring_in_data   (ring_in_data),
         .ring_in_valid  (ring_in_valid),
         .ring_out_data  (ring_out_data),
@@ -163,6 +164,7 @@ module gusty_ceq #(
     ceq_config_cdc u_config_cdc (
         .ring_clk     (ring_clk),
         .ring_rst_n   (ring_core_rst_n),
+        .test_mode    (test_mode),
         .loop_mu      (loop_mu),
         .loop_m       (loop_m),
         .loop_hold    (loop_hold),
@@ -210,6 +212,7 @@ module gusty_ceq #(
     ) u_aligner (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .test_mode     (test_mode),
         .init_busy     (init_busy),
         .bist_active   (bist_active),
         .sample_tdata  (s_axis_sample_tdata),
@@ -251,6 +254,7 @@ module gusty_ceq #(
     logic [LANES-1:0]    out_tuser;
     logic [LANES*2-1:0]  out_group;
     logic [LANES*24-1:0] out_y;
+    logic [LANES-1:0]    job_next;
     logic [LANES-1:0]    job_valid;
     logic [LANES-1:0]    job_rephase;
     logic [LANES-1:0]    job_tag;
@@ -271,6 +275,7 @@ module gusty_ceq #(
         ceq_lane u_lane (
             .clk         (clk),
             .rst_n       (core_rst_n),
+            .test_mode   (test_mode),
             .bist_active (bist_active),
             .in_valid    (lane_valid[k]),
             .in_tuser    (lane_tuser[k]),
@@ -288,6 +293,7 @@ module gusty_ceq #(
             .out_tuser   (out_tuser[k]),
             .out_group   (out_group[2*k +: 2]),
             .out_y       (out_y[24*k +: 24]),
+            .job_next    (job_next[k]),
             .job_valid   (job_valid[k]),
             .job_rephase (job_rephase[k]),
             .job_tag     (job_tag[k]),
@@ -346,6 +352,7 @@ module gusty_ceq #(
         .cfg_m          (applied_m),
         .cfg_hold       (applied_hold),
         .cfg_delay      (applied_delay),
+        .job_next       (job_next),
         .job_valid      (job_valid),
         .job_rephase    (job_rephase),
         .job_tag        (job_tag),
