@@ -404,14 +404,196 @@ and 50 ps for hold, with 5% on-chip variation. Each mode has its own SDC, with
 cross between the clocks are the configuration handshake and transfer
 register and the status bits, each bounded to 20 ns.
 
-The clock gates are the kit's scan clock gate. Their test enable is
-``test_mode``, so every gated register is clocked during scan. The RTL gates
-the engine pipeline (idle between jobs), the memory test logic (idle outside
-the test) and the output register (loaded only with a valid beat).
-
 Scan chains are inserted in layout: eight chains, chain 7 holding only the
 ``ring_clk`` registers, so no chain mixes clocks and no lockup latch is
 needed. No chain ends on the first stage of a synchronizer.
+
+Clock gating
+------------
+
+Every clock gate is a ``ceq_clock_gate``, the kit's scan clock gate
+(``sg13g2_slgcp_1``) with ``test_mode`` on its test enable, so every gated
+register is clocked in shift and capture. A bank of eight or more flip-flops
+that shares one load condition is gated when the ``workload`` run loads it in
+fewer than half of its clock's cycles. The engine pipeline, the memory test
+controller and the output register are gated as well. A gated register holds
+in every cycle exactly the value that a free-running register with the same
+load condition holds, and gating changes nothing at the ports or registers.
+
+The gate latches its enable while its clock is low. Because the clock tree
+reaches the gate earlier than the registers behind it, an enable has less of
+the period than a data input. Where the load condition is a long function,
+the enable is taken from a register that forecasts the load one cycle ahead,
+or is a wider condition taken near the ports, and the load condition still
+selects the register's next value. A gated bank with a reset is also clocked
+while the reset is asserted. A simulation that starts in reset sees no
+falling edge on the reset and applies it only on a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Clock
+     - Enable
+     - Loaded in the ``workload`` run
+   * - ``ceq_sram_tp512x32``, 12 copies
+     - ``b_dout``
+     - 384
+     - ``clk``
+     - ``b_read_q``, a port B read in the cycle before
+     - never
+   * - ``ceq_sram_sp512x32``, 4 copies
+     - ``dout``
+     - 128
+     - ``clk``
+     - ``read_q``, a read in the cycle before
+     - 1 cycle in 8
+   * - ``ceq_config_cdc``
+     - ``transfer_mu``, ``transfer_m``, ``transfer_hold``, ``transfer_delay``, ``transfer_toggle``, ``transfer_fresh``
+     - 203
+     - ``ring_clk``
+     - ``load``
+     - 1 cycle in 6
+   * - ``ceq_config_cdc``
+     - ``cfg_valid``, ``cfg_mu``, ``cfg_m``, ``cfg_hold``, ``cfg_delay``, ``cfg_toggle``
+     - 203
+     - ``clk``
+     - ``capture``, or reset
+     - 1 cycle in 29
+   * - ``ceq_aligner``
+     - ``frame_in_sweep_q``, ``sweep_q``, ``first_q``, ``last_q``
+     - 32
+     - ``clk``
+     - sample ``tvalid`` and ``tuser``, or reset, with ``frame_start`` selecting the load
+     - 1 cycle in 384
+   * - ``ceq_aligner``
+     - ``mu_q``, ``m_q``, ``hold_q``, ``delay_q``, ``tag_q``
+     - 202
+     - ``clk``
+     - sample ``tvalid`` and ``tuser`` in the frame that starts a sweep, or reset, with ``apply`` selecting the load
+     - at most 1 cycle in 3,072
+   * - ``ceq_engine``
+     - ``queue_tail``
+     - 45
+     - ``clk``
+     - ``tail_due``, with ``load_tail`` selecting the load
+     - 19% of cycles
+   * - ``ceq_engine``
+     - ``init_count``
+     - 9
+     - ``clk``
+     - initialization pass starting or running, or reset
+     - never
+   * - ``ceq_engine``
+     - pipeline slots 1 to 7
+     - 901
+     - ``clk``
+     - ``clk_a`` and ``clk_b``, a job in the pipeline in the first or second cycle of its slot
+     - half the cycles each
+   * - ``ceq_engine``
+     - configuration slots
+     - 402
+     - ``clk``
+     - ``cfg_load`` with that slot's tag
+     - only with a new configuration
+   * - ``ceq_mbist``
+     - controller
+     - 47
+     - ``clk``
+     - memory test mode selected, or a test running, ending or done
+     - never
+   * - ``gusty_ceq``
+     - ``m_axis_eq_tdata``, ``m_axis_eq_tuser``
+     - 96
+     - ``clk``
+     - a valid output beat
+     - every beat
+   * - ``ceq_ring_node``
+     - ``ring_out_data``, ``local_read``, ``local_write``
+     - 10
+     - ``ring_clk``
+     - a byte taken, or reset
+     - never (no ring traffic)
+   * - ``ceq_ring_node``
+     - ``address``
+     - 8
+     - ``ring_clk``
+     - byte 1 of a packet taken, or reset
+     - never
+   * - ``ceq_ring_node``
+     - ``data_high``, ``read_low``
+     - 16
+     - ``ring_clk``
+     - byte 2 of a packet taken, or reset
+     - never
+   * - ``ceq_ring_node``
+     - ``loop_mu``, ``loop_m``, ``loop_hold``
+     - 9
+     - ``ring_clk``
+     - a write of ``LOOP``, or reset
+     - never
+   * - ``ceq_ring_node``
+     - ``delay_word``, one gate per path
+     - 192
+     - ``ring_clk``
+     - a write of that path's delay register, or reset
+     - never
+
+The flip-flop counts are those of the synthesized netlist with 4 lanes, in
+which 2,887 of 5,792 flip-flops are gated. The load rates were counted over
+the output beats of the ``workload`` run.
+
+A macro changes ``DOUT`` only on an edge at which its port reads, with
+``MEN`` and ``REN`` high after its ``BIST_EN`` select (a write with ``REN``
+high included). Each memory wrapper registers that read condition, and the
+read data register at the pins is clocked only on the edge after a read.
+Between reads a free-running register would load the same value again.
+
+The queue tail loads when a job arrives behind a waiting one, which is with
+two entries queued and one leaving, or with one entry queued in a cycle that
+pops none. Each lane announces its hand-over one cycle ahead (``job_next``,
+the register behind ``job_valid``), and ``tail_due`` is set when a hand-over
+is announced and the queue will then hold two entries, or one entry in the
+cycle of a slot that pops nothing. It can be high without a load but never misses one.
+
+The aligner's enables use the sample ``tvalid`` and ``tuser`` ports and the
+sweep position, because the full frame start and the apply decision
+(including the 192-bit delay comparison) arrive too late for a gate.
+
+These banks stay on the free-running clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Reason
+   * - ``ceq_lane``
+     - beat pipeline, sample, product and rounding registers, bypass, correlation terms
+     - loaded every beat
+   * - ``ceq_lane``
+     - ``job_addr``, ``job_sum_re``, ``job_sum_im``
+     - written every beat
+   * - ``ceq_sram_tp512x32``
+     - ``a_dout``
+     - the applied table is read on every beat, the accumulators on every beat but the first frame of a window
+   * - ``ceq_engine``
+     - ``queue_head``
+     - loaded on every hand-over, every second cycle, and ends the worst setup path, which a gated branch would reach earlier
+   * - ``ceq_engine``
+     - ``trk_addr_q``
+     - loaded in nearly every cycle, by the read and the write of each job
+   * - ``ceq_engine``
+     - ``trk_din_q``, ``app_addr_q``, ``app_din_q``
+     - loaded on every hand-over, every second cycle
+   * - ``ceq_aligner``
+     - beat position, lane copies, armed bits, rephase hold bits, noise signs
+     - written every cycle
+   * - ``ceq_noise_queue``
+     - queue entries
+     - three flip-flops per entry, each entry with its own load
 
 Memory test
 -----------
