@@ -113,6 +113,7 @@ module ceq_engine #(
         end
     end
 
+    // pass counter, clocked in the pass and in reset
     ceq_clock_gate u_gate_init (
         .clk         (clk),
         .enable      (start_init || init_run || !rst_n),
