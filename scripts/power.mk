@@ -16,7 +16,7 @@ define power_session
 	$(call activity_check,$(3)/session.log)
 endef
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-breakdown-bad power-session-unscoped
 
 # power of the workload by class and unit
 # The layout's files are not prerequisites, because a missing one must fail rather than start the layout flow.
@@ -25,3 +25,27 @@ power-breakdown:
 	$(call power_session,$(POWER_OUT)/workload.vcd,$(POWER_SCOPE),$(POWER_OUT)/tables)
 	$(BREAKDOWN) --vcd $(POWER_OUT)/workload.vcd --power $(POWER_OUT)/tables --report $(POWER_OUT)/report.txt \
 		> $(POWER_OUT)/breakdown.log; status=$$?; cat $(POWER_OUT)/breakdown.log; exit $$status
+
+# The dump read under the bench's top scope leaves the design's pins without activity, a dump cut short of the
+# window holds too few clock edges, and a table without one macro sums short of the design total.
+power-breakdown-bad: power-breakdown
+	mkdir -p $(POWER_OUT)/bad
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-session-unscoped \
+		> $(POWER_OUT)/bad/unscoped.log 2>&1; status=$$?; grep '^FAIL' $(POWER_OUT)/bad/unscoped.log; test $$status -ne 0
+	grep -q '^FAIL power breakdown: [0-9]* of [0-9]* pins without activity from ' $(POWER_OUT)/bad/unscoped.log
+	head -c 256M $(POWER_OUT)/workload.vcd > $(POWER_OUT)/bad/truncated.vcd
+	! $(BREAKDOWN) --vcd $(POWER_OUT)/bad/truncated.vcd --power $(POWER_OUT)/tables \
+		--report $(POWER_OUT)/bad/truncated.txt > $(POWER_OUT)/bad/truncated.log
+	cat $(POWER_OUT)/bad/truncated.log
+	grep -q '^FAIL power breakdown: the dump holds [0-9]* rising edges of clk, the window [0-9]*$$' \
+		$(POWER_OUT)/bad/truncated.log
+	rm $(POWER_OUT)/bad/truncated.vcd
+	grep -v 'g_lane\\\[2\\\]\.u_lane\.u_applied\.u_macro$$' $(POWER_OUT)/tables/instances.txt \
+		> $(POWER_OUT)/bad/instances.txt
+	! $(BREAKDOWN) --vcd $(POWER_OUT)/workload.vcd --power $(POWER_OUT)/tables --instances $(POWER_OUT)/bad/instances.txt \
+		--report $(POWER_OUT)/bad/dropped.txt > $(POWER_OUT)/bad/dropped.log
+	cat $(POWER_OUT)/bad/dropped.log
+	grep -q '^FAIL power breakdown: class sums [0-9.]* mW against the design total ' $(POWER_OUT)/bad/dropped.log
+
+power-session-unscoped:
+	$(call power_session,$(POWER_OUT)/workload.vcd,gusty_ceq_tb,$(POWER_OUT)/bad/unscoped)
