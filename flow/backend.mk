@@ -134,5 +134,5 @@ backend-checks-fail:
 		--map tests/cases/spares_far/spare_map.txt
 	! python3 scripts/check_spare_clock.py --netlist $(BUILD)/$(TOP).v --def $(BUILD)/$(TOP).def --lef $(CELL_LEFS) \
 		--free-clock spare_000_flop_1 > $(BUILD)/spare_clock_bad.log
-	grep -q '^FAIL spare clock (netlist): spare_000_flop_1 clocked from ' $(BUILD)/spare_clock_bad.log
+	grep -q "^FAIL spare clock (netlist): spare_000_flop_1 clocked from port/clk, not from a spare clock gate" $(BUILD)/spare_clock_bad.log
 	! $(KLAYOUT) -zz -r scripts/check_topmetal2.py -rd gds=tests/cases/topmetal2/layout.gds.txt

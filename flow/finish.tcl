@@ -23,7 +23,7 @@ foreach mode $modes {
 set file [open $results/${design}_spares.txt w]
 puts $file "group instance cell x_um y_um"
 foreach inst [$block getInsts] {
-    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> group] || [regexp {^(spare_clock)_gate_[0-9]+$} [$inst getName] -> group]} {
         set box [$inst getBBox]
         puts $file [format "%s %s %s %.2f %.2f" $group [$inst getName] [[$inst getMaster] getName] \
             [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]

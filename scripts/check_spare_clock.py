@@ -1,4 +1,4 @@
-"""Spare flip-flops clocked from their group's clock gate, with the enable tied low."""
+"""Spare flip-flops clocked through a spare clock gate whose enable is tied low."""
 
 import argparse
 import re
@@ -9,6 +9,7 @@ from layout_files import read_def
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 FLOP = re.compile(r"spare_(\d+)_flop_\d+$")
+SPARE_GATE = re.compile(r"spare_clock_gate_\d+$")
 
 
 def lef_outputs(paths):
@@ -57,7 +58,6 @@ def def_graph(path):
     """Cells by instance and pins by instance, from the DEF's components and nets."""
     layout = read_def(path)
     cells = {component["name"]: component["master"] for component in layout["components"]}
-    places = {component["name"]: component["at"] for component in layout["components"]}
     pins = {name: {} for name in cells}
     ports = set()
     text = open(path).read()
@@ -75,7 +75,7 @@ def def_graph(path):
                 ports.add(net)
             elif instance in pins:
                 pins[instance][pin] = net
-    return cells, pins, ports, places
+    return cells, pins, ports
 
 
 def trace(source_net, drivers, cells, pins, ports, allow):
@@ -95,7 +95,7 @@ def trace(source_net, drivers, cells, pins, ports, allow):
     return ("loop", net)
 
 
-def check(label, cells, pins, ports, outputs, places, reach):
+def check(label, cells, pins, ports, outputs):
     drivers = {}
     for instance, connections in pins.items():
         for pin, net in connections.items():
@@ -103,20 +103,19 @@ def check(label, cells, pins, ports, outputs, places, reach):
                 drivers[net] = (instance, pin)
     failures = []
     flops = sorted(name for name in cells if FLOP.match(name))
-    groups = sorted({FLOP.match(name).group(1) for name in flops})
+    gates = set()
     if not flops:
         failures.append("no spare flip-flops")
     for flop in flops:
-        group = FLOP.match(flop).group(1)
         clock = pins[flop].get("CLK")
         reached = trace(clock, drivers, cells, pins, ports, BUFFER) if clock else ("open", None)
-        gate = "spare_%s_clock_gate" % group
-        if reached != (gate, "GCLK"):
-            failures.append("%s clocked from %s, not from %s/GCLK" % (flop, "/".join(map(str, reached)), gate))
-    for group in groups:
-        gate = "spare_%s_clock_gate" % group
-        if gate not in cells or not GATE.match(cells[gate]):
-            failures.append("group spare_%s has no clock gate" % group)
+        if reached[1] != "GCLK" or not SPARE_GATE.match(reached[0]):
+            failures.append("%s clocked from %s, not from a spare clock gate" % (flop, "/".join(map(str, reached))))
+        else:
+            gates.add(reached[0])
+    for gate in sorted(gates):
+        if not GATE.match(cells[gate]):
+            failures.append("%s is a %s, not a clock gate" % (gate, cells[gate]))
             continue
         enable = pins[gate].get("GATE")
         driver = drivers.get(enable)
@@ -128,20 +127,11 @@ def check(label, cells, pins, ports, outputs, places, reach):
         root = trace(pins[gate].get("CLK"), drivers, cells, pins, ports, BUFFER)
         if root != ("port", "clk"):
             failures.append("%s clock from %s, not clk" % (gate, "/".join(map(str, root))))
-        if places is not None:
-            members = [name for name in flops if FLOP.match(name).group(1) == group]
-            for member in members:
-                if places.get(gate) is None or places.get(member) is None:
-                    failures.append("%s or %s not placed" % (gate, member))
-                    continue
-                distance = abs(places[gate][0] - places[member][0]) + abs(places[gate][1] - places[member][1])
-                if distance > reach:
-                    failures.append("%s lies %.1f um from %s (at most %.1f um)" % (gate, distance, member, reach))
     for failure in failures[:10]:
         print("FAIL spare clock (%s): %s" % (label, failure))
     if len(failures) > 10:
         print("FAIL spare clock (%s): %d more" % (label, len(failures) - 10))
-    return len(flops), len(groups), failures
+    return len(flops), len(gates), failures
 
 
 def main():
@@ -149,28 +139,27 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--reach", type=float, default=20.0, help="largest gate to flip-flop distance, um")
     parser.add_argument("--free-clock", metavar="FLOP",
                         help="bad case: clock this spare flip-flop from the gate's own clock net")
     args = parser.parse_args()
 
     outputs = lef_outputs(args.lef)
     net_cells, net_pins, net_ports = netlist_graph(args.netlist)
-    def_cells, def_pins, def_ports, places = def_graph(args.layout)
+    def_cells, def_pins, def_ports = def_graph(args.layout)
     if args.free_clock:
-        group = FLOP.match(args.free_clock).group(1)
         for pins in (net_pins, def_pins):
-            pins[args.free_clock]["CLK"] = pins["spare_%s_clock_gate" % group]["CLK"]
+            gate = next(name for name in pins if SPARE_GATE.match(name))
+            pins[args.free_clock]["CLK"] = pins[gate]["CLK"]
 
-    flops, groups, netlist_failures = check("netlist", net_cells, net_pins, net_ports, outputs, None, args.reach)
-    def_flops, def_groups, def_failures = check("def", def_cells, def_pins, def_ports, outputs, places, args.reach)
+    flops, groups, netlist_failures = check("netlist", net_cells, net_pins, net_ports, outputs)
+    def_flops, def_groups, def_failures = check("def", def_cells, def_pins, def_ports, outputs)
     if netlist_failures or def_failures or (flops, groups) != (def_flops, def_groups):
         if (flops, groups) != (def_flops, def_groups):
-            print("FAIL spare clock: netlist has %d flip-flops in %d groups, DEF %d in %d"
+            print("FAIL spare clock: netlist has %d flip-flops behind %d gates, DEF %d behind %d"
                   % (flops, groups, def_flops, def_groups))
         sys.exit(1)
-    print("PASS spare clock: %d spare flip-flops in %d groups, each clocked from its group's gate with the enable "
-          "tied low, in the netlist and the DEF" % (flops, groups))
+    print("PASS spare clock: %d spare flip-flops behind %d spare clock gates, each gate with its enable tied low, its "
+          "test enable on test_mode and its clock from clk, in the netlist and the DEF" % (flops, groups))
 
 
 if __name__ == "__main__":
