@@ -24,7 +24,7 @@ read_mode_constraints
 # The hold margin covers the gap between these estimates and sign-off's extracted wires, which is widest at the
 # SRAM inputs, whose own hold time is about 1 ns at the slow corner.
 set hold_margin 0.1
-repair_design
+repair_design_all_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -17,7 +17,7 @@ global_route -congestion_report_file $results/10_congestion.rpt
 set hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_all_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

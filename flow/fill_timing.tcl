@@ -23,6 +23,10 @@ report_parasitic_annotation
 # The SDC comes after the parasitics, so that port delays count from the clock arrival with these wires.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
+if {$mode in {shift capture}} {
+    source flow/test_enables.tcl
+    free_gate_test_enables {""}
+}
 
 set name ${state}_${corner}_$mode
 report_checks -path_delay max -format summary -digits 4 -no_line_splits > $out/${name}_setup.rpt

@@ -76,3 +76,8 @@ set max_routing_layer Metal5
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.15}
 set tie_separation 5.0
 set setup_margin 0.0
+
+# last repairs
+# The ECO stage times on sign-off's corner parasitics, so its setup margin is the worst slack that release 1.1 kept
+# at the slow corner (+0.536 ns) with some room for the wires that the repair itself changes.
+set eco_setup_margin 0.6

@@ -42,3 +42,15 @@ proc free_gate_test_enables {modes} {
     }
     puts "test enables: test_mode held at [llength $loads] other loads, [llength $test_enables] clock gate test enables free"
 }
+
+# Sign-off checks slew and capacitance on the scan_en and test_mode trees as on any other net, while the router's
+# timer leaves a net that case analysis holds constant out of those checks. The design repairs therefore run with
+# both ports free, and the constraints are read again after them.
+proc repair_design_all_nets {} {
+    foreach mode $::modes {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    repair_design
+    read_mode_constraints
+}

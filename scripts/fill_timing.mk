@@ -35,7 +35,7 @@ $(eval $(call fill_extraction,with,$(FILL_TIMING)/fill_shapes.txt))
 
 # worst setup and hold paths, one session for each state, corner and mode
 $(FILL_TIMING)/timing.sum: FORCE
-	$(call inputs_sum,$@,$(BUILD)/11_eco.odb flow/fill_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc))
+	$(call inputs_sum,$@,$(BUILD)/11_eco.odb flow/fill_timing.tcl flow/test_enables.tcl flow/settings.tcl $(wildcard constraints/*.sdc))
 
 define fill_timing_run
 $(FILL_TIMING)/$(1)_$(2)_$(3)_setup.rpt $(FILL_TIMING)/$(1)_$(2)_$(3)_hold.rpt &: $(FILL_TIMING)/$(1)_$(2).spef \
