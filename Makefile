@@ -134,7 +134,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
-	check-bist check-bist-bad mode-power mode-power-bad
+	check-bist check-bist-bad mode-power mode-power-bad power-breakdown power-breakdown-bad
 
 # A failing own check does not stop the sign-off run, so one run reports every miss, but it fails the target, and
 # so does any verdict but SIGNOFF PASS (OPEN ends with status 0). The run renews the recorded figures. The GDS
@@ -150,7 +150,7 @@ signoff: packages
 	wait $$release; \
 	cat $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || status=1; \
-	$(MAKE) -k check-views check-views-bad SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k check-views check-views-bad check-stage-timing check-stage-timing-bad SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	test $$status -eq 0 && echo 'PASS make signoff: the sign-off run and every own check' \
 		|| { echo 'FAIL make signoff: see the failures above'; exit 1; }
 

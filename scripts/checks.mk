@@ -36,3 +36,19 @@ check-xprop-bad:
 	$(RESET_X) --out $(CHECKS)/xprop_bad --drop-reset m_axis_eq_tuser > $(CHECKS)/xprop_bad/check.log; \
 		status=$$?; cat $(CHECKS)/xprop_bad/check.log; test $$status -ne 0
 	grep -q '^FAIL reset x: m_axis_eq_tuser ' $(CHECKS)/xprop_bad/check.log
+
+# final layout stage against the sign-off timing, after a sign-off run
+STAGE_TIMING = python3 scripts/check_stage_timing.py --signoff $(SIGNOFF_OUT)/report.json
+
+.PHONY: check-stage-timing check-stage-timing-bad
+
+check-stage-timing:
+	$(STAGE_TIMING) --stage $(BUILD)/13_timing.rpt
+
+# the stage's func_fast hold moved up by 20 ps must fail
+check-stage-timing-bad:
+	mkdir -p $(CHECKS)/stage_timing_bad
+	awk '$$1 == "func_fast" { $$3 = sprintf("%.4f", $$3 + 0.020) } { print }' $(BUILD)/13_timing.rpt \
+		> $(CHECKS)/stage_timing_bad/13_timing.rpt
+	! $(STAGE_TIMING) --stage $(CHECKS)/stage_timing_bad/13_timing.rpt > $(CHECKS)/stage_timing_bad/check.log
+	grep -q '^FAIL stage timing: func_fast hold ' $(CHECKS)/stage_timing_bad/check.log
