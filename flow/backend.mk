@@ -8,7 +8,7 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: spares cts detail-route eco final final-timing views gds backend handoff final-image backend-checks backend-checks-fail FORCE
+.PHONY: spares cts detail-route eco final final-timing clock-report views gds backend handoff final-image backend-checks backend-checks-fail FORCE
 
 spares: $(BUILD)/8_spares.odb
 cts: $(BUILD)/9_cts.odb
@@ -136,3 +136,10 @@ backend-checks-fail:
 		--free-clock spare_000_flop_1 > $(BUILD)/spare_clock_bad.log
 	grep -q "^FAIL spare clock (netlist): spare_000_flop_1 clocked from port/clk, not from a spare clock gate" $(BUILD)/spare_clock_bad.log
 	! $(KLAYOUT) -zz -r scripts/check_topmetal2.py -rd gds=tests/cases/topmetal2/layout.gds.txt
+
+# clock tree of the final layout: buffers, gates, levels, insertion delay, gated banks against their neighbours
+clock-report: $(BUILD)/clock_tree_slow.rpt $(BUILD)/clock_tree_fast.rpt
+
+$(BUILD)/clock_tree_%.rpt: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_%.spef flow/clock_report.tcl constraints/func.sdc
+	CLOCK_REPORT=$@ FLOW_CORNER=$* $(call layout_stage,flow/clock_report.tcl,$(BUILD)/clock_tree_$*.log)
+	cat $@

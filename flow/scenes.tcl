@@ -11,6 +11,14 @@ foreach lib [concat $slow_libs $fast_libs] {
 }
 read_db $results/$previous.odb
 
+# The port buffers stay, since sign-off wants a buffer between every port and the logic. The repairs before
+# detailed routing otherwise take some out with other buffers.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
+
 # corner parasitics
 # A stage on a routed layout times each corner on the open extractor's file of that corner, whose capacitance is
 # scaled as sign-off scales it. The router's own extraction is nominal and would serve every scene alike.
