@@ -138,3 +138,96 @@ proposal was restated as the table says.
      - serious
      - The script stays as it is; the cause of its slack error is recorded, and the fix waits for the next full release.
      - Runs, Multi-mode slack error of the router; release 1.0's layout rebuilt in the ECO's ``make signoff``.
+
+Power recovery, release 2.0
+---------------------------
+
+The change that gates rarely loaded register banks, quiets the spare
+flip-flops and times the layout stages on corner parasitics (Design
+specification, Clock gating and Clock tree) was read the same way against the
+requirements, the plan, the specification, the RTL and the run records, with
+release 1.0's power at the workload by class and unit from the sign-off's
+per-instance table (135.4 mW: macros 71.7, flip-flops 33.3, clock tree buffers
+12.9, other logic 10.0, buffers and inverters 7.5). The proposal was changed as
+rows P1 to P6 say before the work began. Rows R1 to R8 are the hazards of the
+change itself and what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - P1
+     - The banks first listed save about 7.5 mW at best (enable banks 4.05, spare flip-flops 1.8, their leaf buffers about 1.55) against 7.9 mW needed for 127.0 mW, and about 5.5 mW in practice, since the lanes' enabled flip-flops are one-bit fail flags and ``job_addr`` and ``job_sum_*`` load every beat.
+     - serious
+     - The port-B read data of the twelve two-port macros (384 flip-flops, read only by the memory test) and the tracked tables' read data (128, used one cycle in eight) are gated too.
+     - Sign-off ``power_mw`` as a goal of 127.0 mW; ``make power-breakdown`` by class and unit before and after (Runs, Power recovery).
+   * - P2
+     - Corner-true timing cannot free repair buffers. The layout sessions were optimistic by 0.128 ns on setup and 0.072 ns on hold, and with corner parasitics the ECO's hold repair finds endpoints that it passed before, mostly SRAM inputs that switch every beat. Most repair buffers carry static nets (``scan_en``, resets) at the fanout limit and draw no workload power.
+     - serious
+     - Repair and hold buffers are counted as a cost of the timing fix, reported by net class and activity before and after, and none is removed that a limit or a slack needs.
+     - ``make power-breakdown``: repair and hold buffers by driven net, switching or static (Runs, Power recovery).
+   * - P3
+     - ``test_mode`` is held at 1 in shift and capture, and the router's timer passes no edge through a gate whose test enable is held at 1. A gated ``queue_head`` would drop out of ``capture_slow`` in the layout while sign-off times it, and the hold repair of chain 7 would miss the ring-clock banks.
+     - serious
+     - In the layout sessions only, ``test_mode``'s case value goes to its other loads and the gates' test enables stay free (``flow/test_enables.tcl``); the committed SDCs are unchanged.
+     - ``make check-stage-timing``: the final stage's worst setup and hold slack within 10 ps of sign-off's in every mode and corner.
+   * - P4
+     - ``queue_head`` loads on every hand-over and ends the release's +0.536 ns path; a gated branch arriving earlier by any amount misses the "no worse" target. The same holds for ``trk_addr_q``, ``trk_din_q``, ``app_addr_q`` and ``app_din_q``.
+     - serious
+     - Only banks loaded in fewer than half the workload's cycles are gated; these stay on the free clock and the specification lists them with their reasons.
+     - Sign-off setup at slow in func, bist and capture, at least +0.536 ns.
+   * - P5
+     - A spare flip-flop behind a gate whose enable an ECO ties to 1 gets no clock in the router's timer, and a ``dont_touch`` gate is a leaf sink without a balanced branch, so a taken flip-flop is clocked about 0.07 ns (fast) to 0.2 ns (slow) late against +0.029 ns of hold.
+     - serious
+     - The spare gates are free cells of the tree, whose builder gives each a balanced branch. An ECO drives the enable from a net that is high in operation, and the test enable is ``test_mode`` (Integration notes, Spare cells).
+     - ``make backend-checks``: the spare clock check on the final netlist and DEF, and its bad case in ``backend-checks-fail``.
+   * - P6
+     - The spare flip-flops exist only in the layout netlist and reach no port, so no bench can test their clock.
+     - minor
+     - An own check on the final netlist and DEF instead, and the gates' open shares from the workload's activity.
+     - The spare clock check and its bad case; ``make power-breakdown``.
+   * - R1
+     - A gate's enable is timed to the gate's clock pin, which the tree reaches earlier than the registers behind it. A long load condition (the aligner's apply decision with its 192-bit delay comparison, the engine's queue count) as enable would cost part of the period.
+     - serious
+     - Enables come from registers set one cycle ahead (``read_q``, ``b_read_q``, ``tail_due``) or from wider conditions near the ports, with the load condition still selecting the next value.
+     - Sign-off setup of the gates' enable pins in every mode; the final stage report.
+   * - R2
+     - A gate whose enable rises one cycle late misses the load of the cycle in which it changes (a configuration copy at a sweep boundary, the first load after a reset).
+     - serious
+     - Every enable is the exact load condition or a wider one; a gated bank with a reset is also clocked while the reset is asserted.
+     - Extra bench ``gusty_ceq_gate_tb``: its runs fail on copies of the RTL in which the ring node's delay registers, the aligner's boundary bank or the tracked read data load one cycle late. A queue tail or port-B read data loaded one cycle late passes every run (Runs, Power recovery, Not covered).
+   * - R3
+     - In capture the gates are open through their test enable, so a bank gated on its exact load condition loads every cycle instead of holding.
+     - moderate
+     - Accepted: capture loads the next-state values, as scan expects. Scan patterns must be generated for the release 2.0 netlist (Integration notes, Test).
+     - Scan shift through all eight chains of the final netlist (``make check-scan``).
+   * - R4
+     - The locked testbench of release 1.1 must pass unchanged, so ECO 1's patches must be part of the sources before any gating.
+     - serious
+     - The RTL, model, testbench and bench list of release 1.1 were folded into the sources first; ECO 1's own scripts left main.
+     - Sign-off ``lock`` and ``bench`` on the release 2.0 sources.
+   * - R5
+     - A gate in each of the 138 spare groups adds 138 sinks to the running tree. The tree builder gave each its own branch and the tree of ``clk`` grew from 1,015 to 1,549 buffers on the same placement.
+     - serious
+     - One spare gate in each of 24 regions, whose branch the tree builder balances behind the gate (31 buffers more).
+     - Clock tree stage logs (Runs, Power recovery, Clock tree).
+   * - R6
+     - The router's timer leaves nets that case analysis holds constant out of its slew checks, while sign-off checks them. A repair buffer on the ``scan_en`` tree drove 0.48 pF from an ``inv_1``, and sign-off read 3.2 ns of slew in every mode.
+     - serious
+     - The design repairs run with ``scan_en`` and ``test_mode`` free of case analysis, and the constraints are read again after them.
+     - Sign-off ``electrical`` (slew, capacitance and fanout in every mode).
+   * - R7
+     - With the test enables free in shift and capture, the 20 ns port budget of ``test_mode`` timed it as data into the gates' test-enable pins, and the clock tree stage read -14 ns.
+     - serious
+     - In the layout sessions no path is timed to the test-enable pins in shift and capture, where ``test_mode`` is a static level (the committed case value).
+     - Clock tree, route and ECO stage logs; sign-off times the committed constraints.
+   * - R8
+     - The port-B read data of the two-port macros is never read in function, and the memory test's port-B pass reads only zeros, so a stale port-B read register shows at no port.
+     - moderate
+     - Accepted and listed. The enable is the macro's own read condition, registered, and the memory test's fail flags are the only readers.
+     - Not covered by any bench; sign-off equivalence of the netlist with the RTL covers the implementation, not the design.
