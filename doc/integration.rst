@@ -380,11 +380,11 @@ Test access
 -----------
 
 ``test_mode`` high bypasses both reset synchronizers and opens every clock
-gate. Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` while
-``scan_en`` is high. Chains 0 to 6 hold the ``clk`` registers and chain 7
-the ``ring_clk`` registers, so no chain mixes clocks and no lockup latch is
-needed. Shift runs at 25 MHz on both clocks, and every test port is budgeted
-at 20 ns in shift.
+gate through its test enable. Eight scan chains run from ``scan_in[k]`` to
+``scan_out[k]`` while ``scan_en`` is high. Chains 0 to 6 hold the ``clk``
+registers and chain 7 the ``ring_clk`` registers, so no chain mixes clocks and
+no lockup latch is needed. Shift runs at 25 MHz on both clocks, and every test
+port is budgeted at 20 ns in shift.
 
 .. list-table::
    :header-rows: 1
@@ -394,18 +394,25 @@ at 20 ns in shift.
      - Flip-flops each
    * - 0 to 5
      - ``clk``
-     - 760
+     - 763
    * - 6
      - ``clk``
-     - 758
+     - 757
    * - 7
      - ``ring_clk``
      - 462
 
-The chains hold all 5,780 functional flip-flops. The 276 spare flip-flops
-are placed after the chains are stitched and are on none.
-``make check-scan`` shifts 256 bits through every chain of the final netlist
-in simulation.
+The chains hold all 5,797 functional flip-flops. The 276 spare flip-flops
+are placed after the chains are stitched and are on none. They are clocked
+in shift and capture through the spare clock gates (Spare cells), with their
+data and reset tied low. ``make check-scan`` shifts 256 bits through every
+chain of the final netlist in simulation.
+
+In capture every gated bank is clocked, so a bank whose gate was its only
+load condition takes its next-state value in every capture cycle. Release
+2.0 also has 17 flip-flops more than release 1.1 (the read enables of the 16
+memory wrappers and the engine's ``tail_due``). Scan patterns must therefore
+be generated for release 2.0's netlist, and release 1.1's do not apply.
 
 The memory test runs a March C- test of all 16 macros through their own test
 ports. With ``bist_mode`` high, a rising ``bist_start`` starts it, and
@@ -419,141 +426,71 @@ Spare cells
 Spare groups of two NAND2, two NOR2, two inverters, a MUX2, two flip-flops
 and a buffer are placed on a grid of 200 um pitch, so that a group lies
 within 150 um of every point of the standard-cell area. Their inputs are tied
-low through their own tie cells, and the flip-flops are clocked by ``clk``
-and held in reset, so every output is constant.
+low through their own tie cells and the flip-flops are held in reset, so
+every output is constant.
+
+The spare flip-flops are clocked through spare clock gates, one for each
+region of a 6 by 4 grid over the core (``spare_clock_gate_0`` to
+``spare_clock_gate_23``, where a region holds a group). Each gate's enable is
+tied low by its own tie cell and its test enable is ``test_mode``, so the
+spare flip-flops stand still in function and are clocked in shift and
+capture. The clock tree builds and balances each gate's branch like any other
+gated branch. ``make backend-checks`` shows on the final netlist and DEF that
+every spare flip-flop is clocked through a spare gate whose enable is tied low.
 
 ``gusty_ceq_spares.txt`` has one line per cell with the columns ``group``,
 ``instance``, ``cell``, ``x_um`` and ``y_um`` (lower left corner of the
-cell), after a title line. A metal-only change picks the group nearest the
-logic to be changed, disconnects the inputs of the cells it needs from their
-tie nets, and wires them on the existing metal layers, so that the base
-layers of the GDS stay as they are.
+cell), after a title line. The spare clock gates are listed under the group
+``spare_clock``. A metal-only change picks the group nearest the logic to be
+changed, disconnects the inputs of the cells it needs from their tie nets, and
+wires them on the existing metal layers, so that the base layers of the GDS
+stay as they are.
 
-ECO 1
------
+A change that takes a spare flip-flop also opens its region's gate. The
+gate's ``GATE`` pin is disconnected from its tie and wired to a net that is
+high in operation, such as the output of the core reset synchronizer
+(``u_core_reset.stage2``), and not to a tie-high cell: the timers pass no
+clock edge through a gate whose enable is held constant at 1, so the taken
+flip-flop would go untimed. Every spare flip-flop of that region is then
+clocked, which costs about 3 uW each at the workload (0.745 mW for all 276 in release 1.1, Runs, Power recovery). The flip-flop's reset
+and data pins are wired as the change needs. Its clock arrives through the
+region's balanced branch, so no hold cell is needed beyond what the new path
+itself asks for.
 
-Release 1.1 is release 1.0 with one metal-only change. ``LOOP`` resets to
-0x0102, with ``hold`` set, so the tracking loop stays held after power-up
-until the control software has written the delays and released it, and
-``ID`` reads 0xCE24 (version 2), so software can tell the two layouts apart.
-Interface of gusty_ceq, Registers and Resets, gives the outcome of each reset.
-Every cell of release 1.0 stays where it was placed, fill and decap included.
-Five spare cells are taken from the spare map and wired on Metal1 to Metal3.
-
-The change is kept as release 1.0's sources and flow, which still build
-release 1.0's layout, with a patch and a stage on top. ``eco/`` holds the
-patch of the RTL, the testbench and the reference model, which make applies to
-a copy in ``build/gusty_ceq/eco1/src/``. The patched RTL is synthesized as the
-release was, and that netlist is the reference of the ECO's sign-off
-equivalence. ``flow/eco1.tcl`` edits release 1.0's final database, and
-release 1.0's final, extraction, view and GDS scripts then write the ECO's
-hand-off views into ``build/gusty_ceq/eco1/`` (``make eco1-handoff``). Its
-sign-off configuration is ``signoff/gusty_ceq_eco1.toml``.
-
-``LOOP.hold`` is the only register whose reset value changes. After a core
-reset the core takes the ring's ``LOOP`` before any window is armed, so the
-core's own copies of the hold bit and the configuration transfer register
-(which has no reset) stay as they are. The register
-``u_ring_node.loop_hold`` keeps the inverted bit behind one spare inverter on
-its data and one on its output, so its reset to 0 reads as ``hold`` set. The
-scan chain stays on the register's own output: release 1.1's scan patterns
-load and unload this bit inverted.
-
-The ``ID`` is a constant folded into the ring node's read multiplexer. The
-decode of address 0x00 is one net, ``_01660_``, that runs up to Metal5. It
-enters bit 4 of the read value through the B1 input of the AOI ``_30450_``,
-and bit 5 has no ID term. A spare NAND2 takes over the AOI's two data inputs,
-which leaves bit 4 without the ID term. With those inputs tied low, the AOI
-gives the inverted ID select, which a spare inverter and NAND2 OR into bit 5
-ahead of the ``read_low[5]`` load multiplexer. Bit 4 takes one gate and bit 5
-two, and the decode net is not touched.
+Releases
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - Instance
-     - Cell
-     - Lower left (um)
+   * - Release
+     - Commit
+     - Layout
      - Function
-   * - ``spare_045_inv_0``
-     - ``sg13g2_inv_1``
-     - 807.36, 1099.98
-     - Inverts the data of ``u_ring_node.loop_hold``
-   * - ``spare_045_inv_1``
-     - ``sg13g2_inv_1``
-     - 808.80, 1099.98
-     - Inverts its output onto net ``u_ring_node.loop_hold``
-   * - ``spare_037_nand2_0``
-     - ``sg13g2_nand2_1``
-     - 655.68, 956.34
-     - Bit 4 of the read value without the ID term, in place of ``_30450_``
-   * - ``spare_031_inv_0``
-     - ``sg13g2_inv_1``
-     - 517.92, 1099.98
-     - Inverts bit 5 of the read value
-   * - ``spare_031_nand2_0``
-     - ``sg13g2_nand2_1``
-     - 508.32, 1099.98
-     - Bit 5 OR the ID select, into ``read_low[5]``
+   * - 1.0
+     - 700c1ab
+     - first full layout
+     - ``LOOP`` resets to 0x0002, ``ID`` reads 0xCE14
+   * - 1.1
+     - 4bd0ccc
+     - release 1.0's layout with one metal-only change (ECO 1), five spare cells wired on Metal1 to Metal3
+     - ``LOOP`` resets to 0x0102 (``hold`` set), ``ID`` reads 0xCE24
+   * - 2.0
+     - this release
+     - new layout from synthesis on the same outline, pins, floorplan and grid, with clock gating and quiet spare flip-flops
+     - as release 1.1
 
-Each cell comes from the nearest group whose tie nets run on Metal1 to Metal3
-and that no earlier edit used. The spare map of release 1.1,
-``gusty_ceq_spares.txt``, adds a ``state`` column that marks these five
-``used``. Without them the spares are 2.85% of the instances, and the
-farthest point of the rows lies 107.2 um from a group.
+Release 2.0 has release 1.1's function at every port and register, so
+software written for release 1.1 needs no change and cannot tell the two
+apart. Its workload power is lower (Power) and its scan patterns differ (Test
+access). The pin positions, the outline and the supply pins are those of
+releases 1.0 and 1.1, so the abstract's pins and supply shapes stand where
+they stood.
 
-The stage reconnects the cells, removes the wires of the 15 nets whose pins
-changed and routes them again on Metal2 and Metal3, with Metal1 at the pins.
-For that route every other net is made special wiring, so the router leaves
-its wires where they are. Every touched net ran on Metal1 to Metal3 in release
-1.0, and the stage stops if one did not.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Nets rerouted
-     - Role
-   * - ``u_ring_node.loop_hold``, ``eco1_loop_hold_n``, ``eco1_loop_hold_d_n``, ``_27652_``
-     - Output, stored bit, inverted data and data of the hold register
-   * - ``net8382``, ``u_ring_node.delay_word[52]``, ``_02442_``
-     - Inputs and output of bit 4's term, moved from ``_30450_`` to the NAND2
-   * - ``eco1_id_select_n``
-     - Inverted ID select
-   * - ``_02457_``, ``eco1_read_bit5_n``, ``eco1_read_bit5``
-     - Bit 5 of the read value, inverted, and with the ID select
-   * - ``spare_031_low_0``, ``spare_031_low_1``, ``spare_037_low_0``, ``spare_045_low_1``
-     - Tie nets that lost the used inputs; ``spare_037_low_0`` also ties ``_30450_``'s data inputs
-
-The filled GDS differs from release 1.0's on Via1, Metal2, Via2 and Metal3,
-and the metal fill of Metal2 and Metal3 is redrawn around the new wires by
-release 1.0's merge and fill. Metal1, Via3 and every layer above it, and all
-base layers are unchanged (``make check-base-layers``, and sign-off
-``frozen`` against release 1.0's final DEF with ``base_layers`` and the
-unchanged layers). The abstract equals release 1.0's byte for byte.
-
-The worst sign-off slack of every mode is the same before and after the
-change, since the change touches only ``ring_clk`` logic of the ring node.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Setup, slow (ns)
-     - Hold, fast (ns)
-     - Hold, slow (ns)
-   * - ``func``, ``bist``, ``capture``
-     - +0.536 before and after
-     - +0.029 before and after
-     - +0.205 before and after
-   * - ``shift``
-     - +12.019 before and after
-     - +0.029 before and after
-     - +0.205 before and after
-
-At the register itself the setup slack at slow falls from 18.166 ns to
-17.730 ns and the hold slack at fast rises from 0.316 ns to 0.513 ns. The scan
-path from the stored bit to ``u_ring_node.delay_word[23]`` keeps 0.204 ns of
-hold at fast (0.233 ns before). Runs, ECO 1, gives the paths.
+Release 1.1 is built from a clean checkout of commit 4bd0ccc by ``make
+eco1-handoff`` (views in ``build/gusty_ceq/eco1/``) and signed off by ``make
+signoff``, which also rebuilds release 1.0. The integration notes of that
+commit describe ECO 1's spare cells and nets.
 
 Checks of the views
 -------------------

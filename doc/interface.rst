@@ -350,7 +350,7 @@ it is, while the applied coefficients still follow the delays.
 ``LOOP`` resets with ``hold`` set, so the loop stays held after power-up
 until the control software has written the delays and then a ``LOOP`` value
 with ``hold`` clear. Release 1.0 of the layout reads ``ID`` as 0xCE14 and
-resets ``LOOP`` to 0x0002, with ``hold`` clear. Release 1.1 (ECO 1) gives the
+resets ``LOOP`` to 0x0002, with ``hold`` clear. Releases 1.1 and 2.0 give the
 values in the table.
 
 The ``STATUS`` bits come from the core clock domain through two-stage

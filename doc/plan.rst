@@ -365,7 +365,7 @@ the newest one at each sweep boundary. A changed clear toggle clears the
 sticky status bits at once. A ring reset clears no status bit: the first copy
 after it is compared with the toggle's reset value.
 
-In release 1.1 (ECO 1) ``LOOP.hold`` resets set in the ring node, and nowhere
+From release 1.1 on, ``LOOP.hold`` resets set in the ring node, and nowhere
 else. After a core reset the pass ends only once the core holds a copy, no
 phase is armed before the rephase, and the first boundary applies that copy,
 so the reset values of the core's own copy of ``LOOP`` are never used. The
@@ -594,6 +594,59 @@ These banks stay on the free-running clock:
    * - ``ceq_noise_queue``
      - queue entries
      - three flip-flops per entry, each entry with its own load
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge, and its farthest registers
+lie about 3.6 mm of routing away, across the 2.64 mm of the core and half its
+height. The kit's fanout limit of 8 binds the clock nets, so the 5,667 sinks
+of ``clk`` need about 710 leaf buffers and four levels of branching above
+them (8 to the fourth is 4,096). The distance binds more: a tree buffer
+drives about 350 um of wire at the slew that the tree aims for at the
+registers (84 ps at slow), so the trunk takes about ten levels from the port
+to the farthest leaf, at about 0.2 ns a level at slow. A clock gate adds its
+own delay and its branch's levels below it. ``ring_clk`` enters at the north
+edge and reaches 462 registers in the north channel, six levels by fanout and
+distance.
+
+The gates are cells of the tree. The tree builder places a buffered branch
+behind each gate and balances it against the free branches. The placer puts
+each gate among its registers, since the gate drives only them. A gated
+register that captures a macro's read data must not be clocked earlier than a
+free one would be, because the read takes 6.97 ns of the period at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, final layout
+     - Release 1.1
+     - Release 2.0
+   * - ``clk``: buffers, gates, levels above a sink
+     - 1,153, 6, 9 to 12
+     - 1,262, 51, 10 to 13
+   * - ``ring_clk``: buffers, gates, levels
+     - 74, 0, 6
+     - 130, 17, 7 to 8
+   * - Insertion delay at slow: least, mean, most (ns)
+     - 0.986, 1.938, 2.140
+     - 1.316, 2.295, 2.552
+   * - Insertion delay at fast (ns)
+     - 0.453, 0.865, 0.965
+     - 0.582, 1.004, 1.148
+
+The insertion delays are the late arrivals at every register and macro clock
+pin of ``clk`` and ``ring_clk`` (``make clock-report``), with ``test_mode``
+free so that the spare flip-flops count too. Within one clock, the mean
+arrival of a gated bank lies at most 0.17 ns at slow (0.10 ns at fast) from
+the mean arrival of the registers that launch into it or capture from it
+(the memory test controller and the aligner's frame bank). Against its
+macro's clock pin, a gated read data bank is clocked between 0.18 ns earlier
+and 0.01 ns later, where release 1.1 clocked the same registers between 0.23
+ns and 0.01 ns earlier. Three banks arrive up to 0.09 ns earlier than in
+release 1.1, but the read paths' worst setup slack at slow went from 0.791 ns
+to 0.807 ns (tracked tables) and from 0.696 ns to 0.811 ns (port B), because
+the layout around them changed too.
 
 Memory test
 -----------
