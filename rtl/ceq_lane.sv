@@ -2,6 +2,7 @@ module ceq_lane (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        bist_active,
 
     input  logic        in_valid,
@@ -335,6 +336,7 @@ module ceq_lane (
     ceq_sram_tp512x32 u_applied (
         .clk         (clk),
         .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .a_men       (app_read),
         .a_wen       (1'b0),
         .a_ren       (app_read),
@@ -363,6 +365,7 @@ module ceq_lane (
     ceq_sram_tp512x32 u_accumulator_re (
         .clk         (clk),
         .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .a_men       (acc_read),
         .a_wen       (1'b0),
         .a_ren       (acc_read),
@@ -391,6 +394,7 @@ module ceq_lane (
     ceq_sram_tp512x32 u_accumulator_im (
         .clk         (clk),
         .test_mode   (test_mode),
+        .scan_en     (scan_en),
         .a_men       (acc_read),
         .a_wen       (1'b0),
         .a_ren       (acc_read),
@@ -419,6 +423,7 @@ module ceq_lane (
     ceq_sram_sp512x32 u_tracked (
         .clk       (clk),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .men       (trk_men),
         .wen       (trk_wen),
         .ren       (trk_ren),

@@ -1,6 +1,7 @@
 module ceq_sram_sp512x32 (
     input  logic        clk,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -17,9 +18,16 @@ module ceq_sram_sp512x32 (
 
     logic [31:0] macro_dout;
 
+    // memory enables held low while the scan chains shift
+    logic enable;
+    logic bist_enable;
+
+    assign enable = men && !scan_en;
+    assign bist_enable = bist_men && !scan_en;
+
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (men),
+        .A_MEN       (enable),
         .A_WEN       (wen),
         .A_REN       (ren),
         .A_ADDR      (addr),
@@ -29,7 +37,7 @@ module ceq_sram_sp512x32 (
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
+        .A_BIST_MEN  (bist_enable),
         .A_BIST_WEN  (bist_wen),
         .A_BIST_REN  (bist_ren),
         .A_BIST_ADDR (bist_addr),
@@ -44,7 +52,7 @@ module ceq_sram_sp512x32 (
     logic read_q;
     logic dout_clk;
 
-    assign read = bist_en ? (bist_men && bist_ren) : (men && ren);
+    assign read = bist_en ? (bist_enable && bist_ren) : (enable && ren);
 
     always_ff @(posedge clk) begin
         read_q <= read;

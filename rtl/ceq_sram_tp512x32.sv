@@ -1,6 +1,7 @@
 module ceq_sram_tp512x32 (
     input  logic        clk,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        a_men,
     input  logic        a_wen,
     input  logic        a_ren,
@@ -29,9 +30,21 @@ module ceq_sram_tp512x32 (
     logic [31:0] macro_a_dout;
     logic [31:0] macro_b_dout;
 
+    // Every memory enable is held low while the scan chains shift, so that the shifted data neither reads nor
+    // writes the macro. This keeps the macros quiet in scan shift, and capture is not affected.
+    logic a_enable;
+    logic b_enable;
+    logic a_bist_enable;
+    logic b_bist_enable;
+
+    assign a_enable = a_men && !scan_en;
+    assign b_enable = b_men && !scan_en;
+    assign a_bist_enable = a_bist_men && !scan_en;
+    assign b_bist_enable = b_bist_men && !scan_en;
+
     RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (a_men),
+        .A_MEN       (a_enable),
         .A_WEN       (a_wen),
         .A_REN       (a_ren),
         .A_ADDR      (a_addr),
@@ -41,14 +54,14 @@ module ceq_sram_tp512x32 (
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (a_bist_men),
+        .A_BIST_MEN  (a_bist_enable),
         .A_BIST_WEN  (a_bist_wen),
         .A_BIST_REN  (a_bist_ren),
         .A_BIST_ADDR (a_bist_addr),
         .A_BIST_DIN  (a_bist_din),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
-        .B_MEN       (b_men),
+        .B_MEN       (b_enable),
         .B_WEN       (b_wen),
         .B_REN       (b_ren),
         .B_ADDR      (b_addr),
@@ -58,7 +71,7 @@ module ceq_sram_tp512x32 (
         .B_BM        ({32{1'b1}}),
         .B_BIST_CLK  (clk),
         .B_BIST_EN   (bist_en),
-        .B_BIST_MEN  (b_bist_men),
+        .B_BIST_MEN  (b_bist_enable),
         .B_BIST_WEN  (b_bist_wen),
         .B_BIST_REN  (b_bist_ren),
         .B_BIST_ADDR (b_bist_addr),
@@ -77,7 +90,7 @@ module ceq_sram_tp512x32 (
     logic b_read_q;
     logic b_dout_clk;
 
-    assign b_read = bist_en ? (b_bist_men && b_bist_ren) : (b_men && b_ren);
+    assign b_read = bist_en ? (b_bist_enable && b_bist_ren) : (b_enable && b_ren);
 
     always_ff @(posedge clk) begin
         b_read_q <= b_read;

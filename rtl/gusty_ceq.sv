@@ -276,6 +276,7 @@ module gusty_ceq #(
             .clk         (clk),
             .rst_n       (core_rst_n),
             .test_mode   (test_mode),
+            .scan_en     (scan_en),
             .bist_active (bist_active),
             .in_valid    (lane_valid[k]),
             .in_tuser    (lane_tuser[k]),
@@ -466,9 +467,9 @@ module gusty_ceq #(
         end
     end
 
-    // scan_in and scan_en are read once layout has stitched the chains
+    // scan_in is read once layout has stitched the chains
     logic unused_signals;
 
-    assign unused_signals = ^{scan_en, scan_in, cfg_new, out_valid, out_tuser, out_group};
+    assign unused_signals = ^{scan_in, cfg_new, out_valid, out_tuser, out_group};
 
 endmodule
