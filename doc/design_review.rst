@@ -231,3 +231,8 @@ change itself and what the work found.
      - moderate
      - Accepted and listed. The enable is the macro's own read condition, registered, and the memory test's fail flags are the only readers.
      - Not covered by any bench; sign-off equivalence of the netlist with the RTL covers the implementation, not the design.
+   * - R9
+     - The memory enables come from pipeline registers that sit on the scan chains, so in shift the shifted data reads and writes the macros about half the cycles. With the new layout's chain order the scan shift power rose from 29.6 mW to 32.0 mW (macros 11.5 mW to 13.5 mW), over release 1.1's figure.
+     - serious
+     - The memory wrappers hold every memory enable low while ``scan_en`` is high. Capture and function are unchanged.
+     - ``make mode-power``: scan shift and memory test power on the final netlist; sign-off equivalence with ``scan_en`` low.

@@ -137,7 +137,7 @@ are two's complement. In every complex field the real part is in the low half.
      - 1
      - south
      - clk
-     - Scan shift enable
+     - Scan shift enable; while high, no macro is read or written
    * - ``scan_in``
      - in
      - 8

@@ -406,7 +406,11 @@ register and the status bits, each bounded to 20 ns.
 
 Scan chains are inserted in layout: eight chains, chain 7 holding only the
 ``ring_clk`` registers, so no chain mixes clocks and no lockup latch is
-needed. No chain ends on the first stage of a synchronizer.
+needed. No chain ends on the first stage of a synchronizer. While
+``scan_en`` is high the memory wrappers hold every memory enable of their
+macro low, functional and test port alike, so that the data shifting through
+the chains never reads or writes a macro. Capture, with ``scan_en`` low, is
+not affected.
 
 Clock gating
 ------------
@@ -602,19 +606,24 @@ Clock tree
 lie about 3.6 mm of routing away, across the 2.64 mm of the core and half its
 height. The kit's fanout limit of 8 binds the clock nets, so the 5,667 sinks
 of ``clk`` need about 710 leaf buffers and four levels of branching above
-them (8 to the fourth is 4,096). The distance binds more: a tree buffer
-drives about 350 um of wire at the slew that the tree aims for at the
-registers (84 ps at slow), so the trunk takes about ten levels from the port
-to the farthest leaf, at about 0.2 ns a level at slow. A clock gate adds its
-own delay and its branch's levels below it. ``ring_clk`` enters at the north
-edge and reaches 462 registers in the north channel, six levels by fanout and
-distance.
+them (8 to the fourth is 4,096), five levels in all. The distance binds
+more. To hold its slew aim at the registers (84 ps at slow) the tree builder
+repeats the trunk along the 3.6 mm, at about 360 um a level, so the farthest
+leaf lies about ten levels from the port, and at about 0.2 ns a level at slow
+the insertion delay comes near 2 ns. A clock gate adds its own delay and its
+branch's levels below it. ``ring_clk`` enters at the north edge and reaches
+462 registers in the north channel, six levels by fanout and distance. The
+trees built follow this (table below).
 
 The gates are cells of the tree. The tree builder places a buffered branch
 behind each gate and balances it against the free branches. The placer puts
-each gate among its registers, since the gate drives only them. A gated
-register that captures a macro's read data must not be clocked earlier than a
-free one would be, because the read takes 6.97 ns of the period at slow.
+each gate at its registers, since the gate drives only them. In release 2.0,
+61 of the 68 gates lie within 45 um of the middle of their registers. The
+seven others (the engine's two pipeline gates and its tail gate, the output
+and memory test gates and two spare gates) drive banks that spread over 0.3
+to 1.5 mm, and lie 120 to 250 um from their middle. A gated register that
+captures a macro's read data must not be clocked earlier than a free one
+would be, because the read takes 6.97 ns of the period at slow.
 
 .. list-table::
    :header-rows: 1
