@@ -163,15 +163,26 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # pins
-foreach {edge patterns} $pin_edges {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
-        }
+# Every signal pin stands where releases 1.0 and 1.1 put it, so that the abstract's pins keep their places for the
+# chip. The table was written from their routed layout, on the edges that pin_edges gives.
+set placed {}
+set table [open $pin_positions]
+foreach line [split [read $table] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
     }
-    set_io_pin_constraint -pin_names $names -region $edge:*
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed $name
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+close $table
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$bterm getName] ni $placed} {
+        error "floorplan: port [$bterm getName] has no place in $pin_positions"
+    }
+}
 
 write_db $results/2_floorplan.odb

@@ -10,21 +10,6 @@ foreach {layer adjustment} $layer_adjustments {
 repair_tie_fanout -separation $tie_separation sg13g2_tielo/L_LO
 repair_tie_fanout -separation $tie_separation sg13g2_tiehi/L_HI
 
-# first placement, with the pins free on their edges
-global_placement -skip_io -density $place_density
-
-# pins by edge, now that the cells show where each port is read
-foreach {edge patterns} $pin_edges {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_name $port]
-        }
-    }
-    set_io_pin_constraint -pin_names $names -region $edge:*
-}
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
-
 # placement
 if {$timing_driven} {
     global_placement -timing_driven -routability_driven -density $place_density

@@ -46,6 +46,7 @@ set pin_edges {
 }
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
+set pin_positions flow/pin_positions.txt
 
 # scan
 set scan_twins {
