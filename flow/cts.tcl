@@ -15,6 +15,28 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size 8 {*}$tree_options
 report_cts
 
+# root buffers at their pins
+# Each clock's root buffer is moved to the core edge beside its pin, so that the port's net is a short stub. The
+# timing models give the chip a lumped load at the clock pin, which over a long stub reads the chip's driver
+# slower than the layout's wires do.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+foreach clock {clk ring_clk} {
+    set bterm [$block findBTerm $clock]
+    set pin [$bterm getBBox]
+    set root [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set master [$root getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    puts "cts: root [$root getName] of $clock moved from [$root getLocation] to $x $y"
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+}
+detailed_placement
+
 # The SDCs are read again once the tree stands, so that port delays count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 estimate_parasitics -placement
