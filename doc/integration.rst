@@ -98,6 +98,8 @@ Pins
 ----
 
 Every signal pin is one rectangle on the edge that the data flow gives it.
+The floorplan places each pin from ``flow/pin_positions.txt``, the positions
+of release 1.0's layout, so releases 1.0, 1.1 and 2.0 have the same pins.
 The table is printed from the abstract of the release run by
 ``python3 scripts/pin_table.py build/gusty_ceq/gusty_ceq.lef``. Positions run
 along the edge from the lower or left corner of the die.

@@ -615,6 +615,10 @@ branch's levels below it. ``ring_clk`` enters at the north edge and reaches
 462 registers in the north channel, six levels by fanout and distance. The
 trees built follow this (table below).
 
+Each clock's root buffer sits at the core edge beside its pin, so that the
+port's net is a stub of about 20 um and the chip's clock driver sees the root
+buffer's input, as the timing models give it.
+
 The gates are cells of the tree. The tree builder places a buffered branch
 behind each gate and balances it against the free branches. The placer puts
 each gate at its registers, since the gate drives only them. In release 2.0,
