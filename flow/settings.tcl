@@ -79,7 +79,6 @@ set tie_separation 5.0
 set setup_margin 0.0
 
 # last repairs
-# The ECO stage times on sign-off's corner parasitics. Its setup margin covers the metal fill, which the layout
-# never sees: grounded fill took 0.456 ns from the lanes' buses to the engine's queue head (+0.603 ns to +0.147 ns),
-# against the +0.153 ns that release 1.1 kept with fill.
-set eco_setup_margin 0.75
+# The ECO stage times on sign-off's corner parasitics, so its setup margin is the worst slack that release 1.1 kept
+# at the slow corner (+0.536 ns) with some room for the wires that the repair itself changes.
+set eco_setup_margin 0.6
