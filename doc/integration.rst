@@ -5,17 +5,16 @@ gusty_ceq is delivered as a hard block for the chip's top level. It sits
 between the channelizer on its west edge and the beamformer on its east edge,
 with the register ring on its north edge and the test ports on its south
 edge. Eight copies serve a 48-antenna, dual-polarization station. The
-figures below come from the release 1.1 run (README, Targets and results)
+figures below come from the release 2.0 run (README, Targets and results)
 unless a paragraph names another run.
 
 Hand-off views
 --------------
 
-The chip takes release 1.1, the layout of ECO 1 below. ``make eco1-handoff``
-builds its views from a clean checkout into ``build/gusty_ceq/eco1/``, after
-release 1.0's layout, whose views ``make handoff`` builds into
-``build/gusty_ceq/``. ``make signoff`` builds both as its first steps. The
-file names are the same in both folders, and none of them is committed.
+The chip takes release 2.0. ``make handoff`` builds its views from a clean
+checkout into ``build/gusty_ceq/``, and ``make signoff`` builds them as its
+first steps. None of them is committed. Releases, below, names the commits of
+the earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -275,33 +274,35 @@ that they time.
      - Typical (ns)
      - Fast (ns)
    * - ``clk``, earliest to latest register or macro pin
-     - 1.55 to 2.08
-     - 1.00 to 1.34
-     - 0.70 to 0.94
+     - 1.93 to 2.52
+     - 1.25 to 1.63
+     - 0.87 to 1.13
    * - ``clk``, mean arrival at the 541 port registers
-     - 1.92
-     - 1.24
-     - 0.86
+     - 2.32
+     - 1.50
+     - 1.03
    * - ``ring_clk``, earliest to latest register
-     - 0.84 to 0.95
-     - 0.55 to 0.62
-     - 0.39 to 0.45
+     - 1.23 to 1.41
+     - 0.79 to 0.91
+     - 0.54 to 0.62
    * - ``ring_clk``, mean arrival at the 241 port registers
-     - 0.95
-     - 0.62
-     - 0.44
+     - 1.37
+     - 0.88
+     - 0.60
 
 The ranges are the rising-edge insertion delays from the clock pin, as the
 session that writes each timing model reports them on the extracted layout.
-The earliest ``clk`` sinks are the applied tables' write clocks. The mean
+The earliest ``clk`` sinks are the accumulators' port-B clocks. The mean
 arrivals at the port registers are the sign-off run's, and the spread of the
-port registers around them is at most 0.12 ns.
+port registers around them is at most 0.15 ns. The clock trees of release 2.0
+are deeper than release 1.1's (Design specification, Clock tree), so every
+arrival is 0.3 to 0.4 ns later at slow.
 
 The port budgets count from the mean arrival of the clock at the block's
 port registers, not from the clock pin. The chip's clock tree must therefore
 deliver ``clk`` to the registers of the channelizer and the beamformer at the
 time that it reaches the block's port registers, which is the mean arrival
-above after the clock pin (1.92 ns at slow). The timing models include that delay in
+above after the clock pin (2.32 ns at slow). The timing models include that delay in
 their arcs, so a top-level timing run with the models sees it directly.
 
 .. list-table::
@@ -337,18 +338,18 @@ Power
      - Source
    * - Functional, peak workload
      - bench ``workload`` run: calibration at full rate on full-scale noise, engine sweeping
-     - 135.4
-     - 71.7
+     - 126.5
+     - 71.3
      - sign-off power check
    * - Memory test
      - March test of all 16 macros on the final netlist, ``clk`` at 120 MHz
-     - 79.6
+     - 74.4
      - 54.6
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - 29.6
-     - 11.5
+     - 20.2
+     - 1.4
      - ``make mode-power``
 
 Each figure comes from the activity of a simulation on the extracted layout
@@ -359,11 +360,18 @@ workload sizes the grid. The sign-off's drop analysis takes the workload's
 currents at the same corner, against its 1.2 V supply.
 
 The block's own static drop at the workload's power, fed at its twelve pins,
-is 9.79 mV on ``VDD`` (0.82%) and 8.98 mV on ``VSS`` (0.75%).
+is 9.26 mV on ``VDD`` (0.77%) and 8.90 mV on ``VSS`` (0.74%).
+
+Release 2.0 draws 8.4 mW less than release 1.1 at the workload (134.9 mW).
+Half of the functional flip-flops stand behind clock gates, and the banks
+behind closed gates and their clock branches draw almost nothing. The macros
+are idle in scan shift, since their memory enables are held low while
+``scan_en`` is high. Runs, Power recovery, release 2.0, gives the figures by
+class and unit.
 
 The requirements allow a static drop of 2% per rail at 1.25 times the peak
-workload's power (169 mW). The block's own drop grows in proportion with the
-power, to about 1.02% (12.2 mV) there, so about 0.98% (11.8 mV at 1.2 V) is
+workload's power (158 mW). The block's own drop grows in proportion with the
+power, to about 0.96% (11.6 mV) there, so about 1.04% (12.4 mV at 1.2 V) is
 left to the chip's grid from its supply down to the block's pins.
 
 Reset
@@ -522,25 +530,24 @@ either way.
      - Slow model, setup (ps)
      - Fast model, hold (ps)
    * - Sample inputs
-     - -48 to +2
-     - -51 to -1
+     - -67 to +1
+     - -87 to 0
    * - Noise inputs
-     - 0 (1 port compared)
-     - -124 to -1 (3 ports)
+     - -638 to 0 (2 ports compared)
+     - -10 to -1 (3 ports)
    * - Ring inputs
-     - -537 to +2 (3 ports)
-     - -2 (1 port)
+     - -1360 to +3
+     - -121 to 0
    * - Equalized outputs
-     - -5 to -1
+     - -6 to -1
      - 0 to +1
    * - Ring outputs
-     - -5 to -3
-     - +1 to +2
+     - -2 to -1
+     - 0 to +1
 
 The table gives the model's slack minus the sign-off's, on the views and
-sign-off output of the release 1.1 run. Release 1.0's differ by 2 ps at
-most. The ring inputs read up to 537 ps worse (``ring_in_data[7]``) against
-the 18 ns budget on a 40 ns clock.
+sign-off output of the release 2.0 run. The inputs may read worse in the model
+by any amount, since the sign-off records only each endpoint's worst path.
 
 ``make check-views-bad`` moves one sample pin to the east edge, drops one
 south ``VSS`` shape and gives the slow model in place of the fast one, which
@@ -551,28 +558,31 @@ fail on all three. With the slow model in its place, the outputs' hold slack rea
 Open items
 ----------
 
-The block is signed off. These are the limits of what was measured.
+The sign-off command passes release 2.0. These are the limits of what was
+measured, and the one own check that misses.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
+   * - Final stage's timing at fast
+     - The layout's final timing stage agrees with the sign-off within 3.1 ps in 13 of its 16 worst slacks. At the fast corner the worst setup path of func, bist and capture is the output port ``m_axis_eq_tdata[35]`` (+2.928 ns at sign-off), which the stage reads 44 ps worse, because the port budgets count from a reference register that each timing session picks for itself. The project's check allows 10 ps, so it fails there (signoff/pending).
    * - Metal fill and timing
-     - The fill goes into the GDS alone. Timed with the fill held at ground in a copy of the routed layout, the worst setup slack at slow falls from 0.536 ns to 0.153 ns (``func``, ``g_lane[2].u_lane.job_valid`` to ``u_engine.queue_head[2]``) and the worst hold slack at fast rises from 0.029 ns to 0.048 ns. Floating fill and the typical corner were not timed.
+     - The fill goes into the GDS alone. Timed with the fill held at ground in a copy of the routed layout, the worst setup slack at slow falls from 0.618 ns to 0.280 ns and the worst hold slack at fast from 0.099 ns to 0.096 ns. Floating fill and the typical corner were not timed.
    * - TopMetal2 density
      - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
    * - Equivalence
-     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 589 of its 21,805 compare points in release 1.1 (590 in release 1.0) rest on 20,000 random cycles rather than a full proof. The ECO netlist is proved equal to the resynthesized patched RTL at every register, output and macro input. Scan is checked by the shift simulation.
-   * - Scan patterns of release 1.1
-     - ``u_ring_node.loop_hold`` holds the inverted ``LOOP.hold``, and the chain shifts the stored bit. Patterns written for release 1.0 read and load that bit inverted on release 1.1.
-   * - Stage timing reports
-     - The layout stages' own worst slacks read up to 0.13 ns better on setup and 0.07 ns better on hold than the sign-off's, because they time on the router's nominal extraction unscaled by corner (runs, Slack of the multi-mode layout sessions). Only the sign-off figures count. The fix waits for the next full release, since release 1.0's scripts build the layout that ECO 1 starts from.
+     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 589 of its 21,856 compare points rest on 20,000 random cycles rather than a full proof. Scan is checked by the shift simulation.
+   * - Scan patterns
+     - Release 2.0's netlist has 17 flip-flops more than release 1.1's and its gated banks load in every capture cycle, so its patterns must be generated anew.
+   * - Clock gating
+     - A port-B read data register or the queue tail loaded one cycle late passes every bench run, since no port shows it. Their enables are the registered read condition and ``tail_due``.
    * - Views read-back
-     - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a setup path for 1 of the 4 read noise inputs and 3 of the 9 ring inputs, and a hold path for 3 and 1 of them, so the others are not compared at that check.
-   * - Mode power
-     - The macros' share of every figure is an estimate from their typical models.
+     - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a setup path for 2 of the 4 read noise inputs and a hold path for 3 of them, so the others are not compared at that check.
+   * - Power
+     - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 138.7 mW at the workload where the sign-off reads 126.5 mW, mostly in the macros, and the cause was not traced.
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - Seven mutants of the sign-off's mutation run survive the testbench. Each was read against the interface specification, and the reason it goes uncaught is recorded in runs, Bench, mutants and coverage.
+     - Eight mutants of the sign-off's mutation run survive both benches, two of them in the new enables (runs, Power recovery, release 2.0, Not covered), the others as in release 1.1 (runs, Bench, mutants and coverage).

@@ -622,10 +622,10 @@ buffer's input, as the timing models give it.
 The gates are cells of the tree. The tree builder places a buffered branch
 behind each gate and balances it against the free branches. The placer puts
 each gate at its registers, since the gate drives only them. In release 2.0,
-61 of the 68 gates lie within 45 um of the middle of their registers. The
-seven others (the engine's two pipeline gates and its tail gate, the output
-and memory test gates and two spare gates) drive banks that spread over 0.3
-to 1.5 mm, and lie 120 to 250 um from their middle. A gated register that
+60 of the 68 gates lie within 45 um of the middle of their registers. The
+eight others (the engine's two slot gates, its two pipeline gates and its
+tail gate, the output gate and two spare gates) drive banks that spread over
+0.3 to 1.6 mm, and lie 60 to 490 um from their middle. A gated register that
 captures a macro's read data must not be clocked earlier than a free one
 would be, because the read takes 6.97 ns of the period at slow.
 
@@ -637,29 +637,30 @@ would be, because the read takes 6.97 ns of the period at slow.
      - Release 2.0
    * - ``clk``: buffers, gates, levels above a sink
      - 1,153, 6, 9 to 12
-     - 1,262, 51, 10 to 13
+     - 1,194, 51, 12 to 15
    * - ``ring_clk``: buffers, gates, levels
      - 74, 0, 6
-     - 130, 17, 7 to 8
+     - 143, 17, 7 to 8
    * - Insertion delay at slow: least, mean, most (ns)
      - 0.986, 1.938, 2.140
-     - 1.316, 2.295, 2.552
+     - 1.397, 2.354, 2.555
    * - Insertion delay at fast (ns)
      - 0.453, 0.865, 0.965
-     - 0.582, 1.004, 1.148
+     - 0.607, 1.050, 1.144
 
 The insertion delays are the late arrivals at every register and macro clock
 pin of ``clk`` and ``ring_clk`` (``make clock-report``), with ``test_mode``
 free so that the spare flip-flops count too. Within one clock, the mean
-arrival of a gated bank lies at most 0.17 ns at slow (0.10 ns at fast) from
+arrival of a gated bank lies at most 0.10 ns at slow (0.07 ns at fast) from
 the mean arrival of the registers that launch into it or capture from it
-(the memory test controller and the aligner's frame bank). Against its
-macro's clock pin, a gated read data bank is clocked between 0.18 ns earlier
-and 0.01 ns later, where release 1.1 clocked the same registers between 0.23
-ns and 0.01 ns earlier. Three banks arrive up to 0.09 ns earlier than in
-release 1.1, but the read paths' worst setup slack at slow went from 0.791 ns
-to 0.807 ns (tracked tables) and from 0.696 ns to 0.811 ns (port B), because
-the layout around them changed too.
+(the engine's queue tail). Against its macro's clock pin, a gated read data
+bank is clocked between 0.11 ns earlier and 0.12 ns later, where release 1.1
+clocked the same registers between 0.23 ns and 0.01 ns earlier. Three banks
+arrive up to 0.08 ns earlier than in release 1.1, but the read paths' worst
+setup slack at slow went from 0.791 ns to 0.849 ns (tracked tables) and from
+0.696 ns to 0.809 ns (port B), because the layout around them changed too.
+The root buffer at the edge adds two levels at the top of the tree of
+``clk``.
 
 Memory test
 -----------

@@ -100,3 +100,33 @@ scan swap, macros excluded.
      - clean
      - 774,380
      - ECO 1, release 1.1
+   * - Release 2.0, first clean run
+     - b14fb95
+     - filled GDS, views, own checks, sign-off PASS; make signoff FAIL (views read-back)
+     - +0.633
+     - 0.00
+     - +0.101
+     - 106 edges over the adjustment, all with free tracks
+     - clean
+     - 778,677
+     - Power recovery, release 2.0
+   * - Release 2.0, memory enables held off in shift
+     - 08676a0
+     - filled GDS, views, own checks, sign-off PASS, make signoff PASS
+     - +0.607
+     - 0.00
+     - +0.097
+     - 71 edges over the adjustment, all with free tracks
+     - clean
+     - 777,857
+     - Power recovery, release 2.0
+   * - Release 2.0
+     - 744eb63
+     - filled GDS, views, own checks, sign-off PASS; make signoff FAIL (final stage's fast setup at an output port)
+     - +0.618
+     - 0.00
+     - +0.099
+     - 57 edges over the adjustment, all with free tracks
+     - clean
+     - 775,150
+     - Power recovery, release 2.0

@@ -24,17 +24,25 @@ pins, floorplan, power grid, scan plan, spares, decap and fill of release
 1.0. Register banks that load in fewer than half the cycles of the workload
 are clock gated, the spare flip-flops stand behind closed clock gates, and
 the layout stages time every corner on its own parasitics. The workload's
-power fell from 134.9 mW to @POWER@ mW (runs, Power recovery, release 2.0).
+power fell from 134.9 mW to 126.5 mW (runs, Power recovery, release 2.0).
 
-One `make signoff THREADS=4` from a clean checkout of commit @COMMIT@, in a
+One `make signoff THREADS=4` from a clean checkout of commit 744eb63, in a
 new, empty build folder, built the layout to the filled GDS and every
 hand-off view, ran every own check with its bad case beside the sign-off run,
-and ended in @MINUTES@ minutes
+and ended in 85 minutes
 
-@VERDICT@
+    SIGNOFF PASS gusty_ceq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL stage timing: func_fast setup +2.8839 ns in the stage, +2.9279 ns at sign-off (-0.0440 ns)
+    (the same for bist_fast and capture_fast)
+    FAIL make signoff: see the failures above
 
-so release 2.0 is signed off. `runs/signoff.csv` holds that run's main
-figures from its `--record`.
+The sign-off command passes release 2.0, and every own check but one passes
+and fails on its bad case. The miss is the project's own comparison of the
+final layout stage's slack with the sign-off's: at the fast corner the worst
+setup path is an output port with 2.9 ns of slack, which the stage reads 44
+ps worse than sign-off, over the 10 ps allowed. It stands in `signoff/pending`
+with its cause, so release 2.0 is not signed off in full by the project's own
+rule. `runs/signoff.csv` holds that run's main figures from its `--record`.
 
 ## Earlier releases
 
@@ -46,13 +54,32 @@ figures from its `--record`.
 ## Targets and results
 
 Every figure is release 2.0's, from the `make signoff` run of commit
-@COMMIT@ (runs, Power recovery, release 2.0), with release 1.1's beside it
+744eb63 (runs, Power recovery, release 2.0), with release 1.1's beside it
 where release 2.0 sets a target of its own. Slack is the sign-off timing's,
 on extracted parasitics with 5% OCV.
 
 | Target | Required | Result | Where measured |
 | --- | --- | --- | --- |
-@TARGET_ROWS@
+| Throughput | at least 480 Msamples/s | 480.02 | bench `workload` |
+| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0 | bench, all runs that carry samples |
+| Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload` |
+| Setup at slow with OCV | closed in every mode; release 2.0: at least +0.536 ns | +0.618 ns (func, bist, capture), +11.90 ns (shift); release 1.1 +0.536 ns | sign-off slack |
+| Hold at slow and fast | closed in every mode; release 2.0: at least +0.029 ns at fast | +0.099 ns (fast, every mode), +0.216 ns (slow); release 1.1 +0.029 ns | sign-off slack |
+| Power at the workload | release 2.0: at most 127.0 mW | 126.53 mW; release 1.1 134.92 mW | sign-off power (goal) |
+| Power of the memory test and of scan shift | release 2.0: no higher than release 1.1 | 74.4 mW and 20.2 mW; release 1.1 79.6 and 29.6 mW | `make mode-power` |
+| Setup with the fill at ground | release 2.0: at least +0.153 ns | +0.280 ns (hold +0.096 ns); release 1.1 +0.153 ns | `make fill-timing` |
+| Final stage's slack against sign-off | release 2.0: within 10 ps in every mode and corner | within 3.1 ps but at fast setup in func, bist and capture, 44 ps (output port); pending | `make check-stage-timing` |
+| Starting utilization | 56% | 55.8% at the floorplan (58.8% after layout) | floorplan log; sign-off placement |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at the workload) | 0.77% on VDD, 0.74% on VSS (9.3 mV at 126.5 mW) | sign-off ir, six pins per rail |
+| Antenna | zero violations | 0 | sign-off antenna |
+| Spare cells | at least 2% of instances, a group within 150 um | 2.91%, farthest point 106.6 um; 276 spare flip-flops behind 24 closed gates | `make backend-checks` |
+| Decap | at least 60% of the free row area | 70.2% | `make backend-checks` |
+| Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker | `make check-density` |
+| DRC | clean on the filled GDS | clean (862 rules) | sign-off drc |
+| LVS | clean on the filled GDS | clean | sign-off lvs |
+| BIST on the final netlist | pass in simulation | 16 macros, `bist_done` at edge 5,642, `bist_fail` low | `make check-bist`; sign-off gatesim |
+| Scan on the final netlist | pass in simulation | 8 chains (6 of 763, 757, 462 flip-flops), 256 bits each | `make check-scan` |
+| Clock gating | banks loaded in under half the cycles gated | 49.8% of the functional flip-flops gated (release 1.1 25.0%) | `make power-breakdown` |
 
 The density rules are the kit's, measured by the project's own check on the
 final GDS, because the sign-off command's density deck also holds the block
@@ -61,7 +88,24 @@ to the global TopMetal2 minimum. TopMetal2 belongs to the chip, so its rules
 
 ## Closed and open
 
-@CLOSED_OPEN@
+Closed: release 1.1's function folded into the sources with the locked
+testbench passing on the RTL and the final netlist, clock gating of every
+register bank that loads in fewer than half the workload's cycles, the spare
+flip-flops behind closed regional gates with the own check of their clock,
+memory enables held off in scan shift, the layout stages timed on each
+corner's parasitics, the pins and outline of release 1.0, the power goal and
+every target above but one, one `make signoff` from a clean checkout ending
+SIGNOFF PASS, and the hand-off views with their read-back.
+
+Open, and described in the integration notes and the run record: the final
+stage's fast-corner setup at the output ports (44 ps from sign-off, pending);
+the fill's timing effect is measured with the fill at ground only; the
+sign-off equivalence leaves some compare points to random simulation; the
+macros' share of the power figures is an estimate, and the own power
+breakdown reads 138.7 mW where sign-off reads 126.5 mW; eight mutants survive
+(two in the new enables, which no port can show); a late load of the port-B
+read data or the queue tail passes both benches; release 2.0's scan patterns
+must be generated anew.
 
 ## RTL freeze
 
