@@ -236,3 +236,13 @@ change itself and what the work found.
      - serious
      - The memory wrappers hold every memory enable low while ``scan_en`` is high. Capture and function are unchanged.
      - ``make mode-power``: scan shift and memory test power on the final netlist; sign-off equivalence with ``scan_en`` low.
+   * - R10
+     - A re-spin places the pins again from the new netlist. The first clean run moved ``clk`` by 74 um and ``ring_clk`` by 162 um against the abstract of release 1.1, and left ``clkbuf_0_clk`` 600 um from its pin, so the fast timing model, whose clock pin carries the stub as a lumped load, read the outputs' hold 7 to 8 ps better than sign-off.
+     - serious
+     - The floorplan places every signal pin from the positions of release 1.0 (``flow/pin_positions.txt``), and each clock's root buffer is moved to the core edge beside its pin after the tree is built.
+     - ``make check-views``: outputs within 1 ps on hold at fast; the pin table of the integration notes against the abstract.
+   * - R11
+     - The final stage and sign-off count the port budgets from reference registers that each timing session picks by clock arrival over its own corners, so a port path can read tens of picoseconds apart where the block's own paths agree.
+     - moderate
+     - Not fixed. The stage is the pessimistic side, so its repairs do not fall short of sign-off there; the miss of the 10 ps bound at the fast corner is in the pending list.
+     - ``make check-stage-timing`` (fails at fast setup in func, bist and capture).

@@ -285,3 +285,15 @@ placement estimates) and the route stage were not timed again. The fix was
 tried only in a timing session, not in an ECO stage that repairs and routes.
 The cause of the output ports' difference was checked only against the
 reference register's arrivals in one path report at slow.
+
+Fix in release 2.0
+------------------
+
+Release 2.0's ECO and final timing stages read the open extractor's slow and
+fast files by name into their scenes and read every mode's constraints once
+the scenes and parasitics stand. On the release 2.0 layout the final stage
+agrees with sign-off within 3.1 ps in 13 of its 16 worst slacks. The three
+others are the fast-corner setup of func, bist and capture, where the worst
+path is an output port and the two sessions count the port budget from
+different reference registers (runs, Power recovery, release 2.0, Timing).
+
