@@ -214,7 +214,7 @@ Clock tree
 ----------
 
 Design specification, Clock tree, gives the tree of both releases. The tree
-of ``clk`` has 109 buffers more than release 1.1's, and ``ring_clk``'s 56 more,
+of ``clk`` has 41 buffers more than release 1.1's, and ``ring_clk``'s 69 more,
 because every gate gets a branch of its own. Most of the new buffers sit
 behind gates that stay closed at the workload, so the clock tree's power
 still fell. The tree builder's choices were measured on the clock tree stage
