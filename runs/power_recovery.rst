@@ -382,9 +382,9 @@ These runs decided the last settings:
      - +0.099
      - The release: SIGNOFF PASS at 126.53 mW, fill timing +0.280 ns, views within 1 ps at the outputs; the final stage's fast setup misses the 10 ps bound at an output port.
    * - Clean run of 8d058ef, ECO stage aiming at +0.75 ns
-     - not recorded
-     - not recorded
-     - Started as a hedge on the fill timing while the run of 744eb63 went on. That run left +0.280 ns with the fill, so the margin went back to +0.6 ns (6d459aa) and this run decided nothing.
+     - +0.720
+     - +0.099
+     - Started as a hedge on the fill timing while the run of 744eb63 went on. SIGNOFF PASS at 126.53 mW, fill timing +0.319 ns, and the same fast-corner miss of the stage timing check, with the slow setup 10.3 ps from sign-off as well. The run of 744eb63 already left +0.280 ns with the fill, so the margin went back to +0.6 ns (6d459aa).
 
 Not covered
 -----------
