@@ -17,6 +17,7 @@ include scripts/views.mk
 include scripts/density.mk
 include scripts/fill_timing.mk
 include scripts/power.mk
+include eco/eco2.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test signoff
