@@ -381,6 +381,7 @@ def main():
     mask = (1 << width) - 1
     common = [endpoint for endpoint in new_endpoints if endpoint in old_endpoints and not skipped(endpoint)]
     values = {key: generator.getrandbits(width) for key in sorted(keys)}
+    random_values = values
     old_values = evaluate(old, [old_endpoints[e] for e in common], values, mask)
     new_values = evaluate(new, [new_endpoints[e] for e in common], values, mask)
     changed = {e for e in common if old_values[old_endpoints[e]] != new_values[new_endpoints[e]]}
@@ -415,6 +416,26 @@ def main():
         if old_value != new_value:
             changed.add(endpoint)
     added_endpoints = [endpoint for endpoint in new_endpoints if endpoint not in old_endpoints and not skipped(endpoint)]
+
+    # A new register's reset comes from the reset net of an old register of its unit with the same function, so
+    # that the reset tree takes no new cone.
+    reset_like = {}
+    for endpoint in list(added_endpoints):
+        name, pin = endpoint
+        if pin != "RESET_B" or name not in new.instances:
+            continue
+        unit = name.split(".")[0] + "."
+        candidates = [(other, old_endpoints[(other, "RESET_B")]) for other in sorted(old.instances)
+                      if other.startswith(unit) and (other, "RESET_B") in old_endpoints]
+        target = evaluate(new, [new_endpoints[endpoint]], random_values, mask)[new_endpoints[endpoint]]
+        old_reset = evaluate(old, [net for _, net in candidates], random_values, mask)
+        for other, net in candidates:
+            if old_reset[net] == target:
+                reset_like[name] = other
+                added_endpoints.remove(endpoint)
+                break
+        else:
+            failures.append("no register of %s has the reset of %s" % (unit, name))
     new_cells = {name for name in new.instances if new.is_boundary_cell(name) and name not in old.instances}
     old_cells = {name for name in old.instances if old.is_boundary_cell(name) and name not in new.instances
                  and not re.search(arguments.layout_only, name)}
@@ -474,7 +495,7 @@ def main():
                 clock = reference(net)
             elif pin.split("[")[0] in library[master]["outputs"]:
                 connections.append([odb_name(cell), pin, reference(net)])
-        flops.append([odb_name(cell), arguments.flop, clock])
+        flops.append([odb_name(cell), arguments.flop, clock, odb_name(reset_like.get(cell, ""))])
     for endpoint in sorted(changed):
         name, pin = endpoint
         if name == "port":
