@@ -392,7 +392,7 @@ Memory test
    * - ``bist_mode`` rises
      - The functional path stops: input beats are dropped, ``m_axis_eq_tvalid`` is low, correlations in flight are discarded. After one idle cycle the macros are under test control.
    * - ``bist_start`` rises while ``bist_mode`` is high and no test runs, after it was seen low with ``bist_mode`` high
-     - ``bist_done`` and ``bist_fail`` go low and a March C- test of all 16 macros starts. It ends within 8,192 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 5,642nd rising edge after that one.
+     - ``bist_done`` and ``bist_fail`` go low and the memory test of all 16 macros starts (March C- through both ports of the two-port macros, see Design specification of gusty_ceq, Memory test). It ends within 7,200 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 7,178th rising edge after that one.
    * - ``bist_start`` rises while a test runs, or while ``bist_mode`` is low
      - Ignored
    * - ``bist_mode`` falls

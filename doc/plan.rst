@@ -504,7 +504,7 @@ falling edge on the reset and applies it only on a clock edge.
      - only with a new configuration
    * - ``ceq_mbist``
      - controller
-     - 47
+     - 48
      - ``clk``
      - memory test mode selected, or a test running, ending or done
      - never
@@ -546,7 +546,7 @@ falling edge on the reset and applies it only on a clock edge.
      - never
 
 The flip-flop counts are those of the synthesized netlist with 4 lanes, in
-which 2,887 of 5,792 flip-flops are gated. The load rates were counted over
+which 2,888 of 5,793 flip-flops are gated. The load rates were counted over
 the output beats of the ``workload`` run.
 
 A macro changes ``DOUT`` only on an edge at which its port reads, with
@@ -665,13 +665,176 @@ The root buffer at the edge adds two levels at the top of the tree of
 Memory test
 -----------
 
-The controller runs March C- on port A of every macro in parallel, with
-all-zero and all-one words and all mask bits set:
-``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``,
-followed on each two-port macro by ``up(r0)`` through port B. That is 11 times
-512 operations, under 6,000 cycles. A collar at each macro compares the read
-data. When ``BIST_EN`` changes, ``MEN`` and ``BIST_MEN`` are low for one cycle
-before and after, as the macro datasheet requires.
+The controller tests all 16 macros in parallel with all-zero and all-one
+words and every mask bit set, one operation a cycle. On the two-port macros
+it runs March C- with every write through port B and every read through port
+A, which are the paths the function uses, and then two elements that write
+through port A and read back at once through port B. The single-port macros
+run March C- on their one port in the same operation slots as the first six
+elements, and are idle in the last two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Two-port macros
+     - Single-port macros
+     - Finds
+   * - M0
+     - up(w0), port B
+     - up(w0)
+     - nothing on its own, every word set to 0
+   * - M1
+     - up(r0 port A, w1 port B)
+     - up(r0, w1)
+     - bits stuck at 1, coupling faults from a rising write at a lower address
+   * - M2
+     - up(r1 port A, w0 port B)
+     - up(r1, w0)
+     - bits stuck at 0, rising transitions, coupling faults from a falling write at a lower address or a rising write at a higher one
+   * - M3
+     - down(r0 port A, w1 port B)
+     - down(r0, w1)
+     - falling transitions, coupling faults from a falling or rising write at a higher address
+   * - M4
+     - down(r1 port A, w0 port B)
+     - down(r1, w0)
+     - rising transitions, coupling faults from a rising write at a lower address or a falling write at a higher one
+   * - M5
+     - up(r0), port A
+     - up(r0)
+     - falling transitions, coupling faults from a falling write at a lower address
+   * - M6
+     - up(w1 port A, r1 port B)
+     - idle
+     - port A's write path and port B's read path stuck at 0, rising transitions written through port A
+   * - M7
+     - up(w0 port A, r0 port B)
+     - idle
+     - port A's write path and port B's read path stuck at 1, falling transitions written through port A, a port-B read register that loads late
+
+M0 to M5 are March C-, so they also find address decoder faults (an address
+that selects no word or several, a word that several addresses select) and
+the inversion, idempotent and state coupling faults between cells of
+different words, because M1 to M4 each read a word before writing its
+complement, in both address orders. On the two-port macros the same elements
+give port B's write path and port A's read path both values at every address.
+M6 and M7 give port A's write path and port B's read path both values at
+every address, so stuck-at and transition faults of those paths are found at
+every address. Release 2.0's test read port B with all-zero words only and
+never wrote through it.
+
+The 14 times 512 operations (7,168) run without an idle cycle between
+elements. With the controller's ten cycles of start and drain, ``bist_done``
+rises at the 7,178th rising edge of ``clk`` after the edge that first samples
+``bist_start`` high, and the test ends within 7,200 cycles of the rising edge
+of ``bist_start``. A collar at each port that reads (16 on port A, 12 on port
+B) compares the read data with the expected word, and ``bist_fail`` is high
+if any collar found a mismatch.
+
+The write data is the element's write value on both ports and changes only
+between elements. The expected word comes from the same register. Port-A
+reads expect its complement, because M1 to M5 read the value that the element
+before them wrote (M5 holds the data at 1 for this), and port-B reads expect
+the data itself. Every test command net is driven by a register of the
+controller, and port B's test data by one gate after its register. The nets
+drive these pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Single-port macros (4)
+     - Two-port macros (12)
+   * - ``bist_en``
+     - ``A_BIST_EN``
+     - ``A_BIST_EN``, ``B_BIST_EN``
+   * - ``bist_s_men``
+     - ``A_BIST_MEN``
+     -
+   * - ``bist_a_men``
+     -
+     - ``A_BIST_MEN``
+   * - ``bist_a_wen``, ``bist_b_wen`` (one register)
+     - ``A_BIST_WEN``
+     - ``A_BIST_WEN``, ``B_BIST_WEN``
+   * - ``bist_a_ren``
+     - ``A_BIST_REN``
+     - ``A_BIST_REN``
+   * - ``bist_a_addr``, ``bist_b_addr`` (one register)
+     - ``A_BIST_ADDR``
+     - ``A_BIST_ADDR``, ``B_BIST_ADDR``
+   * - ``bist_a_din``
+     - ``A_BIST_DIN``
+     - ``A_BIST_DIN``
+   * - ``bist_b_men``
+     -
+     - ``B_BIST_MEN``
+   * - ``bist_b_ren``
+     -
+     - ``B_BIST_REN``
+   * - ``bist_b_din``
+     -
+     - ``B_BIST_DIN``
+
+The memory enables reach the macros through the wrappers' gate that holds
+them low while ``scan_en`` is high. ``bist_s_men`` is high in every operation
+of M0 to M5, ``bist_a_men`` only for the two-port macros' port-A operations
+(reads in M1 to M5, writes in M6 and M7) and ``bist_b_men`` for their port-B
+operations. The single-port macros have an enable of their own because they
+share the port-A address, write enable and data nets: with one enable, a write
+of the single-port test would also write port A of every two-port macro in the
+cycle in which port B writes the same address, and port A's correct word would
+hide a port-B write fault. One write command serves both ports, since the
+enable selects the port that acts. The controller holds ``bist_b_din`` low
+while ``scan_en`` is high, because each of the 384 ``B_BIST_DIN`` pins draws
+power on every toggle whatever its enable.
+
+Every operation uses one port of a macro, so no cycle accesses an address from
+both ports, as the macro datasheet requires. When ``BIST_EN`` changes, ``MEN``
+and ``BIST_MEN`` are low for one cycle before and after.
+
+While ``BIST_EN`` is high the two-port macros take ``B_BIST_DIN``,
+``B_BIST_WEN``, ``B_BIST_MEN``, ``B_BIST_REN`` and ``B_BIST_ADDR`` in place of
+the functional port-B pins, so the memory test never drives the functional
+port-B nets, and scan cannot observe them because they end at a macro. These
+nets and cells, from the lanes' and the engine's registers to ``B_DIN``,
+``B_WEN``, ``B_MEN``, ``B_REN`` and ``B_ADDR`` of the 12 two-port macros, are
+an open test item, covered only by a functional run. The counts are taken
+from release 2.0's final netlist (``python3 scripts/port_b_cone.py`` on it),
+in which these paths are the design's. The fan-in cones hold 1,806 nets and 1,463 cells, starting at 342 registers (the
+lanes' ``job_sum_re``, ``job_sum_im``, ``job_addr`` and write strobe, the
+engine's applied-table write data, address and write enables, and
+``bist_active``) and at ``scan_en``. The table counts the part that reaches
+nothing but these pins, so that no register captures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pins in all
+     - Nets
+     - Cells
+   * - ``B_DIN``
+     - 384
+     - 709
+     - 709 buffers, inverters and delay cells
+   * - ``B_ADDR``
+     - 108
+     - 131
+     - 131 buffers, inverters and delay cells
+   * - ``B_WEN``, ``B_MEN``
+     - 24
+     - 35
+     - 23 buffers, inverters and delay cells, 12 enable gates
+   * - ``B_REN``
+     - 12
+     - 12
+     - 12 ties
+   * - All
+     - 528
+     - 887
+     - 887
 
 Floorplan
 ---------
