@@ -430,6 +430,60 @@ ports. With ``bist_mode`` high, a rising ``bist_start`` starts it, and
 first samples ``bist_start`` high. ``bist_fail`` is then high if any macro
 failed. Interface of gusty_ceq, Memory test, gives the full sequence.
 
+Scan description
+~~~~~~~~~~~~~~~~
+
+``gusty_ceq_scan.txt`` gives the chip's pattern generation the scan chains
+and the protocol. ``make scan-description`` writes it from the final netlist,
+tracing every chain from its scan-in port through buffers and inverters to
+its scan-out port. It writes nothing and fails when a chain does not reach its
+scan-out port, a flip-flop is on no chain, a chain mixes clocks or a cell is
+not in the kit. The spare flip-flops are counted apart, since all their inputs
+are tied. The file is plain text with one record a line and comments after
+``#``. Its header names the netlist and its SHA-256 sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Contents
+   * - ``mode``
+     - values of ``test_mode`` and ``scan_en`` in shift and in capture
+   * - ``clock``
+     - shift and capture period of each clock port, in ns
+   * - ``sequence``
+     - load, capture and unload steps, with the rising edges of each
+   * - ``chain``
+     - index, scan-in and scan-out port, clock and length
+   * - ``flop``
+     - chain, position and instance name
+
+Positions count from the scan input. Position 1 is the flip-flop that
+``scan_in[k]`` feeds, and the last position drives ``scan_out[k]``, so after
+a load position 1 holds the last bit shifted in. A flip-flop or chain behind
+an odd number of inverters is marked ``inverted``, and release 2.0 has none.
+
+Shift holds ``test_mode`` and ``scan_en`` high, with both clocks at 40 ns
+(25 MHz). Capture holds ``test_mode`` high and ``scan_en`` low and takes one
+rising edge of each chain's clock, no sooner than 8.333 ns after the last
+shift edge on ``clk`` and 40 ns on ``ring_clk``. The values and periods are
+read from the shift and capture constraints. Neither mode times a change of
+``scan_en``, so it must settle between two clock edges. ``rst_n`` and
+``ring_rst_n`` are held high throughout.
+
+``make check-scan-order`` loads a maximal-length sequence of degree 13 into
+every chain through the scan-in ports in a shift-mode simulation of the final
+netlist. After each of the last 16 shifts it reads the Q pin of every listed
+flip-flop by instance name and compares it with the bit that the flip-flop's
+position predicts, and each scan-out port with the chain's last position. Any
+two positions of such a sequence differ within 14 consecutive shifts, so two
+swapped flip-flops always fail, which a shift through the chain cannot show.
+``make check-scan-order-bad`` swaps flip-flops 100 and 101 of chain 3 in a
+copy of the description, and ``make scan-description-bad`` ties the scan
+input of that chain's 100th flip-flop low in a copy of the netlist. Both must
+fail. On release 2.0 the description lists the chains of the table above and
+the check passes in 3.5 s of simulation. Capture itself is not simulated.
+
 Spare cells
 -----------
 
