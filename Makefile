@@ -12,6 +12,7 @@ export FLOW_HOME PDK_ROOT
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/scan.mk
 include scripts/bist.mk
 include scripts/views.mk
 include scripts/density.mk
