@@ -77,11 +77,11 @@ def read_total(path):
 
 
 def read_window(path):
-    values = dict(line.split() for line in Path(path).read_text().splitlines() if line.strip())
+    values = dict(line.split(maxsplit=1) for line in Path(path).read_text().splitlines() if line.strip())
     try:
-        return int(values["start_ps"]), int(values["end_ps"]), int(values["cycles"])
+        return int(values["start_ps"]), int(values["end_ps"]), int(values["cycles"]), values["rule"]
     except (KeyError, ValueError):
-        raise Failure(f"{path} gives no start_ps, end_ps and cycles")
+        raise Failure(f"{path} gives no start_ps, end_ps, cycles and rule")
 
 
 def rising_edges(path, scope, nets):
@@ -186,7 +186,7 @@ def breakdown(arguments):
     for line in (folder / "activity.tsv").read_text().splitlines():
         pin, density, _, origin = line.split("\t")
         activity[plain(pin)] = (float(density), origin)
-    start, end, cycles = read_window(arguments.window)
+    start, end, cycles, rule = read_window(arguments.window)
 
     # connectivity of the final netlist, which must be the layout's
     netlist = Netlist(arguments.netlist)
@@ -255,8 +255,8 @@ def breakdown(arguments):
     extra = sorted(set(power) - set(masters))
     if extra:
         raise Failure(f"{len(extra)} power rows of no instance, first {extra[0]}")
-    lines = [f"workload window: first to last output beat, {cycles} clk cycles from {start / 1000:.3f} to "
-             f"{end / 1000:.3f} ns, typical corner, {len(masters)} instances", ""]
+    lines = [f"workload window from {rule}: {cycles} clk cycles from {start / 1000:.3f} to {end / 1000:.3f} ns, "
+             f"typical corner, {len(masters)} instances", ""]
     lines += ["power by class"]
     rows = [[cls, len(members[cls]), f"{milliwatts(members[cls]):.3f}"] for cls in CLASSES]
     rows.append(["total", len(masters), f"{summed * 1e3:.3f}"])
