@@ -9,11 +9,16 @@ BREAKDOWN := python3 scripts/power_breakdown.py --netlist $(BUILD)/$(TOP).v --sc
 	--window $(POWER_OUT)/window.txt
 
 # $(call power_session,dump,scope,folder)
+# The power is taken in openroad, the sign-off's timer. The router's timer applies a pin's internal power group
+# without a condition only in the states that no other group covers, where openroad adds it in every state, and so
+# read 6.95 mW less than sign-off at the workload window of release 2.0, nearly all at the flip-flops' clock pins.
 define power_session
 	$(if $(value activity_check),,@echo "FAIL activity: no activity_check in tools/tools.mk"; exit 1)
 	mkdir -p $(3)
-	POWER_VCD=$(1) POWER_SCOPE=$(2) POWER_TABLES=$(3) $(call layout_stage,flow/power_breakdown.tcl,$(3)/session.log)
-	$(call activity_check,$(3)/session.log)
+	POWER_VCD=$(1) POWER_SCOPE=$(2) POWER_TABLES=$(3) $(call layout_stage,flow/power_breakdown.tcl,$(3)/activity.log)
+	$(call activity_check,$(3)/activity.log)
+	POWER_TABLES=$(3) FLOW_RESULTS=$(BUILD) FLOW_SDC=$(FLOW_SDC) openroad -threads $(THREADS) -no_init -exit \
+		flow/power_breakdown.tcl > $(3)/session.log 2>&1 || { tail -20 $(3)/session.log; exit 1; }
 endef
 
 .PHONY: power-breakdown power-breakdown-bad power-session-unscoped
