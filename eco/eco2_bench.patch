@@ -2,9 +2,11 @@ Bench changes of the memory test through both ports (14 x 512 operations, bist_d
 
 gusty_ceq_tb, run test=ring,bist: the exact bist_done edge is 7,178 (was 5,642), the test must end within
 7,200 cycles of bist_start (was 6,000, with a wait of 8,192) and not before 14 x 512 cycles (was 11 x 512),
-because the test now has eight elements of 512 operations each.
+because the test now has eight elements of 512 operations each. The run also resets the core in mid-test
+with bist_mode held high, and checks that bist_done stays low until a new start, which then runs the whole
+test. A controller state that missed its reset went on with the abandoned test and passed the other checks.
 gusty_ceq_gate_tb, run test=bist: the same bist_done edge, and a failure when bist_done has not risen within
-7,200 cycles; the abandoned test still stops 250 cycles before its end, now in the last element.
+7,200 cycles. The abandoned test still stops 250 cycles before its end, now in the last element.
 gusty_ceq_tb, run test=workload: prints full_rate_start_ns and full_rate_end_ns, the times of the first and
 last output beat, as the window of the power analysis.
 gusty_ceq_gate_tb, new run test=tail: frames start one cycle later, so hand-overs pass through the engine's
@@ -123,3 +125,44 @@ diff -ruN a/tb/gusty_ceq_tb.sv b/tb/gusty_ceq_tb.sv
      if (bist_fail !== 1'b0) fail("bist: bist_fail set on fault-free macros");
  
      // exact test length
+@@ -1346,6 +1352,40 @@
+       build_mark(4, o);
+       run_until_built();
+     end
++
++    // a core reset abandons the test with bist_mode held high, and only a new start runs it again
++    bist_mode_level = 1'b1;
++    wait_cycle(cycle + 20);
++    bist_start_level = 1'b1;
++    started = cycle + 1;
++    wait_cycle(cycle + 4);
++    bist_start_level = 1'b0;
++    wait_cycle(started + 3000);
++    bist_done_edge = -1;
++    rst_level = 1'b0;
++    wait_cycle(cycle + 4);
++    rst_level = 1'b1;
++    release_cycle = cycle + 1;
++    wait_cycle(release_cycle + BIST_BOUND);
++    if (bist_done_edge >= 0 || bist_done !== 1'b0 || bist_fail !== 1'b0)
++      fail("bist: bist_done or bist_fail set after a core reset in mid-test, with no new bist_start");
++    bist_start_level = 1'b1;
++    started = cycle + 1;
++    wait_cycle(cycle + 4);
++    bist_start_level = 1'b0;
++    while (bist_done !== 1'b1 && cycle < started + BIST_BOUND) @(posedge clk);
++    wait_cycle(cycle + 2);
++    if (bist_done_edge - started != BIST_EDGES || bist_fail !== 1'b0)
++      fail($sformatf("bist: test after a core reset ended at edge %0d with bist_fail %b, expected edge %0d and 0",
++                     bist_done_edge - started, bist_fail, BIST_EDGES));
++    bist_mode_level = 1'b0;
++    fell = cycle + 1;
++    wait_cycle(fell + 8);
++    cursor = cycle + 20;
++    build_barrage(fell + 490, fell + 512 + INIT_SLACK + 10);
++    frame_at.delete();
++    build_mark(4, o);
++    run_until_built();
+   endtask
+ 
+   task automatic test_ring();
