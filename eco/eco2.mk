@@ -52,3 +52,80 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/1_synth.sum
 eco2-sources-signoff: $(ECO_SRC)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only design,bench,coverage,mutants -j 4 \
 		--out $(ECO_BUILD)/sources_signoff
+
+# ECO layout
+# The stages work on release 2.0's final database and write the ECO's as 11_eco.odb in its own folder, so that
+# release 2.0's final, extraction, view, timing and GDS scripts run on it unchanged.
+ECO_MODES := func bist shift capture
+ECO_HANDOFF := $(ECO_BUILD)/$(TOP).gds $(ECO_BUILD)/$(TOP).lef \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/$(TOP)_$(corner).lib) \
+	$(ECO_BUILD)/$(TOP).v $(ECO_BUILD)/$(TOP)_power.v $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(ECO_MODES),$(ECO_BUILD)/$(TOP)_$(mode).sdc) $(ECO_BUILD)/$(TOP)_spares.txt \
+	$(ECO_BUILD)/$(TOP)_scan.txt
+
+.PHONY: eco2-patch eco2-layout eco2-handoff eco2-image
+
+# $(call eco_stage,script,log)
+define eco_stage
+	FLOW_RESULTS=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_HOOKS=tools/hooks $(PNR) -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+		|| { tail -30 $(2); exit 1; }
+	! grep -n 'STA-036[3-6]\|STA-0471' $(2)
+endef
+
+# the cones of the changed endpoints, from the patched synthesis to release 2.0's final netlist
+eco2-patch: $(ECO_BUILD)/eco2_patch.tcl
+
+$(ECO_BUILD)/eco2_patch.sum: $(BUILD)/$(TOP).v $(ECO_BUILD)/synth/synth.v flow/eco2_patch.py FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(ECO_BUILD)/eco2_patch.tcl: $(ECO_BUILD)/eco2_patch.sum
+	python3 flow/eco2_patch.py --old $(BUILD)/$(TOP).v --new $(ECO_BUILD)/synth/synth.v --lib $(SLOW_LIBS) \
+		--tcl $@ --report $(ECO_BUILD)/eco2_patch.rpt > $(ECO_BUILD)/eco2_patch.log 2>&1 \
+		|| { cat $(ECO_BUILD)/eco2_patch.log; rm -f $@; exit 1; }
+
+eco2-layout: $(ECO_BUILD)/11_eco.odb
+
+# the edit: new cells placed, routed with every other net held
+$(ECO_BUILD)/10_route.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP).def $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef \
+	$(ECO_BUILD)/eco2_patch.tcl flow/eco2_edit.tcl flow/eco2_nearby_nets.py $(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(ECO_BUILD)/10_route.odb $(ECO_BUILD)/eco2_release_cells.txt $(ECO_BUILD)/eco2_frozen.toml &: $(ECO_BUILD)/10_route.sum
+	ln -sfn ../11_eco.odb $(ECO_BUILD)/start.odb
+	ECO_START_DEF=$(BUILD)/$(TOP).def FLOW_CORNER_SPEF=$(BUILD)/$(TOP) ECO_PATCH=$(ECO_BUILD)/eco2_patch.tcl \
+		$(call eco_stage,flow/eco2_edit.tcl,$(ECO_BUILD)/10_route.log)
+
+$(ECO_BUILD)/10_extract.sum: $(ECO_BUILD)/10_route.odb flow/extract.tcl flow/settings.tcl FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(ECO_BUILD)/10_route_slow.spef $(ECO_BUILD)/10_route_fast.spef &: $(ECO_BUILD)/10_extract.sum
+	EXTRACT_LAYOUT=10_route EXTRACT_PARASITICS=10_route FLOW_RESULTS=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) \
+		openroad -threads $(THREADS) -no_init -exit flow/extract.tcl > $(ECO_BUILD)/10_extract.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/10_extract.log; exit 1; }
+
+# the repair of the ECO's own nets on the routed layout's corner parasitics
+$(ECO_BUILD)/11_eco.sum: $(ECO_BUILD)/10_route.odb $(ECO_BUILD)/10_route_slow.spef $(ECO_BUILD)/10_route_fast.spef \
+	$(ECO_BUILD)/eco2_release_cells.txt flow/eco2_repair.tcl $(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+# Release 2.0's floorplan, scan record, placement and spare map stand for the ECO's, so that the own checks find
+# them in the ECO's folder.
+$(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/11_eco.sum
+	FLOW_CORNER_SPEF=$(ECO_BUILD)/10_route ECO_RELEASE_CELLS=$(ECO_BUILD)/eco2_release_cells.txt \
+		$(call eco_stage,flow/eco2_repair.tcl,$(ECO_BUILD)/11_eco.log)
+	for file in placed.def 3_scan.def 3_scan.odb 6_stitch.log spare_map.txt; do ln -sfn ../$$file $(ECO_BUILD)/$$file; done
+
+# hand-off views, by release 2.0's rules and scripts in the ECO's folder
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/11_eco.odb
+
+eco2-handoff: $(ECO_BUILD)/11_eco.odb
+	$(ECO_MAKE) $(filter-out %.gds %_scan.txt,$(ECO_HANDOFF)) final-timing
+	$(ECO_MAKE) -j 2 $(ECO_BUILD)/$(TOP).gds final-image
+	$(ECO_MAKE) scan-description
+	@ls -l $(ECO_HANDOFF)
+
+# The frozen table's exceptions are committed as the edit stage writes them, so that a change in what the ECO
+# removes shows as a difference here.
+eco2-check-frozen: $(ECO_BUILD)/eco2_frozen.toml
+	cmp $(ECO_BUILD)/eco2_frozen.toml signoff/$(TOP)_eco2_frozen.toml \
+		&& echo 'PASS frozen exceptions: the edit stage removed the cells that the committed table lists'

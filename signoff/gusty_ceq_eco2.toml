@@ -1,4 +1,4 @@
-include = "signoff/gusty_ceq.limits.toml"
+include = ["signoff/gusty_ceq.limits.toml", "signoff/gusty_ceq_eco2_frozen.toml"]
 name = "gusty_ceq-eco2"
 design = "$build/eco2/src/design.json"
 
@@ -9,6 +9,42 @@ build = "build/gusty_ceq"
 synth = "$build/eco2/synth/synth.v"
 def = "$build/eco2/gusty_ceq.def"
 gds = "$build/eco2/gusty_ceq.gds"
+
+# Functional ECO on release 2.0's routed layout: only the memory test's cones change.
+[frozen]
+start = "$build/gusty_ceq.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the release cells that the ECO's edit stage removes: the ties of the port-B test pins that the memory test now drives, and the old cones of the changed endpoints; the stage lists them"
+
+# release 2.1's targets: power at the peak window within 0.5 mW of release 2.0's at that window (146.90 mW), and
+# release 2.0's slack less 10 ps
+[[goal]]
+figure = "power_mw"
+max = 147.4
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.608
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.608
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 0.608
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.089
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -40,6 +76,8 @@ reason = "scan chains are stitched in layout; the RTL declares the ports and tie
 
 [power]
 workload = "test=workload"
+from_ns = "full_rate_start_ns"  # the peak-power workload: first output beat at full rate with the engine sweeping
+to_ns = "full_rate_end_ns"      # last such beat
 
 [[allow]]
 what = "unread_input"
@@ -95,4 +133,35 @@ plusargs = [
   "+test=reset_ring +seed=3",
   "+test=bist +seed=6",
   "+test=ring_regs",
+  "+test=tail",
 ]
+
+[[fault]]
+patch = "tests/faults/port_b_test_data_bit5_low.patch"  # port B's test write data, bit 5 stuck at 0
+build = "make eco2-sources"
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/faults/port_b_test_data_bit18_high.patch"  # port B's test write data, bit 18 stuck at 1
+build = "make eco2-sources"
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/faults/port_b_test_write_enable_low.patch"  # port B's test write enable stuck low
+build = "make eco2-sources"
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/faults/port_b_test_address_bit7_high.patch"  # port B's test address, bit 7 stuck at 1
+build = "make eco2-sources"
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/faults/port_b_read_data_bit27_low.patch"  # port B's read data, bit 27 stuck at 0
+build = "make eco2-sources"
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/faults/port_b_read_data_late.patch"  # port B's read data register loaded one cycle late
+build = "make eco2-sources"
+fails = "bench:run/test=ring,bist"
