@@ -6,8 +6,6 @@ module bist_tb;
     localparam int INIT_CYCLES = 600;
     localparam int MODE_CYCLES = 20;
     localparam int START_CYCLES = 4;
-    localparam int DONE_EDGE = 5642;
-    localparam int LIMIT_CYCLES = 8192;
     localparam int HOLD_CYCLES = 32;
 
     logic clk = 1'b0;
@@ -71,6 +69,8 @@ module bist_tb;
     int drop_edge = -1;
     int unknown_edge = -1;
     int macros_reported = 0;
+    int done_expected;
+    int limit_cycles;
     string vcd_file;
 
     always @(posedge clk) if (started) begin
@@ -93,6 +93,8 @@ module bist_tb;
         int macros;
         if (!$value$plusargs("macros=%d", macros))
             $fatal(1, "no macro count given");
+        if (!$value$plusargs("done_edge=%d", done_expected) || !$value$plusargs("limit_cycles=%d", limit_cycles))
+            $fatal(1, "no bist_done edge or cycle bound given");
 
         // both resets at their minimum length, then the initialization pass
         fork
@@ -124,7 +126,7 @@ module bist_tb;
         repeat (START_CYCLES) @(negedge clk);
         bist_start = 1'b0;
 
-        while (done_edge < 0 && edges <= LIMIT_CYCLES)
+        while (done_edge < 0 && edges <= limit_cycles)
             @(negedge clk);
         repeat (HOLD_CYCLES) @(negedge clk);
         started = 1'b0;
@@ -138,12 +140,12 @@ module bist_tb;
         if (unknown_edge >= 0)
             $error("bist check: bist_done or bist_fail unknown at edge %0d", unknown_edge);
         if (done_edge < 0) begin
-            $error("bist check: no bist_done within %0d cycles", LIMIT_CYCLES);
+            $error("bist check: no bist_done within %0d cycles", limit_cycles);
         end else begin
             $display("bist_done at edge %0d after the edge that sampled bist_start, %0d expected", done_edge,
-                     DONE_EDGE);
-            if (done_edge != DONE_EDGE)
-                $error("bist check: bist_done at edge %0d, %0d expected", done_edge, DONE_EDGE);
+                     done_expected);
+            if (done_edge != done_expected)
+                $error("bist check: bist_done at edge %0d, %0d expected", done_edge, done_expected);
             if (drop_edge >= 0)
                 $error("bist check: bist_done fell at edge %0d", drop_edge);
         end
@@ -174,14 +176,22 @@ module bist_macro_probe #(
     input logic [8:0] b_address
 );
     localparam int WORDS = 512;
-    localparam int MARCH_WRITES = 5;
-    localparam int MARCH_READS = 5;
 
-    int writes [WORDS] = '{default: 0};
-    int reads [WORDS] = '{default: 0};
-    int port_b_reads [WORDS] = '{default: 0};
+    int a_writes [WORDS] = '{default: 0};
+    int a_reads [WORDS] = '{default: 0};
+    int b_writes [WORDS] = '{default: 0};
+    int b_reads [WORDS] = '{default: 0};
     int unknown = 0;
     int disabled = 0;
+
+    // expected accesses at every address, as port A writes and reads, then port B writes and reads
+    int expected [4];
+    initial begin
+        string accesses;
+        if (!$value$plusargs($sformatf("accesses_%0dp=%%s", PORTS), accesses)
+                || $sscanf(accesses, "%d,%d,%d,%d", expected[0], expected[1], expected[2], expected[3]) != 4)
+            $fatal(1, "no accesses given for %0d-port macros", PORTS);
+    end
 
     // port A, and port B on two-port macros
     always @(posedge a_clk) if (bist_tb.counting) begin
@@ -191,9 +201,9 @@ module bist_macro_probe #(
             disabled++;
         else if (a_select && a_enable) begin
             if (a_write)
-                writes[a_address]++;
+                a_writes[a_address]++;
             if (a_read)
-                reads[a_address]++;
+                a_reads[a_address]++;
         end
     end
 
@@ -204,9 +214,9 @@ module bist_macro_probe #(
             disabled++;
         else if (b_select && b_enable) begin
             if (b_write)
-                writes[b_address]++;
+                b_writes[b_address]++;
             if (b_read)
-                port_b_reads[b_address]++;
+                b_reads[b_address]++;
         end
     end
 
@@ -215,26 +225,37 @@ module bist_macro_probe #(
         int read_total;
         int covered;
         int off_count;
+        int first_off;
+        int writes;
+        int reads;
         write_total = 0;
         read_total = 0;
         covered = 0;
         off_count = 0;
+        first_off = -1;
         for (int address = 0; address < WORDS; address++) begin
-            write_total += writes[address];
-            read_total += reads[address] + port_b_reads[address];
-            if (writes[address] > 0 && reads[address] + port_b_reads[address] > 0)
+            writes = a_writes[address] + b_writes[address];
+            reads = a_reads[address] + b_reads[address];
+            write_total += writes;
+            read_total += reads;
+            if (writes > 0 && reads > 0)
                 covered++;
-            if (writes[address] != MARCH_WRITES || reads[address] != MARCH_READS
-                    || port_b_reads[address] != (PORTS == 2 ? 1 : 0))
+            if ({a_writes[address], a_reads[address], b_writes[address], b_reads[address]}
+                    != {expected[0], expected[1], expected[2], expected[3]}) begin
                 off_count++;
+                if (first_off < 0)
+                    first_off = address;
+            end
         end
         $display("macro %m: %0d writes, %0d reads, %0d of %0d addresses written and read", write_total, read_total,
                  covered, WORDS);
         if (covered != WORDS)
             $error("bist check: macro %m: %0d addresses not written and read", WORDS - covered);
         if (off_count != 0)
-            $error("bist check: macro %m: %0d addresses without exactly %0d writes and %0d reads", off_count,
-                   MARCH_WRITES, MARCH_READS + PORTS - 1);
+            $error("bist check: macro %m: %0d addresses with other accesses than %0d,%0d,%0d,%0d, first %0d with %0s",
+                   off_count, expected[0], expected[1], expected[2], expected[3], first_off,
+                   $sformatf("%0d,%0d,%0d,%0d", a_writes[first_off], a_reads[first_off], b_writes[first_off],
+                             b_reads[first_off]));
         if (unknown != 0)
             $error("bist check: macro %m: test port unknown in %0d cycles", unknown);
         if (disabled != 0)

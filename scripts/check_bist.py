@@ -11,7 +11,13 @@ from gate_sim import Netlist, simulate
 BENCH = Path(__file__).with_name("bist_tb.sv")
 MACRO_PREFIX = "RM_IHPSG13_"
 WORDS = 512
-DONE_EDGE = 5642
+
+# Accesses at every address of the single-port and two-port macros, as port A writes and reads and port B writes
+# and reads, are looked up by the bist_done edge, because that edge tells the releases' memory tests apart.
+ACCESSES = {
+    5642: ((5, 5, 0, 0), (5, 5, 0, 1)),
+    7178: ((5, 5, 0, 0), (2, 5, 5, 2)),
+}
 MACRO = re.compile(r"^macro bist_tb\.dut\.(.+)\.probe: (\d+) writes, (\d+) reads, (\d+) of (\d+) addresses", re.M)
 DONE = re.compile(r"^bist_done at edge (\d+) after", re.M)
 FAIL_EDGE = re.compile(r"bist check: bist_fail high at edge (\d+)")
@@ -56,10 +62,18 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=300.0)
+    parser.add_argument("--done-edge", type=int, default=5642,
+                        help="rising edge of bist_done, counted from the edge that first samples bist_start")
+    parser.add_argument("--limit-cycles", type=int, default=8192, help="cycles to wait for bist_done")
     parser.add_argument("--vcd", help="write the activity of the test to this file")
     parser.add_argument("--stuck-bit", nargs=2, metavar=("MACRO", "PIN"),
-                        help="hold one output bit of one macro low during the run, for example A_DOUT[7]")
+                        help="hold one output bit of one macro low during the run, for example A_DOUT[7] or B_DOUT[3]")
     arguments = parser.parse_args()
+    if arguments.done_edge not in ACCESSES:
+        known = ", ".join(str(edge) for edge in ACCESSES)
+        return fail(f"no memory test ends at edge {arguments.done_edge}, known edges {known}")
+    if arguments.done_edge > arguments.limit_cycles:
+        return fail(f"bist_done edge {arguments.done_edge} beyond the bound of {arguments.limit_cycles} cycles")
 
     # macros by master name
     try:
@@ -71,7 +85,10 @@ def main():
     if not macros:
         return fail(f"no {MACRO_PREFIX}* instance in {arguments.netlist}")
 
-    plusargs = [f"+macros={len(macros)}"]
+    single_port, two_port = ACCESSES[arguments.done_edge]
+    plusargs = [f"+macros={len(macros)}", f"+done_edge={arguments.done_edge}",
+                f"+limit_cycles={arguments.limit_cycles}", "+accesses_1p=" + ",".join(map(str, single_port)),
+                "+accesses_2p=" + ",".join(map(str, two_port))]
     if arguments.vcd:
         vcd = Path(arguments.vcd).resolve()
         vcd.parent.mkdir(parents=True, exist_ok=True)
@@ -122,13 +139,13 @@ def main():
     failed = FAIL_EDGE.search(output)
     if failed:
         return fail(f"bist_fail high at edge {failed.group(1)} ({seconds:.1f} s)")
+    if not done:
+        return fail(f"no bist_done within {arguments.limit_cycles} cycles, see {log}")
+    if int(done.group(1)) != arguments.done_edge:
+        return fail(f"bist_done at edge {done.group(1)}, {arguments.done_edge} expected")
     errors = CHECK_ERROR.findall(output)
     if errors:
         return fail(f"{errors[0]} ({len(errors)} errors, see {log})")
-    if not done:
-        return fail(f"no bist_done, see {log}")
-    if int(done.group(1)) != DONE_EDGE:
-        return fail(f"bist_done at edge {done.group(1)}, {DONE_EDGE} expected")
     if status:
         return fail(f"the simulator ended with status {status}, see {log}")
     if "bist_fail low throughout" not in output:
@@ -137,7 +154,7 @@ def main():
         return fail(f"no activity written to {vcd}")
     accesses = sum(writes + reads for writes, reads, _, _ in reported.values())
     print(f"PASS bist: {len(macros)} macros written and read at all {WORDS} addresses ({accesses} accesses), "
-          f"bist_done at edge {DONE_EDGE}, bist_fail low ({seconds:.1f} s)")
+          f"bist_done at edge {arguments.done_edge}, bist_fail low ({seconds:.1f} s)")
     return 0
 
 
