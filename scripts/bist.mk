@@ -7,7 +7,7 @@ BIST := python3 scripts/check_bist.py --netlist $(BUILD)/$(TOP).v --models $(KIT
 	--seed $(SEED) --done-edge $(BIST_DONE_EDGE) --limit-cycles $(BIST_LIMIT_CYCLES)
 MODE_POWER := $(BUILD)/mode_power
 
-.PHONY: check-bist check-bist-bad mode-power mode-power-bad
+.PHONY: check-bist check-bist-bad check-bist-bad-port-b mode-power mode-power-bad
 
 # memory test
 # The final netlist is not a prerequisite, because a missing one must fail the check rather than start the layout flow.
@@ -20,6 +20,14 @@ check-bist-bad:
 	$(BIST) --out $(CHECKS)/bist_bad --stuck-bit 'g_lane[2].u_lane.u_accumulator_im.u_macro' 'A_DOUT[7]' \
 		> $(CHECKS)/bist_bad/check.log; status=$$?; cat $(CHECKS)/bist_bad/check.log; test $$status -ne 0
 	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad/check.log
+
+# Bit 3 of one applied coefficient macro's port-B read data held low must fail release 2.1's test, run with its
+# bist_done edge and bound. Release 2.0's test reads port B with zeros only and passes the same stuck bit.
+check-bist-bad-port-b:
+	mkdir -p $(CHECKS)/bist_bad_port_b
+	$(BIST) --out $(CHECKS)/bist_bad_port_b --stuck-bit 'g_lane[1].u_lane.u_applied.u_macro' 'B_DOUT[3]' \
+		> $(CHECKS)/bist_bad_port_b/check.log; status=$$?; cat $(CHECKS)/bist_bad_port_b/check.log; test $$status -ne 0
+	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad_port_b/check.log
 
 # power of the memory test and of scan shift
 mode-power: $(MODE_POWER)/report.txt
