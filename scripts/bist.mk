@@ -7,7 +7,7 @@ BIST := python3 scripts/check_bist.py --netlist $(BUILD)/$(TOP).v --models $(KIT
 	--seed $(SEED) --done-edge $(BIST_DONE_EDGE) --limit-cycles $(BIST_LIMIT_CYCLES)
 MODE_POWER := $(BUILD)/mode_power
 
-.PHONY: check-bist check-bist-bad check-bist-bad-port-b mode-power mode-power-bad
+.PHONY: check-bist check-bist-bad check-bist-bad-port-b mode-power mode-power-bound-bad mode-power-bad
 
 # memory test
 # The final netlist is not a prerequisite, because a missing one must fail the check rather than start the layout flow.
@@ -29,8 +29,25 @@ check-bist-bad-port-b:
 		> $(CHECKS)/bist_bad_port_b/check.log; status=$$?; cat $(CHECKS)/bist_bad_port_b/check.log; test $$status -ne 0
 	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad_port_b/check.log
 
-# power of the memory test and of scan shift
+# power of the memory test and of scan shift, against bounds in mW where they are given
+MODE_POWER_BIST_MAX_MW ?=
+MODE_POWER_SHIFT_MAX_MW ?=
+MODE_POWER_BOUNDS = $(if $(MODE_POWER_BIST_MAX_MW),bist:$(MODE_POWER_BIST_MAX_MW)) \
+	$(if $(MODE_POWER_SHIFT_MAX_MW),shift:$(MODE_POWER_SHIFT_MAX_MW))
+
 mode-power: $(MODE_POWER)/report.txt
+	status=0; for bound in $(MODE_POWER_BOUNDS); do \
+		mode=$${bound%%:*}; \
+		awk -v mode=$$mode -v bound=$${bound#*:} '$$1 == "Total" && NF == 6 { total = $$5 * 1000; found = 1 } \
+		END { \
+			if (bound !~ /^[0-9]+([.][0-9]+)?$$/) { print "FAIL mode power: " mode " bound " bound " is not in mW"; exit 1 } \
+			if (!found) { print "FAIL mode power: no total power for " mode; exit 1 } \
+			verdict = total > bound + 0 ? "FAIL" : "PASS"; \
+			printf "%s mode power: %s %.2f mW %s the bound of %s mW\n", verdict, mode, total, \
+				verdict == "FAIL" ? "over" : "within", bound; \
+			exit verdict == "FAIL" \
+		}' $(MODE_POWER)/$$mode.txt || status=1; \
+	done; exit $$status
 
 $(MODE_POWER)/bist.vcd: FORCE
 	$(BIST) --out $(MODE_POWER)/bist --vcd $@
@@ -60,6 +77,14 @@ $(MODE_POWER)/mismatch.txt: FLOW_SDC := constraints/shift.sdc
 $(MODE_POWER)/mismatch.txt: POWER_SCOPE := bist_tb/dut
 $(MODE_POWER)/unscoped.txt: FLOW_SDC := constraints/bist.sdc
 $(MODE_POWER)/unscoped.txt: POWER_SCOPE := bist_tb
+
+# bounds under the measured figures must fail
+mode-power-bound-bad: $(MODE_POWER)/report.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-power -o $(MODE_POWER)/report.txt \
+		MODE_POWER_BIST_MAX_MW=1 MODE_POWER_SHIFT_MAX_MW=1 > $(MODE_POWER)/bound_bad.log 2>&1; \
+		status=$$?; grep '^FAIL' $(MODE_POWER)/bound_bad.log; test $$status -ne 0
+	grep -q '^FAIL mode power: bist [0-9.]* mW over the bound of 1 mW' $(MODE_POWER)/bound_bad.log
+	grep -q '^FAIL mode power: shift [0-9.]* mW over the bound of 1 mW' $(MODE_POWER)/bound_bad.log
 
 mode-power-bad:
 	mkdir -p $(MODE_POWER)
