@@ -60,8 +60,13 @@ $(MODE_POWER)/bist.txt: POWER_SCOPE := bist_tb/dut
 $(MODE_POWER)/shift.txt: FLOW_SDC := constraints/shift.sdc
 $(MODE_POWER)/shift.txt: POWER_SCOPE := scan_shift_tb/dut
 
-$(MODE_POWER)/%.txt: $(MODE_POWER)/%.vcd $(BUILD)/$(TOP)_typ.spef flow/mode_power.tcl flow/settings.tcl
+# The layout and its parasitics are not prerequisites, so that a build folder of links to another build's views
+# is read and never rebuilt through the links. A missing view fails the check.
+$(MODE_POWER)/%.txt: $(MODE_POWER)/%.vcd flow/mode_power.tcl flow/settings.tcl
 	$(if $(value activity_check),,@echo "FAIL activity: no activity_check in tools/tools.mk"; exit 1)
+	for view in $(BUILD)/$(TOP).def $(BUILD)/$(TOP)_typ.spef; do \
+		test -f $$view || { echo "FAIL mode power: no $$view"; exit 1; }; \
+	done
 	POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ $(call layout_stage,flow/mode_power.tcl,$(MODE_POWER)/$*.log)
 	$(call activity_check,$(MODE_POWER)/$*.log)
 
