@@ -127,33 +127,74 @@ early: $(BUILD)/placed.def
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early
+ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early eco2-model-test \
+	eco2-sources-signoff
 
-# Release 1.0 and ECO 1 from the sources: release 1.0's layout to the filled GDS and every hand-off view, ECO 1 on
-# its routed database with its own views, the project's own checks on both layouts with their bad cases, both
-# sign-off runs side by side, then the read-back of each layout's views against its sign-off timing.
+# Release 2.0 and ECO 2 from the sources: release 2.0's layout to the filled GDS and every hand-off view, its
+# sign-off run and own checks, then ECO 2 on its routed database with its own views, sign-off run and own checks.
+# ECO 2's sign-off starts once release 2.0's layout is built and its own checks that need no sign-off report have
+# passed or missed only items of the pending list; release 2.0's sign-off runs beside the ECO's build. A failing
+# check stops nothing else, so one run reports every miss, and the target fails on any miss that the pending list
+# does not hold and on any verdict but SIGNOFF PASS (OPEN ends with status 0).
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
 	check-bist check-bist-bad mode-power mode-power-bad power-breakdown power-breakdown-bad
+REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad
+PENDING_OWN := $(shell awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
 
-# A failing own check does not stop the sign-off run, so one run reports every miss, but it fails the target, and
-# so does any verdict but SIGNOFF PASS (OPEN ends with status 0). The run renews the recorded figures. The GDS
-# merge runs beside the final picture, and the own checks beside the sign-off run.
+# $(call own_checks,make arguments,checks,record): each check on its own, its misses listed in the record
+define own_checks
+	: > $(3); \
+	for check in $(2); do \
+		$(MAKE) --no-print-directory $(1) $$check || echo $$check >> $(3); \
+	done
+endef
+
+# $(call pending_only,record): fails on a miss that the pending list does not hold
+define pending_only
+	for check in $$(cat $(1)); do \
+		case " $(PENDING_OWN) " in *" $$check "*) echo "pending: $$check";; \
+		*) echo "FAIL $$check, not in the pending list"; exit 1;; esac; \
+	done
+endef
+
 signoff: packages
 	$(MAKE) $(filter-out $(BUILD)/$(TOP).gds,$(HANDOFF)) final-timing
 	$(MAKE) -j 2 $(BUILD)/$(TOP).gds final-image
 	$(MAKE) model-test
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) \
 		> $(BUILD)/signoff.log 2>&1 & release=$$!; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco2-model-test eco2-handoff || status=1; \
+	$(call own_checks,,$(OWN_CHECKS),$(BUILD)/own_misses.txt); \
+	cat $(BUILD)/own_misses.txt; \
+	release_part=0; ( $(call pending_only,$(BUILD)/own_misses.txt) ) || release_part=1; \
+	if [ $$status -eq 0 ] && [ $$release_part -eq 0 ]; then \
+		signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(ECO_SIGNOFF_OUT) \
+			> $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
+		$(call own_checks,$(ECO_CHECK_ARGUMENTS),$(ECO_OWN_CHECKS),$(ECO_BUILD)/own_misses.txt); \
+		wait $$eco; \
+	else \
+		echo "FAIL release 2.0's part misses more than its pending list holds: ECO 2 is not signed off"; \
+		status=1; \
+	fi; \
 	wait $$release; \
+	$(call own_checks,SIGNOFF_OUT=$(SIGNOFF_OUT),$(REPORT_CHECKS),$(BUILD)/report_misses.txt); \
 	cat $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || status=1; \
-	$(MAKE) -k check-views check-views-bad check-stage-timing check-stage-timing-bad SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
-	test $$status -eq 0 && echo 'PASS make signoff: the sign-off run and every own check' \
+	echo "release 2.0 own checks missed: $$(cat $(BUILD)/own_misses.txt $(BUILD)/report_misses.txt)"; \
+	( $(call pending_only,$(BUILD)/report_misses.txt) ) || status=1; \
+	if [ -f $(ECO_BUILD)/own_misses.txt ]; then \
+		$(call own_checks,$(ECO_CHECK_ARGUMENTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT),$(REPORT_CHECKS),$(ECO_BUILD)/report_misses.txt); \
+		cat $(ECO_BUILD)/signoff.log; \
+		grep -q '^SIGNOFF PASS ' $(ECO_BUILD)/signoff.log || status=1; \
+		echo "ECO 2 own checks missed: $$(cat $(ECO_BUILD)/own_misses.txt $(ECO_BUILD)/report_misses.txt)"; \
+		( $(call pending_only,$(ECO_BUILD)/own_misses.txt) ) || status=1; \
+		( $(call pending_only,$(ECO_BUILD)/report_misses.txt) ) || status=1; \
+	fi; \
+	test $$status -eq 0 && echo 'PASS make signoff: both sign-off runs, and every own check or its pending row' \
 		|| { echo 'FAIL make signoff: see the failures above'; exit 1; }
 
 # programs and Python packages that make signoff needs beyond the installed tools

@@ -1,7 +1,7 @@
 # Included by the top Makefile after flow/backend.mk, which gives BUILD, TOP, inputs_sum, layout_stage and the
 # release 2.0 layout's targets.
 
-ECO_BUILD := $(BUILD)/eco2
+ECO_BUILD ?= $(BUILD)/eco2
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/eco2_rtl.patch) $(wildcard eco/eco2_bench.patch) $(wildcard eco/eco2_model.patch)
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
@@ -86,13 +86,14 @@ $(ECO_BUILD)/eco2_patch.tcl: $(ECO_BUILD)/eco2_patch.sum
 eco2-layout: $(ECO_BUILD)/11_eco.odb
 
 # the edit: new cells placed, routed with every other net held
-$(ECO_BUILD)/10_route.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP).def $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef \
+$(ECO_BUILD)/10_route.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP).def $(BUILD)/6_stitch.log $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef \
 	$(ECO_BUILD)/eco2_patch.tcl flow/eco2_edit.tcl flow/eco2_nearby_nets.py $(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
-$(ECO_BUILD)/10_route.odb $(ECO_BUILD)/eco2_release_cells.txt $(ECO_BUILD)/eco2_frozen.toml &: $(ECO_BUILD)/10_route.sum
+$(ECO_BUILD)/10_route.odb $(ECO_BUILD)/eco2_release_cells.txt $(ECO_BUILD)/eco2_frozen.toml $(ECO_BUILD)/6_stitch.log &: $(ECO_BUILD)/10_route.sum
 	ln -sfn ../11_eco.odb $(ECO_BUILD)/start.odb
 	ECO_START_DEF=$(BUILD)/$(TOP).def FLOW_CORNER_SPEF=$(BUILD)/$(TOP) ECO_PATCH=$(ECO_BUILD)/eco2_patch.tcl \
+		ECO_STITCH_RECORD=$(BUILD)/6_stitch.log \
 		$(call eco_stage,flow/eco2_edit.tcl,$(ECO_BUILD)/10_route.log)
 
 $(ECO_BUILD)/10_extract.sum: $(ECO_BUILD)/10_route.odb flow/extract.tcl flow/settings.tcl FORCE
@@ -113,10 +114,10 @@ $(ECO_BUILD)/11_eco.sum: $(ECO_BUILD)/10_route.odb $(ECO_BUILD)/10_route_slow.sp
 $(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/11_eco.sum
 	FLOW_CORNER_SPEF=$(ECO_BUILD)/10_route ECO_RELEASE_CELLS=$(ECO_BUILD)/eco2_release_cells.txt \
 		$(call eco_stage,flow/eco2_repair.tcl,$(ECO_BUILD)/11_eco.log)
-	for file in placed.def 3_scan.def 3_scan.odb 6_stitch.log spare_map.txt; do ln -sfn ../$$file $(ECO_BUILD)/$$file; done
+	for file in placed.def 3_scan.def 3_scan.odb spare_map.txt; do ln -sfn ../$$file $(ECO_BUILD)/$$file; done
 
 # hand-off views, by release 2.0's rules and scripts in the ECO's folder
-ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/11_eco.odb
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/11_eco.odb
 
 eco2-handoff: $(ECO_BUILD)/11_eco.odb
 	$(ECO_MAKE) $(filter-out %.gds %_scan.txt,$(ECO_HANDOFF)) final-timing
@@ -129,3 +130,36 @@ eco2-handoff: $(ECO_BUILD)/11_eco.odb
 eco2-check-frozen: $(ECO_BUILD)/eco2_frozen.toml
 	cmp $(ECO_BUILD)/eco2_frozen.toml signoff/$(TOP)_eco2_frozen.toml \
 		&& echo 'PASS frozen exceptions: the edit stage removed the cells that the committed table lists'
+
+# own checks on the ECO layout
+# The release checks run again with the ECO's folder as the build folder, and release 2.1's memory test length and
+# mode power bounds. The ECO's views are marked as old, so that the checks read them without remaking them through
+# release 2.0's stage rules.
+ECO_OLD := $(foreach file,11_eco.odb $(TOP).def $(TOP).v $(TOP)_power.v $(TOP).lef $(TOP).gds spare_map.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib) placed.def 3_scan.def 3_scan.odb, \
+	-o $(ECO_BUILD)/$(file))
+ECO_CHECK_ARGUMENTS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) BIST_DONE_EDGE=7178 BIST_LIMIT_CYCLES=7200 \
+	MODE_POWER_BIST_MAX_MW=79.6 MODE_POWER_SHIFT_MAX_MW=20.5 $(ECO_OLD)
+ECO_OWN_CHECKS := eco2-check-floorplan eco2-check-frozen check-scan check-scan-bad check-xprop check-xprop-bad \
+	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
+	check-bist check-bist-bad check-bist-bad-port-b mode-power mode-power-bad power-breakdown power-breakdown-bad \
+	scan-description-bad check-scan-order check-scan-order-bad
+
+.PHONY: eco2-checks eco2-check-floorplan eco2-check-frozen
+
+eco2-checks:
+	$(call own_checks,$(ECO_CHECK_ARGUMENTS),$(ECO_OWN_CHECKS),$(ECO_BUILD)/own_misses.txt); \
+	cat $(ECO_BUILD)/own_misses.txt; test ! -s $(ECO_BUILD)/own_misses.txt
+
+# The final layout is checked, since its placement is release 2.0's with the ECO's cells. A die one row taller than
+# the frozen outline must fail.
+eco2-check-floorplan:
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD)/$(TOP).def --floorplan $(ECO_BUILD)/3_scan.def \
+		--settings flow/settings.tcl
+	! python3 scripts/check_floorplan.py --def $(ECO_BUILD)/$(TOP).def --floorplan $(ECO_BUILD)/3_scan.def \
+		--settings tests/cases/floorplan_outline/settings.tcl > $(ECO_BUILD)/floorplan_outline.log
+	grep 'FAIL die 0.00 0.00 2681.28 1912.68 um, frozen outline 0.00 0.00 2681.28 1916.46 um' \
+		$(ECO_BUILD)/floorplan_outline.log
+
+# picture of the ECO's routed layout
+eco2-image: $(ECO_BUILD)/final_layout.png

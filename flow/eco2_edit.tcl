@@ -237,6 +237,42 @@ puts "eco2 port-B data: $local_gates local gates, $dead patch cells left unread 
 # new registers on the scan chain and the clock tree
 # Each goes beside a register of the same controller: its clock from the leaf net with the fewest sinks, its scan
 # input where that register's scan output went, its scan enable from that register's.
+# the chain of a scan register, traced back through its scan inputs to a scan-in port
+proc chain_of {inst} {
+    set block [ord::get_db_block]
+    for {set steps 0} {$steps < 100000} {incr steps} {
+        set net [[$inst findITerm SCD] getNet]
+        while 1 {
+            foreach bterm [$net getBTerms] {
+                if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+                    return $chain
+                }
+            }
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL"} {
+                error "eco2: the scan path of [$inst getName] ends at [$net getName]"
+            }
+            set master [[$driver getMaster] getName]
+            if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+                set net [[$driver findITerm A] getNet]
+                continue
+            }
+            if {[$driver findITerm SCD] eq "NULL"} {
+                error "eco2: the scan path of [$inst getName] meets [$driver getName] ($master)"
+            }
+            break
+        }
+        set inst $driver
+    }
+    error "eco2: no scan-in port behind [$inst getName]"
+}
+
+set chain_growth {}
 set inserted_flops 0
 foreach flop $eco_flops {
     lassign $flop name master clock reset_like
@@ -304,10 +340,27 @@ foreach flop $eco_flops {
     lassign [center $neighbour] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    dict incr chain_growth [chain_of $neighbour]
     puts "eco2 register $name: clock and scan enable beside [$neighbour getName], scan input from\
         [$chain_net getName], scan output to [[$next getInst] getName]/SCD"
     incr inserted_flops
 }
+
+# the chain record of release 2.0's stitching, with the ECO's registers
+set file [open $::env(ECO_STITCH_RECORD)]
+set record [read $file]
+close $file
+set file [open $results/6_stitch.log w]
+foreach line [split $record \n] {
+    if {[regexp {^stitch: chain ([0-9]+), ([0-9]+) flip-flops(.*)$} $line -> chain length rest]} {
+        if {[dict exists $chain_growth $chain]} {
+            set length [expr {$length + [dict get $chain_growth $chain]}]
+        }
+        puts $file "stitch: chain $chain, $length flip-flops$rest"
+    }
+}
+close $file
+puts "eco2 chains: $chain_growth registers added by chain"
 
 # old cone cells that nothing reads any more
 set removed {}

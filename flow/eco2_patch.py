@@ -345,6 +345,7 @@ def main():
     parser.add_argument("--flop", default="sg13g2_sdfrbpq_1", help="scan flip-flop for a new register")
     parser.add_argument("--near", default=r"u_mbist|u_collar|u_macro/.*BIST", help="endpoints compared exactly")
     parser.add_argument("--skip-port", default="scan_out", help="output ports that layout inserts")
+    parser.add_argument("--changed-units", default=r"u_mbist\.", help="instances whose undecided endpoints are copied")
     parser.add_argument("--layout-only", default=r"^spare_", help="cells that only the layout has")
     arguments = parser.parse_args()
 
@@ -390,6 +391,7 @@ def main():
     near = re.compile(arguments.near)
     exact = 0
     random_only = 0
+    undecided_copied = 0
     for endpoint in common:
         if endpoint in changed:
             continue
@@ -399,7 +401,12 @@ def main():
         if not near.search(endpoint[0] + "/" + endpoint[1]):
             continue
         if len(support) > arguments.exact_support:
-            random_only += 1
+            # A register of a unit that the RTL change touches is copied unless it is proved unchanged.
+            if re.match(arguments.changed_units, endpoint[0]):
+                changed.add(endpoint)
+                undecided_copied += 1
+            else:
+                random_only += 1
             continue
         size = 1 << len(support)
         full = (1 << size) - 1
@@ -532,8 +539,8 @@ def main():
         out.write("set eco_removed_flops {\n%s\n}\n" % tcl_list(removed_flops))
 
     report.write("endpoints compared %d over %d random vectors, %d of them near the change also exactly, %d near it "
-                 "by the random vectors alone; changed %d, added %d\n"
-                 % (len(common), width, exact, random_only, len(changed), len(added_endpoints)))
+                 "by the random vectors alone, %d in a changed unit copied undecided; changed %d, added %d\n"
+                 % (len(common), width, exact, random_only, undecided_copied, len(changed), len(added_endpoints)))
     by_instance = defaultdict(list)
     for name, pin in sorted(changed):
         by_instance[name].append(pin)

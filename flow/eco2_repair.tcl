@@ -111,9 +111,12 @@ if {$moved > 0} {
     error "eco2: $moved release cells changed"
 }
 puts "eco2 frozen: [dict size $release_cells] release cells in place"
+estimate_parasitics -global_routing
 foreach scene [get_scenes] {
-    puts "eco2 repair after: [get_name $scene]"
+    puts "eco2 repair after (global route parasitics on the changed nets): [get_name $scene] setup\
+        [format %.4f [worst_slack -max -scene [get_name $scene]]] hold [format %.4f [worst_slack -min -scene [get_name $scene]]]"
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $results/11_eco.odb
 write_def $results/11_eco.def
