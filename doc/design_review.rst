@@ -200,7 +200,7 @@ change itself and what the work found.
      - A gate whose enable rises one cycle late misses the load of the cycle in which it changes (a configuration copy at a sweep boundary, the first load after a reset).
      - serious
      - Every enable is the exact load condition or a wider one; a gated bank with a reset is also clocked while the reset is asserted.
-     - Extra bench ``gusty_ceq_gate_tb``: its runs fail on copies of the RTL in which the ring node's delay registers, the aligner's boundary bank or the tracked read data load one cycle late. A queue tail or port-B read data loaded one cycle late passes every run (Runs, Power recovery, Not covered).
+     - Extra bench ``gusty_ceq_gate_tb``: its runs fail on copies of the RTL in which the ring node's delay registers, the aligner's boundary bank or the tracked read data load one cycle late. A port-B read data register loaded one cycle late passed every run until release 2.1's memory test, which fails it (row Q7); a queue tail loaded one cycle late fails 9 of the main bench's 12 runs and the clock-gating bench's ``tail`` run of release 2.1 (row Q8).
    * - R3
      - In capture the gates are open through their test enable, so a bank gated on its exact load condition loads every cycle instead of holding.
      - moderate
@@ -246,3 +246,99 @@ change itself and what the work found.
      - moderate
      - Not fixed. The stage is the pessimistic side, so its repairs do not fall short of sign-off there; the miss of the 10 ps bound at the fast corner is in the pending list.
      - ``make check-stage-timing`` (fails at fast setup in func, bist and capture).
+
+Memory-test ECO, release 2.1
+----------------------------
+
+The change that tests port B's write path, moves the power and IR drop to the
+peak window and hands off a scan description (ECO 2 on release 2.0's routed
+layout) was read against the requirements, the plan, the specification, the
+interface, release 2.0's RTL and the run records of ECO 1 and the power
+recovery. The proposal was changed as rows Q1 to Q5 say before the work began.
+Rows Q6 to Q15 are the findings that started the change and the hazards of the
+change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - Q1
+     - While ``B_BIST_EN`` is high the macro takes ``B_BIST_DIN`` and ``B_BIST_WEN``, not ``B_DIN`` and ``B_WEN``, so a fault planted on the functional port-B data never reaches the array in the memory test. The nets from the lanes' registers to the macro pins end at a black box, so scan does not observe them either.
+     - serious
+     - The faults are planted on the macros' port-B test pins and port-B read data. The specification counts the functional port-B nets and cells that neither test covers (887 of each in release 2.0's final netlist) as an open test item.
+     - The ECO configuration's six faults; the same faults shown to pass release 2.0's memory test (Runs, ECO 2).
+   * - Q2
+     - The single-port macros' test enable was the two-port macros' port-A test enable, so a write step of their March wrote port A of every two-port macro in the cycle in which port B wrote the same address, and port A's correct word masked a stuck port-B write enable.
+     - serious
+     - The single-port macros have their own test enable, ``bist_s_men``; ``bist_a_men`` reaches only the two-port macros' port A.
+     - Memory-test run with the fault "port B's test write enable stuck low"; ``make check-bist`` counts each port's accesses at every address.
+   * - Q3
+     - The changed endpoints are mostly macro test pins tied through a tie cell each (396 ties), so copying only the changed registers' cones misses them, and removing the ties and the fill that makes room fails the frozen placement.
+     - serious
+     - The patch is the fan-in of every changed register and macro pin. The removed release cells are the frozen table's exceptions, written by the edit stage and committed.
+     - Sign-off ``frozen`` and ``equiv``; ``make eco2-check-frozen``.
+   * - Q4
+     - 384 ``B_BIST_DIN`` pins on a net driven from a scan flip-flop would toggle in scan shift, and each pin draws power on every toggle whatever its enable: about 0.4 mW over the shift budget.
+     - serious
+     - The port-B test data is held low while ``scan_en`` is high; the shift target is 20.5 mW.
+     - ``make mode-power`` on the ECO's final netlist with its bounds.
+   * - Q5
+     - A shift-through returns its pattern whatever order a scan description lists, so two swapped flip-flops would pass and fail every pattern on the tester.
+     - serious
+     - The check loads an m-sequence and reads each listed flip-flop by instance name in the netlist simulation.
+     - ``make check-scan-order`` and its bad case with two flip-flops swapped.
+   * - Q6
+     - Port B's test write pins were tied and the memory test read port B with zeros only, so a fault in port B's write data, write enable or address decoding, or a stuck-at-0 of its read data, passed the test and corrupted every coefficient or correlation in function.
+     - serious
+     - March C- with every write through port B and every read through port A, then port-A writes with port-B reads (Design specification, Memory test).
+     - The six faults of the ECO configuration, each caught by the memory-test run.
+   * - Q7
+     - A port-B read data register loaded one cycle late held the expected zeros and passed both benches.
+     - moderate
+     - Elements M6 and M7 read ones, then zeros, through port B, so the first compare of each sees the old word.
+     - Fault ``port_b_read_data_late`` caught by the memory-test run.
+   * - Q8
+     - A queue tail loaded one cycle late passed the clock-gating bench, none of whose runs loaded the tail.
+     - moderate
+     - Run ``tail`` in the clock-gating bench starts frames one cycle later, so the tail loads in every hand-over.
+     - Run ``tail`` fails on two copies of the RTL with the tail loaded late; the main bench fails them in 9 of 12 runs.
+   * - Q9
+     - Sign-off's power and IR drop averaged the whole workload run, reset and initialization included, so neither was the peak.
+     - serious
+     - The workload run prints the first and last output beat at full rate with the engine sweeping, and sign-off's power window names them.
+     - Sign-off ``power`` and ``ir`` at the window; release 2.0 and 1.1 measured at the same window (Runs, ECO 2).
+   * - Q10
+     - No scan description was handed off, so the chip's pattern generation had no chain order.
+     - serious
+     - A script derives the chains, their order and the shift protocol from the final netlist, as a hand-off view.
+     - ``make scan-description`` and its bad case with a chain cut; ``make check-scan-order``.
+   * - Q11
+     - ``BIST_EN`` or a port changing in the cycle in which an element starts would break the macro's rules between elements.
+     - serious
+     - ``BIST_EN`` moves only on entry and exit, with every enable low the cycle before and after; one operation a cycle, and no element puts both ports on one address in one cycle.
+     - ``make check-bist`` on the final netlist: accesses with ``BIST_EN`` low fail, and each port's reads and writes are counted at every address.
+   * - Q12
+     - The test could reach a functional cone through the shared wrapper logic.
+     - serious
+     - The change stays in the controller, the test pins and the wrappers' test inputs. The patch finder compared 16,059 endpoints; outside the controller and the test pins only the tracked tables' read-condition registers changed, through their test enable.
+     - Sign-off ``equiv`` (ECO netlist against the patched synthesis) and ``rtl``; both benches on the final netlist (``gatesim``).
+   * - Q13
+     - The ECO's cells could move or resize release cells, and its route could move release wires.
+     - serious
+     - Release cells are locked and kept from every repair; the route holds every net it did not touch except those over a new pin.
+     - Sign-off ``frozen``; the repair stage's own check of every release cell's place, master and orientation; sign-off slack against release 2.0's less 10 ps.
+   * - Q14
+     - The patch finder's random vectors passed the controller's state register as unchanged, although its end-of-test condition had moved from element 6 to element 7; the first ECO netlist ended the test at edge 6,150.
+     - serious
+     - An endpoint of the controller that is not proved equal over its whole support is copied.
+     - ``make check-bist`` with release 2.1's edge (it failed that netlist); sign-off ``equiv``.
+   * - Q15
+     - ``B_BIST_WEN`` stuck at 1 is not caught: in M6 and M7 a port-B read that also writes stores the word it should read.
+     - minor
+     - Not fixed; listed.
+     - Not covered.

@@ -54,6 +54,21 @@ foreach net [$block getNets] {
         lappend held_nets [$net getName]
     }
 }
+# A release net that the change took over a limit (a wire of the ECO beside it adds coupling) is free for the
+# design repair too; its cells stay as they are.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set violations [sta::redirect_string_end]
+set over {}
+foreach line [split $violations \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+            dict set over [get_full_name $net] 1
+        }
+    }
+}
+set held_nets [lmap name $held_nets {expr {[dict exists $over $name] ? [continue] : $name}}]
+puts "eco2 repair: [dict size $over] nets over a limit free for the design repair: [dict keys $over]"
 set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
 
@@ -111,12 +126,6 @@ if {$moved > 0} {
     error "eco2: $moved release cells changed"
 }
 puts "eco2 frozen: [dict size $release_cells] release cells in place"
-estimate_parasitics -global_routing
-foreach scene [get_scenes] {
-    puts "eco2 repair after (global route parasitics on the changed nets): [get_name $scene] setup\
-        [format %.4f [worst_slack -max -scene [get_name $scene]]] hold [format %.4f [worst_slack -min -scene [get_name $scene]]]"
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $results/11_eco.odb
 write_def $results/11_eco.def

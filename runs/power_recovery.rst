@@ -394,6 +394,10 @@ Not covered
   port-B pass reads zeros, and the queue tail's late load is hidden while
   the hand-over entry holds for another cycle. Their enables are the
   registered read condition and ``tail_due``, which no bench observes.
+  A later trial (Runs, ECO 2) found the queue tail half of this wrong: two
+  copies of the RTL with the tail loaded one cycle late (enable late, data
+  late) fail 9 of the main bench's 12 runs. The clock-gating bench alone
+  missed it, since none of its runs loaded the tail.
 - Eight mutants survive the sign-off's draw on the release 2.0 RTL with both
   benches (26 of 30 and 16 of 20 caught, against bars of 85% and 70%). Two lie in the new enables. Survivor 99 holds the aligner's
   ``frame_start`` at 1 as the load select of ``first_q`` and ``last_q``
