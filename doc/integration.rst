@@ -11,10 +11,12 @@ unless a paragraph names another run.
 Hand-off views
 --------------
 
-The chip takes release 2.0. ``make handoff`` builds its views from a clean
-checkout into ``build/gusty_ceq/``, and ``make signoff`` builds them as its
-first steps. None of them is committed. Releases, below, names the commits of
-the earlier layouts.
+The chip takes release 2.1, which is release 2.0's layout with one functional
+ECO of the memory test (ECO 2). ``make eco2-handoff`` builds its views from a
+clean checkout into ``build/gusty_ceq/eco2/``, after release 2.0's, which
+``make handoff`` builds into ``build/gusty_ceq/``. ``make signoff`` builds
+both. None of them is committed. Releases, below, names the commits of the
+earlier layouts.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,8 @@ the earlier layouts.
      - ``gusty_ceq_spares.txt``
    * - Placed and routed layout
      - ``gusty_ceq.def``
+   * - Scan description (release 2.1)
+     - ``gusty_ceq_scan.txt``
 
 Each timing model is written in a session with its corner alone, so the fast
 model carries the fast clock-to-output delays. The models are written from
@@ -337,19 +341,19 @@ Power
      - Macros (mW)
      - Source
    * - Functional, peak workload
-     - bench ``workload`` run: calibration at full rate on full-scale noise, engine sweeping
-     - 126.5
-     - 71.3
+     - bench ``workload`` run from its first to its last output beat at full rate with the engine sweeping (10,791 to 113,179 ns)
+     - R21_POWER
+     - R21_MACRO
      - sign-off power check
    * - Memory test
      - March test of all 16 macros on the final netlist, ``clk`` at 120 MHz
-     - 74.4
-     - 54.6
+     - R21_BIST
+     - R21_BIST_MACRO
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - 20.2
-     - 1.4
+     - R21_SHIFT
+     - R21_SHIFT_MACRO
      - ``make mode-power``
 
 Each figure comes from the activity of a simulation on the extracted layout
@@ -359,20 +363,22 @@ estimate. The memory test and scan shift draw less than the workload, so the
 workload sizes the grid. The sign-off's drop analysis takes the workload's
 currents at the same corner, against its 1.2 V supply.
 
-The block's own static drop at the workload's power, fed at its twelve pins,
-is 9.26 mV on ``VDD`` (0.77%) and 8.90 mV on ``VSS`` (0.74%).
+The peak window leaves out reset, the ring's boot writes and the tables'
+initialization, which the whole run of earlier releases' figures averaged in.
+At the same window release 1.1 draws 155.4 mW and release 2.0 146.9 mW
+(whole run: 134.9 and 126.5 mW). The macros draw 88.0 mW there against 71.3
+mW over the whole run, because their enables are high for more of the
+cycles. The memory test's new sequence draws less than release 2.0's, because
+its data nets change only between elements. The macros are idle in scan
+shift, since their memory enables are held low while ``scan_en`` is high, and
+the port-B test data is held low then too.
 
-Release 2.0 draws 8.4 mW less than release 1.1 at the workload (134.9 mW).
-Half of the functional flip-flops stand behind clock gates, and the banks
-behind closed gates and their clock branches draw almost nothing. The macros
-are idle in scan shift, since their memory enables are held low while
-``scan_en`` is high. Runs, Power recovery, release 2.0, gives the figures by
-class and unit.
-
-The requirements allow a static drop of 2% per rail at 1.25 times the peak
-workload's power (158 mW). The block's own drop grows in proportion with the
-power, to about 0.96% (11.6 mV) there, so about 1.04% (12.4 mV at 1.2 V) is
-left to the chip's grid from its supply down to the block's pins.
+The block's own static drop at the peak power, fed at its twelve pins, is
+R21_IR_VDD on ``VDD`` and R21_IR_VSS on ``VSS``. The requirements allow a
+static drop of 2% per rail at 1.25 times the peak workload's power (R21_POWER_125
+mW). The block's own drop grows in proportion with the power, to about
+R21_IR_125 there, so the rest of the 2% is left to the chip's grid from its
+supply down to the block's pins.
 
 Reset
 -----
@@ -402,9 +408,12 @@ port is budgeted at 20 ns in shift.
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0 to 5
+   * - 0, 1, 3 to 5
      - ``clk``
      - 763
+   * - 2
+     - ``clk``
+     - 764 (763 in release 2.0)
    * - 6
      - ``clk``
      - 757
@@ -412,7 +421,9 @@ port is budgeted at 20 ns in shift.
      - ``ring_clk``
      - 462
 
-The chains hold all 5,797 functional flip-flops. The 276 spare flip-flops
+The chains hold all 5,798 functional flip-flops. Release 2.1's one new
+flip-flop, the memory test's ``bist_s_men``, sits on chain 2 after
+``u_mbist.address[0]``; the scan description gives its place. The 276 spare flip-flops
 are placed after the chains are stitched and are on none. They are clocked
 in shift and capture through the spare clock gates (Spare cells), with their
 data and reset tied low. ``make check-scan`` shifts 256 bits through every
@@ -420,15 +431,30 @@ chain of the final netlist in simulation.
 
 In capture every gated bank is clocked, so a bank whose gate was its only
 load condition takes its next-state value in every capture cycle. Release
-2.0 also has 17 flip-flops more than release 1.1 (the read enables of the 16
-memory wrappers and the engine's ``tail_due``). Scan patterns must therefore
-be generated for release 2.0's netlist, and release 1.1's do not apply.
+2.0 has 17 flip-flops more than release 1.1 (the read enables of the 16
+memory wrappers and the engine's ``tail_due``), and release 2.1 one more.
+Scan patterns must therefore be generated for release 2.1's netlist from its
+scan description, and those of earlier releases do not apply.
 
-The memory test runs a March C- test of all 16 macros through their own test
-ports. With ``bist_mode`` high, a rising ``bist_start`` starts it, and
-``bist_done`` rises at the 5,642nd rising edge of ``clk`` after the edge that
-first samples ``bist_start`` high. ``bist_fail`` is then high if any macro
-failed. Interface of gusty_ceq, Memory test, gives the full sequence.
+The memory test runs March C- on all 16 macros through their own test ports.
+On the twelve two-port macros every write goes through port B, the write port
+in function, and every read through port A, and two more elements write
+through port A and read through port B. The four single-port macros run
+March C- on their one port beside the first six elements. That is 14 times
+512 operations. With ``bist_mode`` high, a rising ``bist_start`` starts it,
+and ``bist_done`` rises at the 7,178th rising edge of ``clk`` after the edge
+that first samples ``bist_start`` high (release 2.0: the 5,642nd), within
+7,200 cycles. ``bist_fail`` is then high if any macro failed. The Design
+specification, Memory test, gives the elements and the faults each finds.
+
+Neither test reaches the functional port-B nets of the two-port macros:
+while ``BIST_EN`` is high the macro takes its test pins, and scan sees the
+macro as a black box. In release 2.0's final netlist the fan-in of the 528
+functional port-B pins holds 1,806 nets and 1,463 cells, of which 887 nets
+and 887 cells reach nothing but those pins (709 cells on ``B_DIN``, 131 on
+``B_ADDR``, 35 on ``B_WEN`` and ``B_MEN``, 12 ties on ``B_REN``). The chip's
+test program must cover them, for example by a functional write and read
+through the block's ports.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -540,9 +566,13 @@ Releases
      - release 1.0's layout with one metal-only change (ECO 1), five spare cells wired on Metal1 to Metal3
      - ``LOOP`` resets to 0x0102 (``hold`` set), ``ID`` reads 0xCE24
    * - 2.0
-     - this release
+     - 744eb63
      - new layout from synthesis on the same outline, pins, floorplan and grid, with clock gating and quiet spare flip-flops
      - as release 1.1
+   * - 2.1
+     - this release
+     - release 2.0's layout with one functional ECO (ECO 2): the memory test's new cones placed in free sites, every other cell at its place and size
+     - as release 2.0, with the memory test through both ports of the two-port macros
 
 Release 2.0 has release 1.1's function at every port and register, so
 software written for release 1.1 needs no change and cannot tell the two
@@ -550,6 +580,13 @@ apart. Its workload power is lower (Power) and its scan patterns differ (Test
 access). The pin positions, the outline and the supply pins are those of
 releases 1.0 and 1.1, so the abstract's pins and supply shapes stand where
 they stood.
+
+Release 2.1 changes only the memory test. Its function at every other port
+and register is release 2.0's, and its abstract equals release 2.0's. Its
+test length and ``bist_done`` edge differ (Test access), and it has one
+flip-flop more on chain 2. Release 2.0 is built from a clean checkout of
+commit 744eb63 by ``make handoff`` and signed off by ``make signoff`` there;
+``make signoff`` of release 2.1 also rebuilds it and signs it off first.
 
 Release 1.1 is built from a clean checkout of commit 4bd0ccc by ``make
 eco1-handoff`` (views in ``build/gusty_ceq/eco1/``) and signed off by ``make
@@ -612,8 +649,8 @@ fail on all three. With the slow model in its place, the outputs' hold slack rea
 Open items
 ----------
 
-The sign-off command passes release 2.0. These are the limits of what was
-measured, and the one own check that misses.
+These are the limits of what was measured for release 2.1, and the own check
+that misses.
 
 .. list-table::
    :header-rows: 1
@@ -629,14 +666,16 @@ measured, and the one own check that misses.
    * - Equivalence
      - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 589 of its 21,856 compare points rest on 20,000 random cycles rather than a full proof. Scan is checked by the shift simulation.
    * - Scan patterns
-     - Release 2.0's netlist has 17 flip-flops more than release 1.1's and its gated banks load in every capture cycle, so its patterns must be generated anew.
-   * - Clock gating
-     - A port-B read data register or the queue tail loaded one cycle late passes every bench run, since no port shows it. Their enables are the registered read condition and ``tail_due``.
+     - Release 2.1's netlist has 18 flip-flops more than release 1.1's and its gated banks load in every capture cycle, so its patterns must be generated anew from its scan description. Capture is not simulated by the project.
+   * - Functional port-B paths
+     - The nets and cells from the lanes' and engine's registers to the two-port macros' functional port-B pins (887 nets and 887 cells that reach nothing else) are covered by neither the memory test nor scan (Test access).
+   * - Memory test
+     - ``B_BIST_WEN`` stuck at 1 is not caught, since a port-B read that also writes stores the word it should read. Faults between the two ports in one cycle are not tested.
    * - Views read-back
      - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a setup path for 2 of the 4 read noise inputs and a hold path for 3 of them, so the others are not compared at that check.
    * - Power
-     - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 138.7 mW at the workload where the sign-off reads 126.5 mW, mostly in the macros, and the cause was not traced.
+     - The macros' share of every figure is an estimate from their typical models, and the timer takes their enables' duties as independent, which reads them lower than they are at full rate (0.77 against 0.88). The project's own breakdown reads 0.66% under the sign-off at the peak window; the rest is the accumulator words that the four-state simulation keeps unknown until first written.
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - Eight mutants of the sign-off's mutation run survive both benches, two of them in the new enables (runs, Power recovery, release 2.0, Not covered), the others as in release 1.1 (runs, Bench, mutants and coverage).
+     - R21_MUTANTS

@@ -137,31 +137,31 @@ plusargs = [
 ]
 
 [[fault]]
-patch = "tests/faults/port_b_test_data_bit5_low.patch"  # port B's test write data, bit 5 stuck at 0
+patch = "tests/cases/faults/port_b_test_data_bit5_low.patch"  # port B's test write data, bit 5 stuck at 0
 build = "make eco2-sources"
 fails = "bench:run/test=ring,bist"
 
 [[fault]]
-patch = "tests/faults/port_b_test_data_bit18_high.patch"  # port B's test write data, bit 18 stuck at 1
+patch = "tests/cases/faults/port_b_test_data_bit18_high.patch"  # port B's test write data, bit 18 stuck at 1
 build = "make eco2-sources"
 fails = "bench:run/test=ring,bist"
 
 [[fault]]
-patch = "tests/faults/port_b_test_write_enable_low.patch"  # port B's test write enable stuck low
+patch = "tests/cases/faults/port_b_test_write_enable_low.patch"  # port B's test write enable stuck low
 build = "make eco2-sources"
 fails = "bench:run/test=ring,bist"
 
 [[fault]]
-patch = "tests/faults/port_b_test_address_bit7_high.patch"  # port B's test address, bit 7 stuck at 1
+patch = "tests/cases/faults/port_b_test_address_bit7_high.patch"  # port B's test address, bit 7 stuck at 1
 build = "make eco2-sources"
 fails = "bench:run/test=ring,bist"
 
 [[fault]]
-patch = "tests/faults/port_b_read_data_bit27_low.patch"  # port B's read data, bit 27 stuck at 0
+patch = "tests/cases/faults/port_b_read_data_bit27_low.patch"  # port B's read data, bit 27 stuck at 0
 build = "make eco2-sources"
 fails = "bench:run/test=ring,bist"
 
 [[fault]]
-patch = "tests/faults/port_b_read_data_late.patch"  # port B's read data register loaded one cycle late
+patch = "tests/cases/faults/port_b_read_data_late.patch"  # port B's read data register loaded one cycle late
 build = "make eco2-sources"
 fails = "bench:run/test=ring,bist"

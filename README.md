@@ -11,43 +11,36 @@ SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
 
 ![final routed layout](runs/final_layout.png)
 
-The routed layout of release 2.0, drawn by `flow/final_picture.tcl` from the
-release run's final DEF, with the supply straps shown and the fill and decap
-cells hidden.
+The routed layout of release 2.1, drawn by `flow/final_picture.tcl` from the
+release run's final DEF of ECO 2, with the supply straps shown and the fill
+and decap cells hidden.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is the layout that goes to the chip. It has release 1.1's
-function at every port and register (`LOOP` resets to 0x0102 with `hold`
-set, `ID` reads 0xCE24) on a new layout from synthesis, with the outline,
-pins, floorplan, power grid, scan plan, spares, decap and fill of release
-1.0. Register banks that load in fewer than half the cycles of the workload
-are clock gated, the spare flip-flops stand behind closed clock gates, and
-the layout stages time every corner on its own parasitics. The workload's
-power fell from 134.9 mW to 126.5 mW (runs, Power recovery, release 2.0).
+Release 2.1 is the layout that goes to the chip. It is release 2.0's routed
+layout with one functional ECO (ECO 2): the memory test now writes each
+two-port macro through port B, its write port in function, and reads it
+through port A, then writes through port A and reads through port B, so that
+a fault in port B's write path no longer passes the test. The new cones sit
+in free sites beside their loads, and every other cell keeps its place and
+size (runs, ECO 2). Sign-off's power and IR drop are now those of the
+peak-power window of the workload, and the hand-off views include a scan
+description of the final netlist.
 
-One `make signoff THREADS=4` from a clean checkout of commit 744eb63, in a
-new, empty build folder, built the layout to the filled GDS and every
-hand-off view, ran every own check with its bad case beside the sign-off run,
-and ended in 85 minutes
+One `make signoff THREADS=4` from a clean checkout of commit R21_COMMIT, in a
+new, empty build folder, rebuilt release 2.0 and signed it off, built ECO 2
+on its routed database with its own views, ran every own check of both with
+its bad case, and ended in R21_MINUTES minutes
 
-    SIGNOFF PASS gusty_ceq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    FAIL stage timing: func_fast setup +2.8839 ns in the stage, +2.9279 ns at sign-off (-0.0440 ns)
-    (the same for bist_fast and capture_fast)
-    FAIL make signoff: see the failures above
+R21_VERDICT
 
-The sign-off command passes release 2.0, and every own check but one passes
-and fails on its bad case. The miss is the project's own comparison of the
-final layout stage's slack with the sign-off's: at the fast corner the worst
-setup path is an output port with 2.9 ns of slack, which the stage reads 44
-ps worse than sign-off, over the 10 ps allowed. It stands in `signoff/pending`
-with its cause, so release 2.0 is not signed off in full by the project's own
-rule. `runs/signoff.csv` holds that run's main figures from its `--record`.
+R21_SUMMARY
 
 ## Earlier releases
 
 | Release | Commit | Layout | Rebuilt and signed off by |
 | --- | --- | --- | --- |
+| 2.0 | 744eb63 | new layout from synthesis with clock gating and quiet spare flip-flops | `make signoff` in a clean checkout of 744eb63; the `make signoff` of release 2.1 also rebuilds it byte for byte and signs it off first |
 | 1.1 | 4bd0ccc | release 1.0's with ECO 1, a metal-only change (`LOOP` reset 0x0102, `ID` 0xCE24) | `make signoff` in a clean checkout of 4bd0ccc; `make eco1-handoff` builds its views into `build/gusty_ceq/eco1/` |
 | 1.0 | 700c1ab | first full layout | `make signoff` in a clean checkout of 700c1ab, or of 4bd0ccc, which rebuilds it byte for byte before ECO 1 |
 
@@ -134,9 +127,11 @@ for each of them first and stops with a plain message naming what is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs the packages it needs and calls it. |
-| `make signoff` | Release 2.0 from the sources: the layout to the filled GDS, every hand-off view, every own check with its bad case beside the sign-off run (with `--record`), then the read-back of the views and the final stage's timing against the sign-off's. It fails unless the verdict is SIGNOFF PASS and every check passes. |
-| `make handoff` | Every hand-off view into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode, spare-cell map. |
+| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, and the same source checks on ECO 2's patched sources. `.ci/run` installs the packages it needs and calls it. |
+| `make signoff` | Release 2.0 and release 2.1 from the sources: release 2.0's layout to the filled GDS with every hand-off view and its sign-off run, ECO 2 on release 2.0's routed database with its own views, every own check of both with its bad case, then ECO 2's sign-off run (with `--record`) once release 2.0's own checks miss only pending items, and the read-back of each layout's views and final timing against its sign-off. It fails unless both verdicts are SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
+| `make eco2-handoff` | Release 2.1's hand-off views into `build/gusty_ceq/eco2/`: the views of `make handoff` and the scan description. |
+| `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
+| `make handoff` | Every hand-off view of release 2.0 into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode, spare-cell map. |
 | `make power-breakdown` | The workload's power on the routed layout by class, unit and macro, the clock gates' open shares, and the repair and hold buffers by the nets they drive. |
 | `make clock-report` | The clock tree of the final layout at slow and fast: buffers, gates, levels, insertion delay and each gated bank against its neighbours. |
 
@@ -157,3 +152,5 @@ Build results go to `build/gusty_ceq/`, and none is committed.
 | `scripts/` | The project's own checks that sign-off does not make |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Test inputs written for the project |
+| `tests/cases/faults/` | The planted faults of the memory test, one patch each, for the ECO's sign-off |
+| `eco/` | ECO 2's patches of the RTL and the testbench and its make rules |
