@@ -1,7 +1,9 @@
 # Included by the top Makefile after flow/backend.mk, which gives BUILD, TOP, inputs_sum, layout_stage and the
 # release 2.0 layout's targets.
 
-ECO_BUILD ?= $(BUILD)/eco2
+# The release's folder keeps its own name, since the ECO's own checks run with the ECO's folder as BUILD.
+RELEASE_BUILD ?= $(BUILD)
+ECO_BUILD ?= $(RELEASE_BUILD)/eco2
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/eco2_rtl.patch) $(wildcard eco/eco2_bench.patch) $(wildcard eco/eco2_model.patch)
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco2.toml
@@ -50,7 +52,7 @@ $(ECO_BUILD)/synth/synth.v: $(ECO_BUILD)/synth/1_synth.sum
 
 # sign-off checks on the patched sources
 eco2-sources-signoff: $(ECO_SRC)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only design,bench,coverage,mutants -j 4 \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(RELEASE_BUILD) --only design,bench,coverage,mutants -j 4 \
 		--out $(ECO_BUILD)/sources_signoff
 
 # ECO layout
@@ -75,25 +77,25 @@ endef
 # the cones of the changed endpoints, from the patched synthesis to release 2.0's final netlist
 eco2-patch: $(ECO_BUILD)/eco2_patch.tcl
 
-$(ECO_BUILD)/eco2_patch.sum: $(BUILD)/$(TOP).v $(ECO_BUILD)/synth/synth.v flow/eco2_patch.py FORCE
+$(ECO_BUILD)/eco2_patch.sum: $(RELEASE_BUILD)/$(TOP).v $(ECO_BUILD)/synth/synth.v flow/eco2_patch.py FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
 $(ECO_BUILD)/eco2_patch.tcl: $(ECO_BUILD)/eco2_patch.sum
-	python3 flow/eco2_patch.py --old $(BUILD)/$(TOP).v --new $(ECO_BUILD)/synth/synth.v --lib $(SLOW_LIBS) \
+	python3 flow/eco2_patch.py --old $(RELEASE_BUILD)/$(TOP).v --new $(ECO_BUILD)/synth/synth.v --lib $(SLOW_LIBS) \
 		--tcl $@ --report $(ECO_BUILD)/eco2_patch.rpt > $(ECO_BUILD)/eco2_patch.log 2>&1 \
 		|| { cat $(ECO_BUILD)/eco2_patch.log; rm -f $@; exit 1; }
 
 eco2-layout: $(ECO_BUILD)/11_eco.odb
 
 # the edit: new cells placed, routed with every other net held
-$(ECO_BUILD)/10_route.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP).def $(BUILD)/6_stitch.log $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef \
+$(ECO_BUILD)/10_route.sum: $(RELEASE_BUILD)/11_eco.odb $(RELEASE_BUILD)/$(TOP).def $(RELEASE_BUILD)/6_stitch.log $(RELEASE_BUILD)/$(TOP)_slow.spef $(RELEASE_BUILD)/$(TOP)_fast.spef \
 	$(ECO_BUILD)/eco2_patch.tcl flow/eco2_edit.tcl flow/eco2_nearby_nets.py $(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
 $(ECO_BUILD)/10_route.odb $(ECO_BUILD)/eco2_release_cells.txt $(ECO_BUILD)/eco2_frozen.toml $(ECO_BUILD)/6_stitch.log &: $(ECO_BUILD)/10_route.sum
 	ln -sfn ../11_eco.odb $(ECO_BUILD)/start.odb
-	ECO_START_DEF=$(BUILD)/$(TOP).def FLOW_CORNER_SPEF=$(BUILD)/$(TOP) ECO_PATCH=$(ECO_BUILD)/eco2_patch.tcl \
-		ECO_STITCH_RECORD=$(BUILD)/6_stitch.log \
+	ECO_START_DEF=$(RELEASE_BUILD)/$(TOP).def FLOW_CORNER_SPEF=$(RELEASE_BUILD)/$(TOP) ECO_PATCH=$(ECO_BUILD)/eco2_patch.tcl \
+		ECO_STITCH_RECORD=$(RELEASE_BUILD)/6_stitch.log \
 		$(call eco_stage,flow/eco2_edit.tcl,$(ECO_BUILD)/10_route.log)
 
 $(ECO_BUILD)/10_extract.sum: $(ECO_BUILD)/10_route.odb flow/extract.tcl flow/settings.tcl FORCE
@@ -117,7 +119,8 @@ $(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/11_eco.sum
 	for file in placed.def 3_scan.def 3_scan.odb spare_map.txt; do ln -sfn ../$$file $(ECO_BUILD)/$$file; done
 
 # hand-off views, by release 2.0's rules and scripts in the ECO's folder
-ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/11_eco.odb
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RELEASE_BUILD=$(RELEASE_BUILD) ECO_BUILD=$(ECO_BUILD) \
+	-o $(ECO_BUILD)/11_eco.odb
 
 eco2-handoff: $(ECO_BUILD)/11_eco.odb
 	$(ECO_MAKE) $(filter-out %.gds %_scan.txt,$(ECO_HANDOFF)) final-timing
@@ -127,7 +130,8 @@ eco2-handoff: $(ECO_BUILD)/11_eco.odb
 
 # The frozen table's exceptions are committed as the edit stage writes them, so that a change in what the ECO
 # removes shows as a difference here.
-eco2-check-frozen: $(ECO_BUILD)/eco2_frozen.toml
+# No prerequisite: a missing table fails the check rather than starting the ECO's stages.
+eco2-check-frozen:
 	cmp $(ECO_BUILD)/eco2_frozen.toml signoff/$(TOP)_eco2_frozen.toml \
 		&& echo 'PASS frozen exceptions: the edit stage removed the cells that the committed table lists'
 
@@ -138,7 +142,7 @@ eco2-check-frozen: $(ECO_BUILD)/eco2_frozen.toml
 ECO_OLD := $(foreach file,11_eco.odb $(TOP).def $(TOP).v $(TOP)_power.v $(TOP).lef $(TOP).gds spare_map.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib) placed.def 3_scan.def 3_scan.odb, \
 	-o $(ECO_BUILD)/$(file))
-ECO_CHECK_ARGUMENTS = BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) BIST_DONE_EDGE=7178 BIST_LIMIT_CYCLES=7200 \
+ECO_CHECK_ARGUMENTS = BUILD=$(ECO_BUILD) RELEASE_BUILD=$(RELEASE_BUILD) ECO_BUILD=$(ECO_BUILD) BIST_DONE_EDGE=7178 BIST_LIMIT_CYCLES=7200 \
 	MODE_POWER_BIST_MAX_MW=79.6 MODE_POWER_SHIFT_MAX_MW=20.5 $(ECO_OLD)
 ECO_OWN_CHECKS := eco2-check-floorplan eco2-check-frozen check-scan check-scan-bad check-xprop check-xprop-bad \
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
