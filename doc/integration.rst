@@ -342,18 +342,18 @@ Power
      - Source
    * - Functional, peak workload
      - bench ``workload`` run from its first to its last output beat at full rate with the engine sweeping (10,791 to 113,179 ns)
-     - R21_POWER
-     - R21_MACRO
+     - 146.9
+     - 88.0
      - sign-off power check
    * - Memory test
      - March test of all 16 macros on the final netlist, ``clk`` at 120 MHz
-     - R21_BIST
-     - R21_BIST_MACRO
+     - 67.7
+     - 48.0
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - R21_SHIFT
-     - R21_SHIFT_MACRO
+     - 20.3
+     - 1.5
      - ``make mode-power``
 
 Each figure comes from the activity of a simulation on the extracted layout
@@ -374,10 +374,10 @@ shift, since their memory enables are held low while ``scan_en`` is high, and
 the port-B test data is held low then too.
 
 The block's own static drop at the peak power, fed at its twelve pins, is
-R21_IR_VDD on ``VDD`` and R21_IR_VSS on ``VSS``. The requirements allow a
-static drop of 2% per rail at 1.25 times the peak workload's power (R21_POWER_125
+10.8 mV (0.90%) on ``VDD`` and 10.2 mV (0.85%) on ``VSS``. The requirements allow a
+static drop of 2% per rail at 1.25 times the peak workload's power (183.7
 mW). The block's own drop grows in proportion with the power, to about
-R21_IR_125 there, so the rest of the 2% is left to the chip's grid from its
+1.12% (13.5 mV) there, so the rest of the 2% is left to the chip's grid from its
 supply down to the block's pins.
 
 Reset
@@ -658,9 +658,9 @@ that misses.
    * - Item
      - What stands
    * - Final stage's timing at fast
-     - The layout's final timing stage agrees with the sign-off within 3.1 ps in 13 of its 16 worst slacks. At the fast corner the worst setup path of func, bist and capture is the output port ``m_axis_eq_tdata[35]`` (+2.928 ns at sign-off), which the stage reads 44 ps worse, because the port budgets count from a reference register that each timing session picks for itself. The project's check allows 10 ps, so it fails there (signoff/pending).
+     - The layout's final timing stage agrees with the sign-off within 3.1 ps in 13 of its 16 worst slacks. At the fast corner the worst setup path of func, bist and capture is the output port ``m_axis_eq_tdata[35]`` (+2.928 ns at sign-off), which the stage reads 44 ps worse, because the port budgets count from a reference register that each timing session picks for itself. The project's check allows 10 ps, so it fails there (signoff/pending). Release 2.1's stage reads the same corner 77 ps under sign-off.
    * - Metal fill and timing
-     - The fill goes into the GDS alone. Timed with the fill held at ground in a copy of the routed layout, the worst setup slack at slow falls from 0.618 ns to 0.280 ns and the worst hold slack at fast from 0.099 ns to 0.096 ns. Floating fill and the typical corner were not timed.
+     - The fill goes into the GDS alone. Timed with the fill held at ground in a copy of the routed layout, release 2.1's worst setup slack at slow falls from 0.617 ns to 0.156 ns (release 2.0: 0.618 to 0.280 ns) and the worst hold slack at fast from 0.099 ns to 0.096 ns. Release 2.1 misses its target of +0.270 ns there (signoff/pending): the path is lane 3's ``job_sum_re[26]`` to the engine's ``queue_head[30]``, which keeps its slack without the fill. Floating fill and the typical corner were not timed.
    * - TopMetal2 density
      - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
    * - Equivalence
@@ -678,4 +678,4 @@ that misses.
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - R21_MUTANTS
+     - The sign-off's draw on release 2.1's RTL catches 26 of 30 and 16 of 20 mutants. Two survivors lie in the memory test: a collar's fail flag without its reset (it is cleared at every start and read only at the end) and ``BIST_EN`` rising one cycle early, which no port shows. The other six are those of release 2.0 (runs, ECO 2).

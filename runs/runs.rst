@@ -130,3 +130,23 @@ scan swap, macros excluded.
      - clean
      - 775,150
      - Power recovery, release 2.0
+   * - ECO 2 development, first netlist
+     - 747643e
+     - ECO stages and views on release 2.0's database; sign-off FAIL (equiv, rtl and gatesim on the controller's state register, one release net at 317.9 fF)
+     - +0.617
+     - 0.00
+     - +0.098
+     - none (only touched nets routed)
+     - clean
+     - 775,150 and the ECO's cells
+     - ECO 2, release 2.1
+   * - Release 2.1 (ECO 2)
+     - 5d42748
+     - release 2.0 rebuilt and signed off; ECO 2's views, own checks, sign-off PASS; make signoff FAIL (five ECO own checks on make-rule faults, passed when run again; fill-timing target and final stage's fast setup pending)
+     - +0.617
+     - 0.00
+     - +0.099
+     - none (only touched nets routed)
+     - clean
+     - 775,150 and the ECO's cells
+     - ECO 2, release 2.1

@@ -33,3 +33,22 @@ gusty_ceq-eco1,setup_slack_ns,0.536208
 gusty_ceq-eco1,synth_cells,33809
 gusty_ceq-eco1,timed_endpoints,67740
 gusty_ceq-eco1,wire_length_um,3.59769e+06
+gusty_ceq-eco2,bench_full_rate_end_ns,113179
+gusty_ceq-eco2,bench_full_rate_start_ns,10791.2
+gusty_ceq-eco2,bench_lane_latency_cycles,7
+gusty_ceq-eco2,bench_refresh_cycles,3072
+gusty_ceq-eco2,bench_throughput_msps,480.02
+gusty_ceq-eco2,cell_area_um2,774738
+gusty_ceq-eco2,core_area_um2,4.93152e+06
+gusty_ceq-eco2,die_area_um2,5.12843e+06
+gusty_ceq-eco2,excepted_endpoints,9042
+gusty_ceq-eco2,exceptions,17
+gusty_ceq-eco2,hold_slack_ns,0.09906
+gusty_ceq-eco2,lane_latency_spread_cycles,0
+gusty_ceq-eco2,max_delays_ns,20
+gusty_ceq-eco2,period_ns,8.333
+gusty_ceq-eco2,power_mw,146.947
+gusty_ceq-eco2,setup_slack_ns,0.616617
+gusty_ceq-eco2,synth_cells,32538
+gusty_ceq-eco2,timed_endpoints,67552
+gusty_ceq-eco2,wire_length_um,3.65607e+06

@@ -23,11 +23,12 @@ NET = re.compile(r"\\\S+|[^\s{},]+")
 POWER_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 
 # Instance name prefixes that the router gives, and the class of a buffer or inverter that carries one. Port
-# buffers (input, output) and the inverters of gate remapping (remap) count with the other buffers.
+# buffers (input, output), the inverters of gate remapping (remap) and the cells that ECO 2 copies from its
+# synthesis (eco2_cell) count with the other buffers.
 LAYOUT_PREFIXES = {
     "rebuffer": "repair", "fanout": "repair", "load_slew": "repair", "max_cap": "repair",
     "hold": "hold",
-    "input": "other", "output": "other", "remap": "other",
+    "input": "other", "output": "other", "remap": "other", "eco": "other",
     "clkbuf": "clock tree", "clkbuf_leaf": "clock tree", "clkload": "clock tree",
     "spare": "spare", "FILLER": "physical", "DECAP": "physical", "ANTENNA": "physical",
 }

@@ -13,7 +13,7 @@ SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
 
 The routed layout of release 2.1, drawn by `flow/final_picture.tcl` from the
 release run's final DEF of ECO 2, with the supply straps shown and the fill
-and decap cells hidden.
+and decap cells hidden, reduced to 64 colours for the page.
 
 ## Release 2.1
 
@@ -27,14 +27,30 @@ size (runs, ECO 2). Sign-off's power and IR drop are now those of the
 peak-power window of the workload, and the hand-off views include a scan
 description of the final netlist.
 
-One `make signoff THREADS=4` from a clean checkout of commit R21_COMMIT, in a
+One `make signoff THREADS=4` from a clean checkout of commit 5d42748, in a
 new, empty build folder, rebuilt release 2.0 and signed it off, built ECO 2
 on its routed database with its own views, ran every own check of both with
-its bad case, and ended in R21_MINUTES minutes
+its bad case, and ended in 158 minutes
 
-R21_VERDICT
+    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gusty_ceq-eco2: 31 passed; not applicable: rebuilt, levels, record
+    ECO 2 own checks missed: eco2-check-frozen check-scan check-scan-bad power-breakdown
+    power-breakdown-bad check-stage-timing
+    FAIL make signoff: see the failures above
 
-R21_SUMMARY
+The sign-off command passes both release 2.0 and release 2.1 (ECO 2), with
+the six planted memory-test faults caught, and every own check of release 2.0
+but the pending one passed. The run ended FAIL because five of the ECO's own
+checks missed on faults of the project's own make rules: one check remade
+stages inside the ECO's folder and overwrote its chain record, and the power
+breakdown did not know the ECO's cell names. Both are fixed at the landing
+commit, and the five checks were run again by hand on the release run's
+folder; they pass (runs, ECO 2, Sign-off run). One target is missed and
+stands in `signoff/pending` with its figure: setup with the metal fill held at
+ground, +0.156 ns against +0.270 ns. The final stage's fast-corner setup at
+the output ports stays pending as in release 2.0. Release 2.1 is therefore
+not signed off in full by the project's own rule. `runs/signoff.csv` holds
+the ECO run's figures from its `--record`.
 
 ## Earlier releases
 
@@ -46,59 +62,63 @@ R21_SUMMARY
 
 ## Targets and results
 
-Every figure is release 2.0's, from the `make signoff` run of commit
-744eb63 (runs, Power recovery, release 2.0), with release 1.1's beside it
-where release 2.0 sets a target of its own. Slack is the sign-off timing's,
-on extracted parasitics with 5% OCV.
+Every figure is release 2.1's, from the `make signoff` run of commit 5d42748
+(runs, ECO 2, release 2.1), with release 2.0's beside it where release 2.1
+sets a target of its own. Slack is the sign-off timing's, on extracted
+parasitics with 5% OCV. Power and IR drop are at the peak window of the
+workload (10,791 to 113,179 ns of the bench's `workload` run).
 
 | Target | Required | Result | Where measured |
 | --- | --- | --- | --- |
 | Throughput | at least 480 Msamples/s | 480.02 | bench `workload` |
 | Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0 | bench, all runs that carry samples |
 | Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload` |
-| Setup at slow with OCV | closed in every mode; release 2.0: at least +0.536 ns | +0.618 ns (func, bist, capture), +11.90 ns (shift); release 1.1 +0.536 ns | sign-off slack |
-| Hold at slow and fast | closed in every mode; release 2.0: at least +0.029 ns at fast | +0.099 ns (fast, every mode), +0.216 ns (slow); release 1.1 +0.029 ns | sign-off slack |
-| Power at the workload | release 2.0: at most 127.0 mW | 126.53 mW; release 1.1 134.92 mW | sign-off power (goal) |
-| Power of the memory test and of scan shift | release 2.0: no higher than release 1.1 | 74.4 mW and 20.2 mW; release 1.1 79.6 and 29.6 mW | `make mode-power` |
-| Setup with the fill at ground | release 2.0: at least +0.153 ns | +0.280 ns (hold +0.096 ns); release 1.1 +0.153 ns | `make fill-timing` |
-| Final stage's slack against sign-off | release 2.0: within 10 ps in every mode and corner | within 3.1 ps but at fast setup in func, bist and capture, 44 ps (output port); pending | `make check-stage-timing` |
+| Memory test | release 2.1: the six planted port-B faults caught; `bist_done` at the 7,178th edge, within 7,200 cycles | 6 of 6 caught by the memory-test run (release 2.0: 0 of 6); `bist_done` at edge 7,178 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
+| Setup at slow with OCV | closed in every mode; release 2.1: at least +0.608 ns in func, bist, capture | +0.617 ns (func, bist, capture), +11.89 ns (shift); release 2.0 +0.618 ns | sign-off slack (goal) |
+| Hold at slow and fast | closed in every mode; release 2.1: at least +0.089 ns | +0.099 ns (fast, every mode), +0.212 ns (slow); release 2.0 +0.099 ns | sign-off slack (goal) |
+| Power at the peak window | release 2.1: at most release 2.0's plus 0.5 mW (147.4 mW) | 146.95 mW; release 2.0 146.90 mW, release 1.1 155.44 mW at the same window | sign-off power (goal) |
+| Power of the memory test and of scan shift | release 2.1: at most 79.6 mW and 20.5 mW | 67.7 mW and 20.3 mW; release 2.0 74.4 and 20.2 mW | `make mode-power` |
+| Setup and hold with the fill at ground | release 2.1: at least +0.270 ns and +0.086 ns | +0.156 ns (missed, pending) and +0.096 ns; release 2.0 +0.280 and +0.096 ns | `make fill-timing` |
+| Frozen cells | every release cell outside the ECO at its place and size | 0 moved, 0 resized; 558 removed (396 ties, 162 old cone gates) as the frozen table lists | sign-off frozen; the repair stage's own check |
+| Final stage's slack against sign-off | within 10 ps in every mode and corner | within 3.1 ps but at fast setup in func, bist and capture: 77 ps (release 2.0 44 ps); pending | `make check-stage-timing` |
 | Starting utilization | 56% | 55.8% at the floorplan (58.8% after layout) | floorplan log; sign-off placement |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at the workload) | 0.77% on VDD, 0.74% on VSS (9.3 mV at 126.5 mW) | sign-off ir, six pins per rail |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 0.90% on VDD (10.8 mV at 146.9 mW), about 1.12% at 1.25 times | sign-off ir, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
-| Spare cells | at least 2% of instances, a group within 150 um | 2.91%, farthest point 106.6 um; 276 spare flip-flops behind 24 closed gates | `make backend-checks` |
-| Decap | at least 60% of the free row area | 70.2% | `make backend-checks` |
+| Spare cells | at least 2% of instances, a group within 150 um | 2.92%, farthest point 106.6 um | `make backend-checks` |
+| Decap | at least 60% of the free row area | 69.5% | `make backend-checks` |
 | Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker | `make check-density` |
-| DRC | clean on the filled GDS | clean (862 rules) | sign-off drc |
+| DRC | clean on the filled GDS | clean | sign-off drc |
 | LVS | clean on the filled GDS | clean | sign-off lvs |
-| BIST on the final netlist | pass in simulation | 16 macros, `bist_done` at edge 5,642, `bist_fail` low | `make check-bist`; sign-off gatesim |
-| Scan on the final netlist | pass in simulation | 8 chains (6 of 763, 757, 462 flip-flops), 256 bits each | `make check-scan` |
-| Clock gating | banks loaded in under half the cycles gated | 49.8% of the functional flip-flops gated (release 1.1 25.0%) | `make power-breakdown` |
+| BIST on the final netlist | pass in simulation | 16 macros, 106,496 accesses, `bist_done` at edge 7,178, `bist_fail` low | `make check-bist`; sign-off gatesim |
+| Scan on the final netlist | pass in simulation | 8 chains (5 of 763, 764, 757, 462 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description | `make check-scan`, `make check-scan-order` |
 
 The density rules are the kit's, measured by the project's own check on the
 final GDS, because the sign-off command's density deck also holds the block
 to the global TopMetal2 minimum. TopMetal2 belongs to the chip, so its rules
 (TM2.c, TM2.d) are left to the chip.
 
+Release 2.0's power job aimed to cut release 1.1's power by 5.9% (134.9 to
+127.0 mW over the whole workload run). At the peak window release 2.0 cuts
+it by 5.5% (155.4 to 146.9 mW), so it does not make that cut there: the
+macros, which both releases share, draw more of the power at full rate.
+
 ## Closed and open
 
-Closed: release 1.1's function folded into the sources with the locked
-testbench passing on the RTL and the final netlist, clock gating of every
-register bank that loads in fewer than half the workload's cycles, the spare
-flip-flops behind closed regional gates with the own check of their clock,
-memory enables held off in scan shift, the layout stages timed on each
-corner's parasitics, the pins and outline of release 1.0, the power goal and
-every target above but one, one `make signoff` from a clean checkout ending
-SIGNOFF PASS, and the hand-off views with their read-back.
+Closed: the memory test through port B with the single-port macros on their
+own test enable, specified, built as a functional ECO on release 2.0's routed
+layout and signed off; the six planted faults caught, which release 2.0's test
+passes; the late loads of the port-B read register and the queue tail caught
+by a bench run; power and IR drop at the peak window, with the own breakdown
+traced to within 0.66% of the sign-off; the scan description as a hand-off
+view with its check; release 2.0 rebuilt byte for byte and signed off in the
+same run.
 
-Open, and described in the integration notes and the run record: the final
-stage's fast-corner setup at the output ports (44 ps from sign-off, pending);
-the fill's timing effect is measured with the fill at ground only; the
-sign-off equivalence leaves some compare points to random simulation; the
-macros' share of the power figures is an estimate, and the own power
-breakdown reads 138.7 mW where sign-off reads 126.5 mW; eight mutants survive
-(two in the new enables, which no port can show); a late load of the port-B
-read data or the queue tail passes both benches; release 2.0's scan patterns
-must be generated anew.
+Open, and described in the integration notes and the run record: setup with
+the fill at ground (+0.156 ns against +0.270 ns, pending); the final stage's
+fast-corner setup at the output ports (pending); the functional port-B nets of
+the two-port macros, which neither the memory test nor scan covers; a stuck-at-1
+port-B test write enable; scan patterns must be generated from release 2.1's
+scan description; eight mutants of the sign-off's draw survive (26 of 30 and 16 of 20 caught), two of them in the memory test where no port can show them.
 
 ## RTL freeze
 
@@ -111,7 +131,7 @@ release keeps it:
 | Die | 0, 0 | 2681.28, 1912.68 | 5,128,472 |
 | Core | 20.16, 22.68 | 2661.12, 1890.00 | 4,931,517 |
 
-Release 2.0's netlist needs 55.8% of the core at the floorplan. The design is
+Release 2.0's netlist, on which release 2.1 stands, needs 55.8% of the core at the floorplan. The design is
 one flat level, so the sign-off timing covers every path.
 
 ## Tools
