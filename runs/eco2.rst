@@ -323,7 +323,9 @@ miss:
   the bad case fails.
 - The power breakdown classes buffers by the router's name prefixes, and the
   buffers that the ECO copies from its synthesis (``eco2_cell``) carry none
-  that it knew. They now count with the other buffers (R21_POWERFIX).
+  that it knew. They now count with the other buffers (commit b245a79). Run again on the release
+  run's ECO folder, the breakdown reads 145.94 mW against sign-off's 146.95 mW
+  (-0.69%), and its three bad cases fail.
 
 The ECO's final stage reads the fast corner's setup 77 ps under sign-off (the
 pending row of release 2.0, 44 ps there). Every other own check of both
