@@ -18,7 +18,6 @@ include scripts/views.mk
 include scripts/density.mk
 include scripts/fill_timing.mk
 include scripts/power.mk
-include eco/eco2.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test signoff
@@ -127,15 +126,12 @@ early: $(BUILD)/placed.def
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early eco2-model-test \
-	eco2-sources-signoff
+ci: model-test sources-signoff route check-floorplan check-floorplan-bad equivalence early
 
-# Release 2.0 and ECO 2 from the sources: release 2.0's layout to the filled GDS and every hand-off view, its
-# sign-off run and own checks, then ECO 2 on its routed database with its own views, sign-off run and own checks.
-# ECO 2's sign-off starts once release 2.0's layout is built and its own checks that need no sign-off report have
-# passed or missed only items of the pending list; release 2.0's sign-off runs beside the ECO's build. A failing
-# check stops nothing else, so one run reports every miss, and the target fails on any miss that the pending list
-# does not hold and on any verdict but SIGNOFF PASS (OPEN ends with status 0).
+# The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off run, and the
+# own checks beside it. A failing check stops nothing else, so one run reports every miss. The target fails on any
+# miss that the pending list does not hold and on any verdict but SIGNOFF PASS (OPEN ends with status 0). The run
+# renews the recorded figures.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
@@ -165,36 +161,17 @@ signoff: packages
 	$(MAKE) -j 2 $(BUILD)/$(TOP).gds final-image
 	$(MAKE) model-test
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) \
 		> $(BUILD)/signoff.log 2>&1 & release=$$!; \
-	$(MAKE) eco2-model-test eco2-handoff || status=1; \
 	$(call own_checks,,$(OWN_CHECKS),$(BUILD)/own_misses.txt); \
-	cat $(BUILD)/own_misses.txt; \
-	release_part=0; ( $(call pending_only,$(BUILD)/own_misses.txt) ) || release_part=1; \
-	if [ $$status -eq 0 ] && [ $$release_part -eq 0 ]; then \
-		signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(ECO_SIGNOFF_OUT) \
-			> $(ECO_BUILD)/signoff.log 2>&1 & eco=$$!; \
-		$(call own_checks,$(ECO_CHECK_ARGUMENTS),$(ECO_OWN_CHECKS),$(ECO_BUILD)/own_misses.txt); \
-		wait $$eco; \
-	else \
-		echo "FAIL release 2.0's part misses more than its pending list holds: ECO 2 is not signed off"; \
-		status=1; \
-	fi; \
 	wait $$release; \
 	$(call own_checks,SIGNOFF_OUT=$(SIGNOFF_OUT),$(REPORT_CHECKS),$(BUILD)/report_misses.txt); \
 	cat $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || status=1; \
-	echo "release 2.0 own checks missed: $$(cat $(BUILD)/own_misses.txt $(BUILD)/report_misses.txt)"; \
+	echo "own checks missed: $$(cat $(BUILD)/own_misses.txt $(BUILD)/report_misses.txt)"; \
+	( $(call pending_only,$(BUILD)/own_misses.txt) ) || status=1; \
 	( $(call pending_only,$(BUILD)/report_misses.txt) ) || status=1; \
-	if [ -f $(ECO_BUILD)/own_misses.txt ]; then \
-		$(call own_checks,$(ECO_CHECK_ARGUMENTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT),$(REPORT_CHECKS),$(ECO_BUILD)/report_misses.txt); \
-		cat $(ECO_BUILD)/signoff.log; \
-		grep -q '^SIGNOFF PASS ' $(ECO_BUILD)/signoff.log || status=1; \
-		echo "ECO 2 own checks missed: $$(cat $(ECO_BUILD)/own_misses.txt $(ECO_BUILD)/report_misses.txt)"; \
-		( $(call pending_only,$(ECO_BUILD)/own_misses.txt) ) || status=1; \
-		( $(call pending_only,$(ECO_BUILD)/report_misses.txt) ) || status=1; \
-	fi; \
-	test $$status -eq 0 && echo 'PASS make signoff: both sign-off runs, and every own check or its pending row' \
+	test $$status -eq 0 && echo 'PASS make signoff: the sign-off run, and every own check or its pending row' \
 		|| { echo 'FAIL make signoff: see the failures above'; exit 1; }
 
 # programs and Python packages that make signoff needs beyond the installed tools

@@ -43,6 +43,7 @@ module ceq_lane (
     input  logic [31:0] app_din,
 
     input  logic        bist_en,
+    input  logic        bist_s_men,
     input  logic        bist_a_men,
     input  logic        bist_a_wen,
     input  logic        bist_a_ren,
@@ -431,7 +432,7 @@ module ceq_lane (
         .din       (trk_din),
         .dout      (trk_dout),
         .bist_en   (bist_en),
-        .bist_men  (bist_a_men),
+        .bist_men  (bist_s_men),
         .bist_wen  (bist_a_wen),
         .bist_ren  (bist_a_ren),
         .bist_addr (bist_a_addr),

@@ -69,6 +69,7 @@ module gusty_ceq #(
     logic        bist_active;
     logic        bist_exit;
     logic        bist_en;
+    logic        bist_s_men;
     logic        bist_a_men;
     logic        bist_a_wen;
     logic        bist_a_ren;
@@ -103,11 +104,13 @@ module gusty_ceq #(
         .rst_n       (core_rst_n),
         .bist_mode   (bist_mode_sync),
         .bist_start  (bist_start_sync),
+        .scan_en     (scan_en),
         .bist_active (bist_active),
         .bist_exit   (bist_exit),
         .bist_done   (bist_done),
         .bist_fail   (bist_fail),
         .bist_en     (bist_en),
+        .bist_s_men  (bist_s_men),
         .bist_a_men  (bist_a_men),
         .bist_a_wen  (bist_a_wen),
         .bist_a_ren  (bist_a_ren),
@@ -311,6 +314,7 @@ module gusty_ceq #(
             .app_addr    (app_addr[9*k +: 9]),
             .app_din     (app_din[32*k +: 32]),
             .bist_en     (bist_en),
+            .bist_s_men  (bist_s_men),
             .bist_a_men  (bist_a_men),
             .bist_a_wen  (bist_a_wen),
             .bist_a_ren  (bist_a_ren),

@@ -1,8 +1,8 @@
 # Included by the top Makefile after scripts/checks.mk, which gives CHECKS, SEED, KIT_MODELS, GATE_SIM and SCAN_SHIFT,
 # and after tools/tools.mk, which gives layout_stage and activity_check.
 
-BIST_DONE_EDGE ?= 5642
-BIST_LIMIT_CYCLES ?= 8192
+BIST_DONE_EDGE ?= 8202
+BIST_LIMIT_CYCLES ?= 8224
 BIST := python3 scripts/check_bist.py --netlist $(BUILD)/$(TOP).v --models $(KIT_MODELS) --simulator '$(GATE_SIM)' \
 	--seed $(SEED) --done-edge $(BIST_DONE_EDGE) --limit-cycles $(BIST_LIMIT_CYCLES)
 MODE_POWER := $(BUILD)/mode_power

@@ -39,10 +39,30 @@ reason = "scan chains are stitched in layout; the RTL declares the ports and tie
 
 [power]
 workload = "test=workload"
+from_ns = "full_rate_start_ns"  # the peak-power workload: first output beat at full rate with the engine sweeping
+to_ns = "full_rate_end_ns"      # last such beat
+
+# release 3.0's goals: release 2.1's peak-window power plus 1.0 mW for the observe logic, and release 2.0's and
+# 2.1's worst slack kept
+[[goal]]
+figure = "power_mw"
+max = 147.9
 
 [[goal]]
-figure = "power_mw"            # release 2.0's power recovery, from 134.9 mW in release 1.1
-max = 127.0
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.608
+
+[[goal]]
+figure = "setup_slack_bist_slow_1p08V_125C_ns"
+min = 0.608
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 0.608
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.089
 
 [[allow]]
 what = "unread_input"
@@ -98,4 +118,29 @@ plusargs = [
   "+test=reset_ring +seed=3",
   "+test=bist +seed=6",
   "+test=ring_regs",
+  "+test=tail",
 ]
+
+[[fault]]
+patch = "tests/cases/faults/port_b_test_data_bit5_low.patch"  # port B's test write data, bit 5 stuck at 0
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_b_test_data_bit18_high.patch"  # port B's test write data, bit 18 stuck at 1
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_b_test_write_enable_low.patch"  # port B's test write enable stuck low
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_b_test_address_bit7_high.patch"  # port B's test address, bit 7 stuck at 1
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_b_read_data_bit27_low.patch"  # port B's read data, bit 27 stuck at 0
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_b_read_data_late.patch"  # port B's read data register loaded one cycle late
+fails = "bench:run/test=ring,bist"

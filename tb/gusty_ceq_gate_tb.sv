@@ -10,7 +10,8 @@ module gusty_ceq_gate_tb;
   localparam int EV_BIST_OFF = 3;
 
   localparam int INIT_EDGES = 515;
-  localparam int BIST_EDGES = 5642;
+  localparam int BIST_EDGES = 7178;
+  localparam int BIST_BOUND = 7200;
   localparam int BIST_EXIT_SLACK = 150;
 
   // ports
@@ -1031,7 +1032,7 @@ module gusty_ceq_gate_tb;
     end
   endtask
 
-  // memory test right after traffic, traffic right after it, and a test abandoned in its port B pass
+  // memory test right after traffic, traffic right after it, and a test abandoned in its last element
   task automatic test_bist();
     logic [15:0] delays[PATHS];
     longint fell;
@@ -1051,8 +1052,9 @@ module gusty_ceq_gate_tb;
       bist_start_level = 1'b0;
       if (i == 1) wait_cycle(cycle + BIST_EDGES - 250);
       else begin
-        while (bist_done !== 1'b1 && cycle < start_edge + 8200) @(posedge clk);
+        while (bist_done !== 1'b1 && cycle < start_edge + BIST_BOUND) @(posedge clk);
         wait_cycle(cycle + 2);
+        if (done_edge < 0) fail($sformatf("bist: no bist_done within %0d cycles of bist_start", BIST_BOUND));
         if (done_edge - start_edge != BIST_EDGES)
           fail($sformatf("bist: bist_done set by edge %0d after the first edge that sampled bist_start, expected %0d",
                          done_edge - start_edge, BIST_EDGES));
@@ -1065,13 +1067,26 @@ module gusty_ceq_gate_tb;
       build_barrage(fell + 505, fell + 512 + BIST_EXIT_SLACK + 5);
       build_frames(i == 2 ? 26 : 20, plain());
       wait_cycle(fell + 20);
-      if (done_edge >= 0 && i == 1) fail("bist: bist_done set by a test abandoned in its port B pass");
+      if (done_edge >= 0 && i == 1) fail("bist: bist_done set by a test abandoned in its last element");
       if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist: bist_done or bist_fail still set after bist_mode fell");
       if (i == 0) begin
         wait_frame(2);
         ring_write(8'h1B, 16'h2222);
       end
     end
+  endtask
+
+  // Frames at full rate one cycle later than the other runs, so that every hand-over finds an entry waiting
+  // in the engine's queue and passes through its tail register, which no other run loads.
+  task automatic test_tail();
+    logic [15:0] delays[PATHS];
+    cable_spin = 4.0;
+    ramp_delays(131, delays);
+    boot(16'h0001, delays);
+    cursor++;
+    build_frames(24, plain());
+    wait_frame(23);
+    if (cands[0].sweeps_checked < 1) fail("tail: no sweep updated every entry exactly once");
   endtask
 
   // ring registers alone, with no samples
@@ -1182,6 +1197,7 @@ module gusty_ceq_gate_tb;
       "reset_ring": test_reset_ring();
       "bist":       test_bist();
       "ring_regs":  test_ring_regs();
+      "tail":       test_tail();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     end_test();
