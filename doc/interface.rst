@@ -392,11 +392,30 @@ Memory test
    * - ``bist_mode`` rises
      - The functional path stops: input beats are dropped, ``m_axis_eq_tvalid`` is low, correlations in flight are discarded. After one idle cycle the macros are under test control.
    * - ``bist_start`` rises while ``bist_mode`` is high and no test runs, after it was seen low with ``bist_mode`` high
-     - ``bist_done`` and ``bist_fail`` go low and the memory test of all 16 macros starts (March C- through both ports of the two-port macros, see Design specification of gusty_ceq, Memory test). It ends within 7,200 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 7,178th rising edge after that one.
+     - ``bist_done`` and ``bist_fail`` go low and the memory test of all 16 macros starts (March C- through both ports of the two-port macros, then reads through port A during writes through port B, see Design specification of gusty_ceq, Memory test). It ends within 8,224 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 8,202nd rising edge after that one.
    * - ``bist_start`` rises while a test runs, or while ``bist_mode`` is low
      - Ignored
    * - ``bist_mode`` falls
      - A running test is abandoned. ``bist_done`` and ``bist_fail`` go low. After one idle cycle the macros return to the function, the initialization pass runs, and the block resumes unlocked.
+
+Scan
+----
+
+``test_mode`` is high in shift and capture and low in function and memory
+test. The scan chains are stitched in layout and handed off as the scan
+description among the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``scan_en`` high, ``test_mode`` high, ``clk`` at the shift period
+     - Every chain shifts one bit a clock from ``scan_in`` to ``scan_out``. No macro is read or written.
+   * - ``scan_en`` low, ``test_mode`` high, one ``clk`` edge (capture)
+     - Every register takes its functional next state. Each memory wrapper's ``observe`` bank takes the exclusive-or of its groups of functional macro input pins (Design specification of gusty_ceq, Test points), so the captured bits show the nets that drive the macros.
+   * - ``test_mode`` low
+     - The ``observe`` banks hold, with their clock stopped.
 
 Resets
 ------

@@ -410,7 +410,8 @@ needed. No chain ends on the first stage of a synchronizer. While
 ``scan_en`` is high the memory wrappers hold every memory enable of their
 macro low, functional and test port alike, so that the data shifting through
 the chains never reads or writes a macro. Capture, with ``scan_en`` low, is
-not affected.
+not affected. The functional macro inputs are observed by test points (Test
+points, below).
 
 Clock gating
 ------------
@@ -666,12 +667,14 @@ Memory test
 -----------
 
 The controller tests all 16 macros in parallel with all-zero and all-one
-words and every mask bit set, one operation a cycle. On the two-port macros
-it runs March C- with every write through port B and every read through port
-A, which are the paths the function uses, and then two elements that write
-through port A and read back at once through port B. The single-port macros
-run March C- on their one port in the same operation slots as the first six
-elements, and are idle in the last two.
+words and every mask bit set. On the two-port macros it runs March C- with
+every write through port B and every read through port A, which are the
+paths the function uses, then two elements that write through port A and
+read back at once through port B, and two elements in which port A reads
+while port B writes another word in the same cycle, as the accumulators do
+on every beat. The single-port macros run March C- on their one port in the
+same operation slots as the first six elements, and are idle in the last
+four.
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +690,7 @@ elements, and are idle in the last two.
    * - M1
      - up(r0 port A, w1 port B)
      - up(r0, w1)
-     - bits stuck at 1, coupling faults from a rising write at a lower address
+     - bits stuck at 1, coupling faults from a rising write at a lower address, port A's test write enable stuck at 1
    * - M2
      - up(r1 port A, w0 port B)
      - up(r1, w0)
@@ -712,33 +715,98 @@ elements, and are idle in the last two.
      - up(w0 port A, r0 port B)
      - idle
      - port A's write path and port B's read path stuck at 1, falling transitions written through port A, a port-B read register that loads late
+   * - M8
+     - up(r port A at a, w1 port B at a xor 256), both in one cycle
+     - idle
+     - port-A read faults while port B writes, a port-B test write enable stuck at 1 (its word written in M7)
+   * - M9
+     - up(r1), port A
+     - idle
+     - port-B write faults of the words written in M8's upper half, while port A read
 
 M0 to M5 are March C-, so they also find address decoder faults (an address
 that selects no word or several, a word that several addresses select) and
 the inversion, idempotent and state coupling faults between cells of
 different words, because M1 to M4 each read a word before writing its
 complement, in both address orders. On the two-port macros the same elements
-give port B's write path and port A's read path both values at every address.
-M6 and M7 give port A's write path and port B's read path both values at
-every address, so stuck-at and transition faults of those paths are found at
-every address. Release 2.0's test read port B with all-zero words only and
-never wrote through it.
+give port B's write path and port A's read path both values at every address,
+and M6 and M7 give port A's write path and port B's read path both values.
 
-The 14 times 512 operations (7,168) run without an idle cycle between
+In M8 port A reads address ``a`` while port B writes a 1 word to address
+``a`` xor 256 in the same cycle, one address a cycle upward. In the lower
+half (``a`` below 256) port A reads the 0 words that M7 left and port B
+writes the upper half. In the upper half port A reads the words that port B
+wrote 256 cycles earlier and expects 1, while port B writes the lower half,
+which M9 reads back. The two ports never address one word in the same
+cycle, as the macro datasheet requires.
+
+During a read, a port's test data is the complement of the word that the
+read expects. A test write enable stuck at 1 then turns a read into a write
+of the wrong word. Port A's is found at once by M1, because the macro passes
+the written word to its output. Port B's read data is taken only in M6 and
+M7, so a stuck port-B write enable writes 1 into every word in M7, and M8's
+reads of the lower half find it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Port A test data
+     - Port A expects
+     - Port B test data
+     - Port B expects
+   * - M0
+     - 0
+     -
+     - 0
+     -
+   * - M1, M3
+     - 1
+     - 0
+     - 1
+     -
+   * - M2, M4
+     - 0
+     - 1
+     - 0
+     -
+   * - M5
+     - 1
+     - 0
+     -
+     -
+   * - M6
+     - 1
+     -
+     - 0
+     - 1
+   * - M7
+     - 0
+     -
+     - 1
+     - 0
+   * - M8
+     - inverse of address bit 8
+     - address bit 8
+     - 1
+     -
+   * - M9
+     - 0
+     - 1
+     -
+     -
+
+M0 to M7 take one cycle an operation and M8 and M9 one cycle an address, so
+the test runs 16 times 512 cycles (8,192) without an idle cycle between
 elements. With the controller's ten cycles of start and drain, ``bist_done``
-rises at the 7,178th rising edge of ``clk`` after the edge that first samples
-``bist_start`` high, and the test ends within 7,200 cycles of the rising edge
+rises at the 8,202nd rising edge of ``clk`` after the edge that first samples
+``bist_start`` high, and the test ends within 8,224 cycles of the rising edge
 of ``bist_start``. A collar at each port that reads (16 on port A, 12 on port
 B) compares the read data with the expected word, and ``bist_fail`` is high
 if any collar found a mismatch.
 
-The write data is the element's write value on both ports and changes only
-between elements. The expected word comes from the same register. Port-A
-reads expect its complement, because M1 to M5 read the value that the element
-before them wrote (M5 holds the data at 1 for this), and port-B reads expect
-the data itself. Every test command net is driven by a register of the
-controller, and port B's test data by one gate after its register. The nets
-drive these pins.
+Every test command net is driven by a register of the controller, and port
+B's test data by one gate after its register. The nets drive these pins.
 
 .. list-table::
    :header-rows: 1
@@ -755,24 +823,30 @@ drive these pins.
    * - ``bist_a_men``
      -
      - ``A_BIST_MEN``
-   * - ``bist_a_wen``, ``bist_b_wen`` (one register)
+   * - ``bist_a_wen``
      - ``A_BIST_WEN``
-     - ``A_BIST_WEN``, ``B_BIST_WEN``
+     - ``A_BIST_WEN``
    * - ``bist_a_ren``
      - ``A_BIST_REN``
      - ``A_BIST_REN``
-   * - ``bist_a_addr``, ``bist_b_addr`` (one register)
+   * - ``bist_a_addr``
      - ``A_BIST_ADDR``
-     - ``A_BIST_ADDR``, ``B_BIST_ADDR``
+     - ``A_BIST_ADDR``
    * - ``bist_a_din``
      - ``A_BIST_DIN``
      - ``A_BIST_DIN``
    * - ``bist_b_men``
      -
      - ``B_BIST_MEN``
+   * - ``bist_b_wen``
+     -
+     - ``B_BIST_WEN``
    * - ``bist_b_ren``
      -
      - ``B_BIST_REN``
+   * - ``bist_b_addr``
+     -
+     - ``B_BIST_ADDR``
    * - ``bist_b_din``
      -
      - ``B_BIST_DIN``
@@ -780,61 +854,121 @@ drive these pins.
 The memory enables reach the macros through the wrappers' gate that holds
 them low while ``scan_en`` is high. ``bist_s_men`` is high in every operation
 of M0 to M5, ``bist_a_men`` only for the two-port macros' port-A operations
-(reads in M1 to M5, writes in M6 and M7) and ``bist_b_men`` for their port-B
-operations. The single-port macros have an enable of their own because they
-share the port-A address, write enable and data nets: with one enable, a write
-of the single-port test would also write port A of every two-port macro in the
-cycle in which port B writes the same address, and port A's correct word would
-hide a port-B write fault. One write command serves both ports, since the
-enable selects the port that acts. The controller holds ``bist_b_din`` low
-while ``scan_en`` is high, because each of the 384 ``B_BIST_DIN`` pins draws
-power on every toggle whatever its enable.
+and ``bist_b_men`` for their port-B operations. The single-port macros have an
+enable of their own because they share the port-A address, write enable and
+data nets: with one enable, a write of the single-port test would also write
+port A of every two-port macro in the cycle in which port B writes the same
+address, and port A's correct word would hide a port-B write fault. The
+controller holds ``bist_b_din`` low while ``scan_en`` is high, because each of
+the 384 ``B_BIST_DIN`` pins draws power on every toggle whatever its enable.
+When ``BIST_EN`` changes, ``MEN`` and ``BIST_MEN`` are low for one cycle
+before and after.
 
-Every operation uses one port of a macro, so no cycle accesses an address from
-both ports, as the macro datasheet requires. When ``BIST_EN`` changes, ``MEN``
-and ``BIST_MEN`` are low for one cycle before and after.
+While ``BIST_EN`` is high the macros take their test pins in place of the
+functional ones, so the memory test never drives the nets from the lanes'
+and the engine's registers to the functional macro inputs. Those nets are
+observed in scan capture by the test points below.
 
-While ``BIST_EN`` is high the two-port macros take ``B_BIST_DIN``,
-``B_BIST_WEN``, ``B_BIST_MEN``, ``B_BIST_REN`` and ``B_BIST_ADDR`` in place of
-the functional port-B pins, so the memory test never drives the functional
-port-B nets, and scan cannot observe them because they end at a macro. These
-nets and cells, from the lanes' and the engine's registers to ``B_DIN``,
-``B_WEN``, ``B_MEN``, ``B_REN`` and ``B_ADDR`` of the 12 two-port macros, are
-an open test item, covered only by a functional run. The counts are taken
-from release 2.0's final netlist (``python3 scripts/port_b_cone.py`` on it),
-in which these paths are the design's. The fan-in cones hold 1,806 nets and 1,463 cells, starting at 342 registers (the
-lanes' ``job_sum_re``, ``job_sum_im``, ``job_addr`` and write strobe, the
-engine's applied-table write data, address and write enables, and
-``bist_active``) and at ``scan_en``. The table counts the part that reaches
-nothing but these pins, so that no register captures it.
+Test points
+-----------
+
+Every functional input pin of the 16 macros that is not tied is observed in
+scan capture. In each memory wrapper, exclusive-or groups of the pins' nets
+feed a bank of observe flip-flops (``observe``), which the scan chains
+load and unload like any other register. A stuck net anywhere between a
+source register and a macro pin then changes the captured bit of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Observe bit
+     - Two-port wrapper (8 bits)
+     - Single-port wrapper (7 bits)
+   * - 0 to 3
+     - ``B_DIN`` bits 8k to 8k+7 for bit k
+     - ``A_DIN`` bits 8k to 8k+7 for bit k
+   * - 4
+     - ``B_ADDR[8:0]`` and ``B_MEN``
+     - ``A_ADDR[8:0]`` and ``A_MEN``
+   * - 5
+     - ``B_WEN``
+     - ``A_WEN``
+   * - 6
+     - ``A_ADDR[8:0]`` and ``A_MEN``
+     - ``A_REN``
+   * - 7
+     - ``A_REN``
+     -
+
+The 16 wrappers observe 824 pins (54 on each two-port macro, 44 on each
+single-port macro) with 124 flip-flops and about 700 two-input exclusive-or
+gates. The pins tied to a constant are not observed and cannot be tested:
+``A_WEN``, ``A_DIN`` and ``B_REN`` of the two-port macros (34 pins each, 408
+in all), and the delay and mask pins of every macro.
+
+Two pins whose nets share a net of the cone must never go an even number
+into one group, or a fault on the shared net flips both inputs and cancels.
+The memory enable and the write or read enable of one port come from the
+same register (``A_MEN`` and ``A_REN`` both follow ``app_read`` or
+``acc_read``, ``B_MEN`` and ``B_WEN`` follow ``app_we`` or ``acc_write``),
+so each enable pair is split over two groups. The accumulators of a lane
+share their port-A address, port-A enables, port-B address and port-B
+enables, and each wrapper observes its own pins, so these shared nets reach
+two groups of two wrappers. The bits of one address or data bus come from
+separate registers.
+
+The observe bank's clock comes through its own ``ceq_clock_gate``, enabled
+and test-enabled by ``test_mode``, so it runs in shift and capture and draws
+no clock power in function and memory test. The bank has no reset. Its bits
+join the ``clk`` scan chains (0 to 6) by placement. In function the groups
+switch with the macro inputs, which the power breakdown reports as the
+observe logic's share.
+
+A test point must sit at the macro pin's end of its net, after every buffer,
+inverter and hold delay cell, or the cells beyond it are hidden again. The
+layout's hold repair puts delay cells only in front of the load under its
+margin, which is the macro pin (about 1 ns of hold at slow) and never the
+test point. The layout therefore connects each test point's input to the net
+on its macro pin after every hold repair: at the end of the clock tree stage,
+after the repairs at global route, and after the last repairs on the routed
+database. Where the buffer chain between the test point's old net and the
+pin's net inverts, an inverter is placed in the test point's own branch, so
+that the logic stays that of the RTL. A test point adds one gate input to
+the pin's net and no cell to the functional path.
+
+The cone count (``make check-cones``) lists the nets and cells that reach
+nothing but functional macro inputs, by pin class and macro kind, on the
+netlists after the clock tree, after routing and at the end. It must read
+none but the ties.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - Pins in all
-     - Nets
-     - Cells
-   * - ``B_DIN``
-     - 384
-     - 709
-     - 709 buffers, inverters and delay cells
-   * - ``B_ADDR``
-     - 108
-     - 131
-     - 131 buffers, inverters and delay cells
-   * - ``B_WEN``, ``B_MEN``
-     - 24
-     - 35
-     - 23 buffers, inverters and delay cells, 12 enable gates
-   * - ``B_REN``
-     - 12
-     - 12
-     - 12 ties
-   * - All
-     - 528
-     - 887
-     - 887
+     - Release 2.1 (release 2.0's final netlist), hidden cells
+     - Release 3.0
+   * - Two-port port B (``B_DIN``, ``B_ADDR``, ``B_WEN``, ``B_MEN``)
+     - 875 cells and their nets (863 buffers, inverters and delay cells, 12 enable gates)
+     - 0
+   * - Two-port port A (``A_ADDR``, ``A_MEN``, ``A_REN``)
+     - 249 (229 buffers, inverters and delay cells, 20 gates)
+     - 0
+   * - Single-port (``A_DIN``, ``A_ADDR``, ``A_WEN``, ``A_REN``, ``A_MEN``)
+     - 203 (199 and 4)
+     - 0
+   * - Ties (``A_WEN``, ``A_DIN``, ``B_REN`` of the two-port macros)
+     - 408
+     - 408
+
+The scan capture check (``make check-scan-capture``) shows on the final
+netlist that the test points work. It finds its fault sites afresh in each
+netlist from the macro pin, its source register and the nets between them,
+plants stuck-at 0 and stuck-at 1 on at least one net of each pin class of
+each macro kind, on every net that two test points of one group share, and
+on a random sample of the rest, and runs scan load, one capture and unload
+with random patterns in the netlist simulation, from the scan description.
+A fault is caught when a scan output differs from the fault-free run, and
+every planted fault must be caught.
 
 Floorplan
 ---------
