@@ -69,4 +69,28 @@ module ceq_sram_sp512x32 (
         dout <= macro_dout;
     end
 
+    // test points
+    // Scan observes every functional input pin in exclusive-or groups, with the memory enable apart from the
+    // write and read enables. The bank is clocked only in shift and capture.
+    logic observe_clk;
+
+    ceq_clock_gate u_gate_observe (
+        .clk         (clk),
+        .enable      (test_mode),
+        .test_enable (test_mode),
+        .gclk        (observe_clk)
+    );
+
+    (* keep *) logic [6:0] observe;
+
+    always_ff @(posedge observe_clk) begin
+        observe[0] <= ^din[7:0];
+        observe[1] <= ^din[15:8];
+        observe[2] <= ^din[23:16];
+        observe[3] <= ^din[31:24];
+        observe[4] <= ^{addr, enable};
+        observe[5] <= wen;
+        observe[6] <= ren;
+    end
+
 endmodule

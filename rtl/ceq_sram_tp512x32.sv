@@ -107,4 +107,30 @@ module ceq_sram_tp512x32 (
         b_dout <= macro_b_dout;
     end
 
+    // test points
+    // Scan observes every functional input pin that is not tied, in exclusive-or groups. A memory enable and the
+    // read or write enable of its port follow one register, so they go to different groups, where a fault on
+    // the shared net cannot cancel. The bank is clocked only in shift and capture.
+    logic observe_clk;
+
+    ceq_clock_gate u_gate_observe (
+        .clk         (clk),
+        .enable      (test_mode),
+        .test_enable (test_mode),
+        .gclk        (observe_clk)
+    );
+
+    (* keep *) logic [7:0] observe;
+
+    always_ff @(posedge observe_clk) begin
+        observe[0] <= ^b_din[7:0];
+        observe[1] <= ^b_din[15:8];
+        observe[2] <= ^b_din[23:16];
+        observe[3] <= ^b_din[31:24];
+        observe[4] <= ^{b_addr, b_enable};
+        observe[5] <= b_wen;
+        observe[6] <= ^{a_addr, a_enable};
+        observe[7] <= a_ren;
+    end
+
 endmodule
