@@ -917,9 +917,9 @@ enables, and each wrapper observes its own pins, so these shared nets reach
 two groups of two wrappers. The bits of one address or data bus come from
 separate registers.
 
-The observe bank's clock comes through its own ``ceq_clock_gate``, enabled
-and test-enabled by ``test_mode``, so it runs in shift and capture and draws
-no clock power in function and memory test. The bank has no reset. Its bits
+The observe bank's clock comes through its own ``ceq_clock_gate``, with its
+enable tied low and its test enable on ``test_mode``, so it runs in shift and
+capture and draws no clock power in function and memory test. The bank has no reset. Its bits
 join the ``clk`` scan chains (0 to 6) by placement. In function the groups
 switch with the macro inputs, which the power breakdown reports as the
 observe logic's share.

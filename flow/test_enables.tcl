@@ -3,12 +3,14 @@
 # layout sessions the case value therefore goes to every other load of test_mode, through its buffers and
 # inverters, and the gates' test-enable pins are left free. No path is timed to them, since test_mode is a static
 # level in those modes (the committed case value) and its port budget would otherwise time it as data. The
-# committed constraints stay as they are.
-proc free_gate_test_enables {modes} {
+# committed constraints stay as they are. The functional sessions before the clock tree free them too, with
+# test_mode held low elsewhere, since the observe banks' gates have no other enable and their flip-flops would
+# otherwise go untimed there.
+proc free_gate_test_enables {modes {held 1}} {
     set block [ord::get_db_block]
     set loads {}
     set test_enables {}
-    set pending [list [list [[$block findBTerm test_mode] getNet] 1]]
+    set pending [list [list [[$block findBTerm test_mode] getNet] $held]]
     while {[llength $pending] > 0} {
         set pending [lassign $pending item]
         lassign $item net value

@@ -115,7 +115,7 @@ module ceq_sram_tp512x32 (
 
     ceq_clock_gate u_gate_observe (
         .clk         (clk),
-        .enable      (test_mode),
+        .enable      (1'b0),
         .test_enable (test_mode),
         .gclk        (observe_clk)
     );
