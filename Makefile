@@ -44,7 +44,7 @@ $(BUILD)/lanes3/synth.v: $(BUILD)/lanes3/1_synth.sum
 	$(call synthesize,$(BUILD)/lanes3,LANES=3)
 
 # layout through global route, one checkpoint a stage
-FLOW_SETTINGS := flow/settings.tcl flow/load.tcl $(wildcard constraints/*.sdc)
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl flow/test_enables.tcl flow/test_points.tcl $(wildcard constraints/*.sdc)
 
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb

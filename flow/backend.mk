@@ -1,6 +1,6 @@
 # Included by the top Makefile after tools/tools.mk, which gives BUILD, FLOW_SDC, THREADS and layout_stage.
 
-BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl flow/test_enables.tcl $(wildcard constraints/*.sdc)
+BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl flow/test_enables.tcl flow/test_points.tcl $(wildcard constraints/*.sdc)
 KLAYOUT ?= klayout
 VIEW_CORNERS := slow typ fast
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

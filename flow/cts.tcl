@@ -49,6 +49,10 @@ set hold_margin 0.1
 repair_design_all_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# test points back at their pins' nets after the hold repair
+source flow/test_points.tcl
+observe_retap $block
 detailed_placement
 check_placement -verbose
 

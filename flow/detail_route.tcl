@@ -20,6 +20,8 @@ global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+source flow/test_points.tcl
+observe_retap $block
 detailed_placement
 global_route -end_incremental
 

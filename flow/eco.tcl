@@ -34,6 +34,8 @@ global_route -start_incremental
 repair_design_all_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+source flow/test_points.tcl
+observe_retap $block
 detailed_placement
 global_route -end_incremental
 

@@ -13,6 +13,10 @@ link_design gusty_ceq
 read_sdc $sdc_file
 
 set block [ord::get_db_block]
+
+# test points
+source flow/test_points.tcl
+observe_unshare $block
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 

@@ -79,6 +79,7 @@ set tie_separation 5.0
 set setup_margin 0.0
 
 # last repairs
-# The ECO stage times on sign-off's corner parasitics, so its setup margin is the worst slack that release 1.1 kept
-# at the slow corner (+0.536 ns) with some room for the wires that the repair itself changes.
-set eco_setup_margin 0.6
+# The ECO stage times on sign-off's corner parasitics. Aiming at +0.6 ns left two of release 2.0's four layouts at
+# +0.607 ns, under the +0.608 ns goal, and a trial aiming at +0.75 ns read +0.720 ns at sign-off and kept +0.319 ns
+# with the fill at ground.
+set eco_setup_margin 0.75

@@ -3,6 +3,10 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 
+# observe banks at their macros
+source flow/test_points.tcl
+observe_place $block
+
 # Follows a clock net back through buffers, inverters and clock gates to the port that drives it.
 proc clock_port {net} {
     while {$net ne "NULL"} {
