@@ -8,7 +8,7 @@ CELL_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef 
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: spares cts detail-route eco final final-timing clock-report views gds backend handoff final-image backend-checks backend-checks-fail FORCE
+.PHONY: spares cts detail-route eco final final-timing port-timing clock-report views gds backend handoff final-image backend-checks backend-checks-fail FORCE
 
 spares: $(BUILD)/8_spares.odb
 cts: $(BUILD)/9_cts.odb
@@ -101,6 +101,20 @@ $(BUILD)/13_timing.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$
 
 $(BUILD)/13_timing.rpt: $(BUILD)/13_timing.sum
 	FLOW_CORNER_SPEF=$(BUILD)/$(TOP) $(call layout_stage,flow/final_timing.tcl,$(BUILD)/13_timing.log)
+
+# the final layout timed again after a sign-off run, with the port delays of its sessions
+# Sign-off's files are summed in the recipe and are no prerequisites, so that a missing one fails the stage.
+SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SIGNOFF_PORT_DELAYS = $(foreach mode,$(MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/effective.sdc))
+
+port-timing: $(BUILD)/15_port_timing.rpt
+
+$(BUILD)/15_port_timing.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef flow/port_timing.tcl \
+	$(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^) $(SIGNOFF_OUT)/report.json $(SIGNOFF_PORT_DELAYS))
+
+$(BUILD)/15_port_timing.rpt: $(BUILD)/15_port_timing.sum
+	FLOW_CORNER_SPEF=$(BUILD)/$(TOP) FLOW_SIGNOFF=$(SIGNOFF_OUT) $(call layout_stage,flow/port_timing.tcl,$(BUILD)/15_port_timing.log)
 
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP)_%.spef $(BUILD)/11_eco.odb flow/views.tcl constraints/func.sdc
 	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)

@@ -42,13 +42,13 @@ STAGE_TIMING = python3 scripts/check_stage_timing.py --signoff $(SIGNOFF_OUT)/re
 
 .PHONY: check-stage-timing check-stage-timing-bad
 
-check-stage-timing:
-	$(STAGE_TIMING) --stage $(BUILD)/13_timing.rpt
+check-stage-timing: $(BUILD)/15_port_timing.rpt
+	$(STAGE_TIMING) --stage $(BUILD)/15_port_timing.rpt
 
 # the stage's func_fast hold moved up by 20 ps must fail
-check-stage-timing-bad:
+check-stage-timing-bad: $(BUILD)/15_port_timing.rpt
 	mkdir -p $(CHECKS)/stage_timing_bad
-	awk '$$1 == "func_fast" { $$3 = sprintf("%.4f", $$3 + 0.020) } { print }' $(BUILD)/13_timing.rpt \
-		> $(CHECKS)/stage_timing_bad/13_timing.rpt
-	! $(STAGE_TIMING) --stage $(CHECKS)/stage_timing_bad/13_timing.rpt > $(CHECKS)/stage_timing_bad/check.log
+	awk '$$1 == "func_fast" { $$3 = sprintf("%.4f", $$3 + 0.020) } { print }' $(BUILD)/15_port_timing.rpt \
+		> $(CHECKS)/stage_timing_bad/15_port_timing.rpt
+	! $(STAGE_TIMING) --stage $(CHECKS)/stage_timing_bad/15_port_timing.rpt > $(CHECKS)/stage_timing_bad/check.log
 	grep -q '^FAIL stage timing: func_fast hold ' $(CHECKS)/stage_timing_bad/check.log
