@@ -54,6 +54,7 @@ module ceq_lane (
     input  logic        bist_b_ren,
     input  logic [8:0]  bist_b_addr,
     input  logic [31:0] bist_b_din,
+    input  logic        bist_s_cmp,
     input  logic        bist_a_cmp,
     input  logic        bist_b_cmp,
     input  logic [31:0] bist_a_exp,
@@ -508,7 +509,7 @@ module ceq_lane (
         .clk        (clk),
         .rst_n      (rst_n),
         .bist_clear (bist_clear),
-        .cmp        (bist_a_cmp),
+        .cmp        (bist_s_cmp),
         .exp        (bist_a_exp),
         .dout       (trk_dout),
         .fail       (fail_tracked)

@@ -20,6 +20,7 @@ module ceq_mbist (
     output logic        bist_b_ren,
     output logic [8:0]  bist_b_addr,
     output logic [31:0] bist_b_din,
+    output logic        bist_s_cmp,
     output logic        bist_a_cmp,
     output logic        bist_b_cmp,
     output logic [31:0] bist_a_exp,
@@ -37,8 +38,9 @@ module ceq_mbist (
         LEAVE
     } state_t;
 
-    // march elements, port-B writes and port-A reads up to element 5, port-A writes and port-B reads after
-    localparam logic [2:0] LAST_ELEMENT = 3'd7;
+    // march elements: port-B writes and port-A reads up to element 5, port-A writes and port-B reads in 6 and 7,
+    // port-A reads beside port-B writes in 8, port-A reads in 9
+    localparam logic [3:0] LAST_ELEMENT = 4'd9;
     localparam logic [8:0] LAST_ADDRESS = 9'd511;
     // the last compare sets its collar flag 3 cycles after the read, and the other 4 leave the lanes room to
     // register the flags on their way here
@@ -50,25 +52,32 @@ module ceq_mbist (
     logic        start;
     logic        stop;
 
-    logic [2:0]  element;
+    logic [3:0]  element;
     logic [8:0]  address;
     logic        second;
     logic        two_ops;
     logic        descending;
     logic        reverse;
-    logic        write_value;
+    logic        concurrent;
+    logic        march_c;
+    logic        a_value;
+    logic        b_value;
     logic        op_read;
     logic        op_write;
     logic        element_end;
     logic        march_end;
 
-    logic        command_data;
+    logic        a_data;
     logic        b_data;
-    logic [8:0]  command_address;
+    logic [8:0]  a_address;
+    logic [8:0]  b_address;
+    logic        s_compare;
     logic        a_compare;
     logic        b_compare;
-    logic        expect_data;
-    logic        expect_bit;
+    logic        a_expect;
+    logic        b_expect;
+    logic        a_expect_bit;
+    logic        b_expect_bit;
 
     // start and stop
     // a start needs bist_start seen low while bist_mode is high, to ignore a level raised before the mode
@@ -89,16 +98,22 @@ module ceq_mbist (
     end
 
     // element decode
-    // Element 5 only reads, and holds the data at 1, so that a port-A read expects the complement of the data and
-    // a port-B read the data itself.
-    assign two_ops = (element != 3'd0) && (element != 3'd5);
-    assign descending = (element == 3'd3) || (element == 3'd4);
-    assign reverse = (element == 3'd6) || (element == 3'd7);
-    assign write_value = (element == 3'd1) || (element == 3'd3) || (element == 3'd5) || (element == 3'd6);
-    assign op_read = two_ops ? (second == reverse) : (element == 3'd5);
-    assign op_write = two_ops ? (second != reverse) : (element == 3'd0);
+    assign two_ops = (element != 4'd0) && (element != 4'd5) && (element < 4'd8);
+    assign descending = (element == 4'd3) || (element == 4'd4);
+    assign reverse = (element == 4'd6) || (element == 4'd7);
+    assign concurrent = (element == 4'd8);
+    assign march_c = (element < 4'd6);
+    assign op_read = two_ops ? (second == reverse) : (element != 4'd0);
+    assign op_write = two_ops ? (second != reverse) : (element == 4'd0) || concurrent;
     assign element_end = (descending ? (address == 9'd0) : (address == LAST_ADDRESS)) && (second || !two_ops);
     assign march_end = element_end && (element == LAST_ELEMENT);
+
+    // test data
+    // During a read each port's data is the complement of the word it expects, so that a test write enable stuck
+    // at 1 writes a wrong word. Element 8 reads the lower half as 0 and the upper half as 1.
+    assign a_value = concurrent ? !address[8]
+                     : (element == 4'd1) || (element == 4'd3) || (element == 4'd5) || (element == 4'd6);
+    assign b_value = element[0] || concurrent;
 
     // mode sequence
     // BIST_EN moves only with every enable low in the cycle before and after, as the macro requires. The
@@ -186,11 +201,11 @@ module ceq_mbist (
     // march position
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            element <= 3'd0;
+            element <= 4'd0;
             address <= 9'd0;
             second <= 1'b0;
         end else if (state != RUN) begin
-            element <= 3'd0;
+            element <= 4'd0;
             address <= 9'd0;
             second <= 1'b0;
         end else if (two_ops && !second) begin
@@ -198,8 +213,8 @@ module ceq_mbist (
         end else begin
             second <= 1'b0;
             if (element_end) begin
-                element <= element + 3'd1;
-                address <= (element == 3'd2 || element == 3'd3) ? LAST_ADDRESS : 9'd0;
+                element <= element + 4'd1;
+                address <= (element == 4'd2 || element == 4'd3) ? LAST_ADDRESS : 9'd0;
             end else if (descending) begin
                 address <= address - 9'd1;
             end else begin
@@ -209,6 +224,8 @@ module ceq_mbist (
     end
 
     // macro commands
+    // Port A's write enable also drives the single-port macros, which write in the cycles of port B's writes. In
+    // element 8 port B writes the word 256 above or below the one that port A reads.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_s_men <= 1'b0;
@@ -216,51 +233,62 @@ module ceq_mbist (
             bist_a_wen <= 1'b0;
             bist_a_ren <= 1'b0;
             bist_b_men <= 1'b0;
+            bist_b_wen <= 1'b0;
             bist_b_ren <= 1'b0;
-            command_address <= 9'd0;
-            command_data <= 1'b0;
+            a_address <= 9'd0;
+            b_address <= 9'd0;
+            a_data <= 1'b0;
+            b_data <= 1'b0;
         end else begin
-            bist_s_men <= (state == RUN) && !stop && !reverse;
+            bist_s_men <= (state == RUN) && !stop && march_c;
             bist_a_men <= (state == RUN) && !stop && (reverse ? op_write : op_read);
-            bist_a_wen <= (state == RUN) && !stop && op_write;
+            bist_a_wen <= (state == RUN) && !stop && op_write && !concurrent;
             bist_a_ren <= (state == RUN) && !stop && op_read && !reverse;
             bist_b_men <= (state == RUN) && !stop && (reverse ? op_read : op_write);
+            bist_b_wen <= (state == RUN) && !stop && op_write && !reverse;
             bist_b_ren <= (state == RUN) && !stop && op_read && reverse;
-            command_address <= address;
-            command_data <= write_value;
+            a_address <= address;
+            b_address <= {address[8] ^ concurrent, address[7:0]};
+            a_data <= a_value;
+            b_data <= b_value;
         end
     end
 
-    assign bist_a_addr = command_address;
-    assign bist_b_addr = command_address;
-    assign bist_a_din = {32{command_data}};
+    assign bist_a_addr = a_address;
+    assign bist_b_addr = b_address;
+    assign bist_a_din = {32{a_data}};
 
-    // Every test write enable pin takes the one write command, because each macro's test enable selects the port
-    // that acts. Port B's test data is held low in scan shift, as its pins draw power on every toggle.
-    assign b_data = command_data && !scan_en;
-    assign bist_b_wen = bist_a_wen;
-    assign bist_b_din = {32{b_data}};
+    // port B's test data is held low in scan shift, as its pins draw power on every toggle
+    assign bist_b_din = {32{b_data && !scan_en}};
 
     // expected data, two cycles behind the read as at the wrapper's dout
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            s_compare <= 1'b0;
             a_compare <= 1'b0;
             b_compare <= 1'b0;
-            expect_data <= 1'b0;
+            a_expect <= 1'b0;
+            b_expect <= 1'b0;
+            bist_s_cmp <= 1'b0;
             bist_a_cmp <= 1'b0;
             bist_b_cmp <= 1'b0;
-            expect_bit <= 1'b0;
+            a_expect_bit <= 1'b0;
+            b_expect_bit <= 1'b0;
         end else begin
+            s_compare <= bist_s_men && bist_a_ren;
             a_compare <= bist_a_ren;
             b_compare <= bist_b_ren;
-            expect_data <= command_data ^ bist_a_ren;
+            a_expect <= !a_data;
+            b_expect <= !b_data;
+            bist_s_cmp <= s_compare;
             bist_a_cmp <= a_compare;
             bist_b_cmp <= b_compare;
-            expect_bit <= expect_data;
+            a_expect_bit <= a_expect;
+            b_expect_bit <= b_expect;
         end
     end
 
-    assign bist_a_exp = {32{expect_bit}};
-    assign bist_b_exp = {32{expect_bit}};
+    assign bist_a_exp = {32{a_expect_bit}};
+    assign bist_b_exp = {32{b_expect_bit}};
 
 endmodule

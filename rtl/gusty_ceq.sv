@@ -80,6 +80,7 @@ module gusty_ceq #(
     logic        bist_b_ren;
     logic [8:0]  bist_b_addr;
     logic [31:0] bist_b_din;
+    logic        bist_s_cmp;
     logic        bist_a_cmp;
     logic        bist_b_cmp;
     logic [31:0] bist_a_exp;
@@ -121,6 +122,7 @@ module gusty_ceq #(
         .bist_b_ren  (bist_b_ren),
         .bist_b_addr (bist_b_addr),
         .bist_b_din  (bist_b_din),
+        .bist_s_cmp  (bist_s_cmp),
         .bist_a_cmp  (bist_a_cmp),
         .bist_b_cmp  (bist_b_cmp),
         .bist_a_exp  (bist_a_exp),
@@ -325,6 +327,7 @@ module gusty_ceq #(
             .bist_b_ren  (bist_b_ren),
             .bist_b_addr (bist_b_addr),
             .bist_b_din  (bist_b_din),
+            .bist_s_cmp  (bist_s_cmp),
             .bist_a_cmp  (bist_a_cmp),
             .bist_b_cmp  (bist_b_cmp),
             .bist_a_exp  (bist_a_exp),
