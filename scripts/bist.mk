@@ -30,8 +30,8 @@ check-bist-bad-port-b:
 	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad_port_b/check.log
 
 # power of the memory test and of scan shift, against bounds in mW where they are given
-MODE_POWER_BIST_MAX_MW ?=
-MODE_POWER_SHIFT_MAX_MW ?=
+MODE_POWER_BIST_MAX_MW ?= 147.9
+MODE_POWER_SHIFT_MAX_MW ?= 21.0
 MODE_POWER_BOUNDS = $(if $(MODE_POWER_BIST_MAX_MW),bist:$(MODE_POWER_BIST_MAX_MW)) \
 	$(if $(MODE_POWER_SHIFT_MAX_MW),shift:$(MODE_POWER_SHIFT_MAX_MW))
 
