@@ -23,14 +23,15 @@ NET = re.compile(r"\\\S+|[^\s{},]+")
 POWER_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 
 # Instance name prefixes that the router gives, and the class of a buffer or inverter that carries one. Port
-# buffers (input, output), the inverters of gate remapping (remap) and the cells that ECO 2 copies from its
-# synthesis (eco2_cell) count with the other buffers.
+# buffers (input, output), the inverters of gate remapping (remap), the cells that ECO 2 copied from its synthesis
+# (eco2_cell) and the inverters in the test points' branches (observe_inverter) count with the other buffers.
 LAYOUT_PREFIXES = {
     "rebuffer": "repair", "fanout": "repair", "load_slew": "repair", "max_cap": "repair",
     "hold": "hold",
     "input": "other", "output": "other", "remap": "other", "eco": "other",
     "clkbuf": "clock tree", "clkbuf_leaf": "clock tree", "clkload": "clock tree",
     "spare": "spare", "FILLER": "physical", "DECAP": "physical", "ANTENNA": "physical",
+    "observe_inverter": "other",
 }
 LAYOUT_NAME = re.compile(r"^([A-Za-z]+(?:_[a-z]+)?)_?\d")
 
@@ -332,6 +333,46 @@ def breakdown(arguments):
         rows.append([gate, cells[gate]["master"], len(behind[gate]), rises, share(rises, cycles)])
     lines += table(["clock gate", "master", "flip-flops", "GCLK rising edges", "open share"], rows)
     lines += [f"against {edges['clk']} rising edges of clk in the window", ""]
+
+    # observe logic: the observe banks, their clock gates and every cell whose outputs reach only them
+    observe_flops = {name for name in cells if ".observe[" in name and FLIP_FLOP.match(cells[name]["master"])}
+    observe_gates = {name for name in gates if ".u_gate_observe." in name}
+    cone = set()
+    pending = [net for name in observe_flops for net in NET.findall(cells[name]["pins"]["D"])]
+    while pending:
+        net = pending.pop()
+        driver = drivers.get(net)
+        if driver is None or plain(driver) in cone:
+            continue
+        master = netlist.instances[driver]["master"]
+        if MACRO.match(master) or FLIP_FLOP.match(master) or master in CLOCK_GATES:
+            continue
+        cone.add(plain(driver))
+        for pin, connection in netlist.instances[driver]["pins"].items():
+            if pin not in OUTPUT_PINS:
+                pending.extend(NET.findall(connection))
+    changed = True
+    while changed:
+        changed = False
+        for name in sorted(cone):
+            for name_load, pin in loads.get(output_net(cells[name]) or "", []):
+                load = plain(name_load)
+                if not (load in cone or (load in observe_flops and pin == "D")):
+                    cone.discard(name)
+                    changed = True
+                    break
+            else:
+                if output_net(cells[name]) is None:
+                    cone.discard(name)
+                    changed = True
+    observe = observe_flops | observe_gates | cone
+    lines += ["observe logic"]
+    rows = [["observe flip-flops", len(observe_flops), f"{milliwatts(observe_flops):.3f}"],
+            ["observe clock gates", len(observe_gates), f"{milliwatts(observe_gates):.3f}"],
+            ["cells reaching only the observe flip-flops", len(cone), f"{milliwatts(cone):.3f}"],
+            ["total", len(observe), f"{milliwatts(observe):.3f}"]]
+    lines += table(["part", "cells", "mW"], rows)
+    lines += ["these cells are counted in their classes above too", ""]
 
     # repair and hold buffers by the net they drive
     def final_loads(net):
