@@ -21,8 +21,8 @@ check-bist-bad:
 		> $(CHECKS)/bist_bad/check.log; status=$$?; cat $(CHECKS)/bist_bad/check.log; test $$status -ne 0
 	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad/check.log
 
-# Bit 3 of one applied coefficient macro's port-B read data held low must fail release 2.1's test, run with its
-# bist_done edge and bound. Release 2.0's test reads port B with zeros only and passes the same stuck bit.
+# Bit 3 of one applied coefficient macro's port-B read data held low must fail. Release 2.0's test reads port B
+# with zeros only and passes the same stuck bit.
 check-bist-bad-port-b:
 	mkdir -p $(CHECKS)/bist_bad_port_b
 	$(BIST) --out $(CHECKS)/bist_bad_port_b --stuck-bit 'g_lane[1].u_lane.u_applied.u_macro' 'B_DOUT[3]' \

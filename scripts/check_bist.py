@@ -17,6 +17,7 @@ WORDS = 512
 ACCESSES = {
     5642: ((5, 5, 0, 0), (5, 5, 0, 1)),
     7178: ((5, 5, 0, 0), (2, 5, 5, 2)),
+    8202: ((5, 5, 0, 0), (2, 7, 6, 2)),
 }
 MACRO = re.compile(r"^macro bist_tb\.dut\.(.+)\.probe: (\d+) writes, (\d+) reads, (\d+) of (\d+) addresses", re.M)
 DONE = re.compile(r"^bist_done at edge (\d+) after", re.M)

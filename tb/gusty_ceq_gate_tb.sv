@@ -10,8 +10,8 @@ module gusty_ceq_gate_tb;
   localparam int EV_BIST_OFF = 3;
 
   localparam int INIT_EDGES = 515;
-  localparam int BIST_EDGES = 7178;
-  localparam int BIST_BOUND = 7200;
+  localparam int BIST_EDGES = 8202;
+  localparam int BIST_BOUND = 8224;
   localparam int BIST_EXIT_SLACK = 150;
 
   // ports
