@@ -144,3 +144,16 @@ fails = "bench:run/test=ring,bist"
 [[fault]]
 patch = "tests/cases/faults/port_b_read_data_late.patch"  # port B's read data register loaded one cycle late
 fails = "bench:run/test=ring,bist"
+
+# release 3.0's memory-test faults, of which release 2.1's test catches only port A's stuck write enable
+[[fault]]
+patch = "tests/cases/faults/port_b_test_write_enable_high.patch"  # port B's test write enable stuck at 1
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_a_test_write_enable_high.patch"  # port A's test write enable stuck at 1
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/port_a_read_bit12_flips_during_port_b_write.patch"  # port-A read disturbed by a port-B write
+fails = "bench:run/test=ring,bist"
