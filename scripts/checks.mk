@@ -13,8 +13,9 @@ SCAN_SHIFT := python3 scripts/check_scan_shift.py --netlist $(BUILD)/$(TOP).v --
 	--settings flow/settings.tcl --models $(KIT_MODELS) --simulator '$(GATE_SIM)' --seed $(SEED)
 RESET_X := python3 scripts/check_reset_x.py --netlist $(BUILD)/$(TOP).v \
 	--models $(KIT_MODELS) --simulator '$(GATE_SIM)' --seed $(SEED)
+OBSERVE := python3 scripts/check_observe.py --models $(KIT_MODELS) --simulator '$(GATE_SIM)' --seed $(SEED)
 
-.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad check-observe check-observe-bad
 
 # The final netlist is not a prerequisite, because a missing one must fail the check rather than start the layout flow.
 check-scan:
@@ -36,6 +37,17 @@ check-xprop-bad:
 	$(RESET_X) --out $(CHECKS)/xprop_bad --drop-reset m_axis_eq_tuser > $(CHECKS)/xprop_bad/check.log; \
 		status=$$?; cat $(CHECKS)/xprop_bad/check.log; test $$status -ne 0
 	grep -q '^FAIL reset x: m_axis_eq_tuser ' $(CHECKS)/xprop_bad/check.log
+
+# test points on the RTL
+check-observe:
+	$(OBSERVE) --out $(CHECKS)/observe
+
+# one tracked table's observe bank held at 0 must fail
+check-observe-bad:
+	mkdir -p $(CHECKS)/observe_bad
+	$(OBSERVE) --out $(CHECKS)/observe_bad --stuck-bank 'g_lane[1].u_lane.u_tracked' > $(CHECKS)/observe_bad/check.log; \
+		status=$$?; cat $(CHECKS)/observe_bad/check.log; test $$status -ne 0
+	grep -q '^FAIL observe: .*g_lane\[1\]\.u_lane\.u_tracked\.u_observe_check holds ' $(CHECKS)/observe_bad/check.log
 
 # final layout stage against the sign-off timing, after a sign-off run
 STAGE_TIMING = python3 scripts/check_stage_timing.py --signoff $(SIGNOFF_OUT)/report.json
