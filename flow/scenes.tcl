@@ -48,11 +48,15 @@ foreach mode $modes {
 source $platform_dir/setRC.tcl
 
 # The constraints are read again once the scenes and their parasitics stand, so that port delays count from the
-# registers' mean clock arrival with those wires.
+# registers' mean clock arrival with those wires. The constraints' helper picks that register over every scene of
+# the session, and may pick an observe flip-flop, which the committed functional constraints leave unclocked; the
+# port budgets of func and bist would then count from the ideal edge (1.5 ns of hold missed at every input in the
+# first trial). The gates' test enables are therefore free in every mode of these sessions.
 proc read_mode_constraints {} {
     foreach mode $::modes {
         read_sdc -mode $mode constraints/$mode.sdc
     }
+    free_gate_test_enables {func bist} 0
     free_gate_test_enables {shift capture}
 }
 read_mode_constraints

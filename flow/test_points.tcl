@@ -289,23 +289,15 @@ proc pin_test_points {pin_iterm pure} {
             }
             set load_inst [$load getInst]
             set load_name [$load_inst getName]
+            # A buffer that the repairs put in front of the test points of several wrappers is walked
+            # through like the chain's own buffers, so that each wrapper finds its own test points behind it.
+            set flops {}
             if {[dict exists $::observe_flop $load_name]} {
                 set flops [list $load_name]
             } elseif {[dict exists $pure $load_name]} {
                 set flops $::observe_reach($load_name)
-            } elseif {[is_repeater $load_inst]} {
-                set branch_parity $net_parity
-                if {[string match sg13g2_inv_* [[$load_inst getMaster] getName]]} {
-                    set branch_parity [expr {!$net_parity}]
-                }
-                foreach branch [output_nets $load_inst] {
-                    lappend pending [list $branch $branch_parity]
-                }
-                continue
-            } else {
-                continue
             }
-            set own 1
+            set own [expr {[llength $flops] > 0}]
             foreach flop $flops {
                 if {[wrapper_of $flop] ne $wrapper} {
                     set own 0
@@ -313,6 +305,14 @@ proc pin_test_points {pin_iterm pure} {
             }
             if {$own} {
                 lappend points [list $load $net $net_parity]
+            } elseif {[is_repeater $load_inst] && ![dict exists $::observe_flop $load_name]} {
+                set branch_parity $net_parity
+                if {[string match sg13g2_inv_* [[$load_inst getMaster] getName]]} {
+                    set branch_parity [expr {!$net_parity}]
+                }
+                foreach branch [output_nets $load_inst] {
+                    lappend pending [list $branch $branch_parity]
+                }
             }
         }
     }
@@ -390,59 +390,83 @@ proc observe_retap {block} {
     return [llength $untapped]
 }
 
-# Puts each observe flip-flop and its cone at the middle of the macro pins that it observes, after the global
-# placement. The placer had put them by the nets of synthesis, where a test point sits on its source register's net,
-# which for the applied tables' write port lies in the engine. Once the test points move to the pins' nets, such
-# a cone would pull long wires from every pin, which slow the pins' edges and raise the macros' hold times.
+# Puts the observe cones by their macro pins after the global placement: each test point's gate at its pin, the
+# rest of the cone and the flip-flop at the middle of the pins that it observes. The placer had put them by the
+# nets of synthesis, where a test point sits on its source register's net, which for the applied tables' write
+# port lies in the engine. Once the test points move to the pins' nets, such a cone would pull long wires from the
+# pins, which slow the pins' edges and raise the macros' hold times.
 proc observe_place {block} {
     set pure [observe_cones $block]
     observe_reach_all $pure
-    array unset sum
+    array unset at_flop
+    array unset at_cell
     foreach inst [$block getInsts] {
         foreach pin_iterm [observed_pins $inst] {
             lassign [pin_test_points $pin_iterm $pure] pin_parity points
             set box [$pin_iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             foreach point $points {
                 set load_name [[[lindex $point 0] getInst] getName]
                 if {[dict exists $::observe_flop $load_name]} {
-                    set flops [list $load_name]
+                    lappend at_flop($load_name) $xy
                 } else {
-                    set flops $::observe_reach($load_name)
-                }
-                foreach flop $flops {
-                    lappend sum($flop) [list $x $y]
+                    lappend at_cell($load_name) $xy
+                    foreach flop $::observe_reach($load_name) {
+                        lappend at_flop($flop) $xy
+                    }
                 }
             }
         }
     }
-    set placed 0
-    foreach flop_name [array names sum] {
-        set xs 0.0
-        set ys 0.0
-        foreach point $sum($flop_name) {
-            set xs [expr {$xs + [lindex $point 0]}]
-            set ys [expr {$ys + [lindex $point 1]}]
-        }
-        set count [llength $sum($flop_name)]
-        set target($flop_name) [list [expr {int($xs / $count)}] [expr {int($ys / $count)}]]
+    foreach name [array names at_flop] {
+        set target($name) [middle $at_flop($name)]
     }
+    set placed 0
     foreach flop [observe_flops $block] {
-        set name [$flop getName]
-        if {![info exists target($name)]} {
-            continue
+        if {[info exists target([$flop getName])]} {
+            $flop setLocation {*}$target([$flop getName])
+            incr placed
         }
-        $flop setLocation {*}$target($name)
-        incr placed
     }
     foreach name [dict keys $pure] {
         set flops $::observe_reach($name)
-        if {[llength $flops] != 1 || ![info exists target([lindex $flops 0])]} {
+        if {[info exists at_cell($name)]} {
+            set xy [middle $at_cell($name)]
+        } elseif {[llength $flops] == 1 && [info exists target([lindex $flops 0])]} {
+            set xy $target([lindex $flops 0])
+        } else {
             continue
         }
-        [dict get $pure $name] setLocation {*}$target([lindex $flops 0])
+        [dict get $pure $name] setLocation {*}$xy
         incr placed
     }
-    puts "test points: $placed observe flip-flops and cone gates put at the middle of their macro pins"
+
+    # each bank's clock gate at the middle of its flip-flops, so that the branch behind it stays short
+    foreach inst [$block getInsts] {
+        if {![string match *.u_gate_observe.* [$inst getName]]} {
+            continue
+        }
+        set points {}
+        foreach name [array names target] {
+            if {[wrapper_of $name] eq [wrapper_of [string range [$inst getName] 0 \
+                    [expr {[string first .u_gate_observe. [$inst getName]]}]]]} {
+                lappend points $target($name)
+            }
+        }
+        if {[llength $points]} {
+            $inst setLocation {*}[middle $points]
+            incr placed
+        }
+    }
+    puts "test points: $placed observe flip-flops, cone gates and clock gates put by their macro pins"
+}
+
+proc middle {points} {
+    set xs 0.0
+    set ys 0.0
+    foreach point $points {
+        set xs [expr {$xs + [lindex $point 0]}]
+        set ys [expr {$ys + [lindex $point 1]}]
+    }
+    return [list [expr {int($xs / [llength $points])}] [expr {int($ys / [llength $points])}]]
 }
