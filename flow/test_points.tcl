@@ -6,6 +6,9 @@
 # observe flip-flop a cone of its own. The second, run after every hold repair, moves each test point's input from
 # wherever it sits on the pin's chain of buffers to the net on the pin itself.
 
+# Test points are put this far out from their macro pins, past the read data registers, which need the room at
+# the pins for the 6.6 ns read.
+set observe_offset 30.0
 set observe_pattern {*.observe\\\[*\\\]*}
 set repeater_pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 set macro_input_pins {
@@ -390,12 +393,13 @@ proc observe_retap {block} {
     return [llength $untapped]
 }
 
-# Puts the observe cones by their macro pins after the global placement: each test point's gate at its pin, the
+# Puts the observe cones by their macro pins after the global placement: each test point's gate out from its pin, the
 # rest of the cone and the flip-flop at the middle of the pins that it observes. The placer had put them by the
 # nets of synthesis, where a test point sits on its source register's net, which for the applied tables' write
 # port lies in the engine. Once the test points move to the pins' nets, such a cone would pull long wires from the
 # pins, which slow the pins' edges and raise the macros' hold times.
 proc observe_place {block} {
+    set offset [expr {int($::observe_offset * [$block getDbUnitsPerMicron])}]
     set pure [observe_cones $block]
     observe_reach_all $pure
     array unset at_flop
@@ -404,7 +408,14 @@ proc observe_place {block} {
         foreach pin_iterm [observed_pins $inst] {
             lassign [pin_test_points $pin_iterm $pure] pin_parity points
             set box [$pin_iterm getBBox]
-            set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set macro_box [$inst getBBox]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+                set y [expr {$y - $offset}]
+            } else {
+                set y [expr {$y + $offset}]
+            }
+            set xy [list [expr {([$box xMin] + [$box xMax]) / 2}] $y]
             foreach point $points {
                 set load_name [[[lindex $point 0] getInst] getName]
                 if {[dict exists $::observe_flop $load_name]} {
