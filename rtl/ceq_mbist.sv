@@ -278,8 +278,8 @@ module ceq_mbist (
             s_compare <= bist_s_men && bist_a_ren;
             a_compare <= bist_a_ren;
             b_compare <= bist_b_ren;
-            a_expect <= !a_data;
-            b_expect <= !b_data;
+            a_expect <= bist_a_ren && !a_data;
+            b_expect <= bist_b_ren && !b_data;
             bist_s_cmp <= s_compare;
             bist_a_cmp <= a_compare;
             bist_b_cmp <= b_compare;
