@@ -18,10 +18,10 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 \
 	sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*
 
-# $(call synthesize,out folder,parameters)
+# $(call synthesize,out folder,parameters[,sources]), the sources RTL_FILES by default
 define synthesize
 	mkdir -p $(1)
-	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMS="$(2)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_FILES="$(or $(3),$(RTL_FILES))" SYNTH_PARAMS="$(2)" SYNTH_SDC=$(SYNTH_SDC) \
 	TECH_LEF=$(TECH_LEF) SLOW_LIBS="$(SLOW_LIBS)" DONT_USE="$(DONT_USE)" THREADS=$(THREADS) \
 	$(SYNTH) --run-record $(1)/synth.record.json tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	! grep -n 'SDC-002' $(1)/synth.log
@@ -71,6 +71,88 @@ define equivalence
 		"budget_wall_s: 3600" \
 		"report_json: 'report.json'" > $(2)/job.yaml
 	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+# $(call equivalence_job,folder,job,what): one job of the checker in its folder, with a PASS or FAIL line
+# Exit 1 is a difference, and any other status but 0, such as 2 for no answer within the budget, fails as well.
+define equivalence_job
+	cd $$(realpath $(1)) && $(EQUIV) --config $(2).yaml > $(2).log 2>&1; status=$$?; tail -1 $(2).log; \
+		if [ $$status -ne 0 ]; then echo "FAIL rtl equivalence: $(3), status $$status"; exit 1; fi; \
+		echo "PASS rtl equivalence: $(3) ($$(python3 -c "import json; print(round(json.load(open('$(2).json'))['resources']['wall_s']))") s)"
+endef
+
+EQUIV_LIBERTY = liberty_files: ['$$(echo $(1) | sed "s/ /', '/g")']
+
+# $(call rtl_equivalence,folder,sources,reference sources): the RTL against a reference RTL after reset, with
+# bist_mode, test_mode and scan_en low
+# The checker finds no relation between two memory test controllers whose registers differ, inside the whole
+# design. So each controller is first proven, on its own, to keep every output low from reset while bist_mode is
+# low, against a module of its ports with every output tied low (IDLE_MODULE). Both designs are then compared
+# with that module in place of their controller, through the netlist of the first, proven against each.
+IDLE_MODULE ?= ceq_mbist
+
+define rtl_equivalence
+	rm -rf $(1) && mkdir -p $(1)/controller/in $(1)/reference_controller/in $(1)/design/in
+	python3 scripts/idle_module.py --source $(filter %/$(IDLE_MODULE).sv,$(2)) --module $(IDLE_MODULE) \
+		--out $(1)/controller/idle.sv
+	python3 scripts/idle_module.py --source $(filter %/$(IDLE_MODULE).sv,$(3)) --module $(IDLE_MODULE) \
+		--out $(1)/reference_controller/idle.sv
+
+	for side in controller:$(filter %/$(IDLE_MODULE).sv,$(2)) reference_controller:$(filter %/$(IDLE_MODULE).sv,$(3)); do \
+		folder=$(1)/$${side%%:*}; \
+		$(SYNTH) ref --top $(IDLE_MODULE) --lib $(firstword $(SLOW_LIBS)) -o $$folder/in/ref.v $${side#*:} \
+			> $$folder/ref.log 2>&1 || { tail -5 $$folder/ref.log; exit 1; }; \
+		$(SYNTH) --top $(IDLE_MODULE) --lib $(firstword $(SLOW_LIBS)) -o $$folder/in/idle.v $$folder/idle.sv \
+			> $$folder/idle.log 2>&1 || { tail -5 $$folder/idle.log; exit 1; }; \
+		printf '%s\n' \
+			"input_paths:" \
+			"  - ['in/ref.v', 'in/ref.v.boxes']" \
+			"  - ['in/idle.v', 'in/ref.v.boxes']" \
+			"verilog_design1_top: '$(IDLE_MODULE)'" \
+			"verilog_design2_top: '$(IDLE_MODULE)'" \
+			"$(call EQUIV_LIBERTY,$(firstword $(SLOW_LIBS)))" \
+			"mode: reset" \
+			"reset: {rst_n: 0}" \
+			"reset_cycles: 1" \
+			"golden_x: free" \
+			"coarse_cells: true" \
+			"clock: ['clk']" \
+			"constants: {bist_mode: 0, scan_en: 0}" \
+			"threads: $(THREADS)" \
+			"budget_wall_s: 600" \
+			"report_json: 'idle.json'" > $$folder/idle.yaml; \
+	done
+	$(call equivalence_job,$(1)/controller,idle,controller against its idle model)
+	$(call equivalence_job,$(1)/reference_controller,idle,reference controller against its idle model)
+
+	$(call synthesize,$(1)/design/in,$(PARAMS),$(filter-out %/$(IDLE_MODULE).sv,$(2)) $(1)/controller/idle.sv)
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach p,$(PARAMS),-G $(p)) \
+		-o $(1)/design/in/design.v $(filter-out %/$(IDLE_MODULE).sv,$(2)) $(1)/controller/idle.sv \
+		> $(1)/design/design_ref.log 2>&1 || { tail -5 $(1)/design/design_ref.log; exit 1; }
+	$(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach p,$(PARAMS),-G $(p)) \
+		-o $(1)/design/in/reference.v $(filter-out %/$(IDLE_MODULE).sv,$(3)) $(1)/reference_controller/idle.sv \
+		> $(1)/design/reference_ref.log 2>&1 || { tail -5 $(1)/design/reference_ref.log; exit 1; }
+	for golden in design reference; do \
+		printf '%s\n' \
+			"input_paths:" \
+			"  - ['in/$$golden.v', 'in/$$golden.v.boxes']" \
+			"  - ['in/synth.v', 'in/$$golden.v.boxes']" \
+			"verilog_design1_top: '$(TOP)'" \
+			"verilog_design2_top: '$(TOP)'" \
+			"$(call EQUIV_LIBERTY,$(SLOW_LIBS))" \
+			"mode: replace" \
+			"golden_x: free" \
+			"coarse_cells: true" \
+			"clock: ['clk', 'ring_clk']" \
+			"control_rule: off" \
+			"constants: {bist_mode: 0, test_mode: 0, scan_en: 0}" \
+			"hints: ['in/stages']" \
+			"threads: $(THREADS)" \
+			"budget_wall_s: 1800" \
+			"report_json: '$$golden.json'" > $(1)/design/$$golden.yaml; \
+	done
+	$(call equivalence_job,$(1)/design,design,netlist with idle controllers against its RTL)
+	$(call equivalence_job,$(1)/design,reference,netlist with idle controllers against the reference RTL)
 endef
 
 # $(call activity_check,log): the router only warns where a dump's clock differs from the constraints' (STA-1452)
