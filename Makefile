@@ -20,7 +20,7 @@ include scripts/fill_timing.mk
 include scripts/power.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
-	equivalence sources-signoff early ci clean-layout model-test signoff
+	equivalence rtl-equivalence rtl-equivalence-bad sources-signoff early ci clean-layout model-test signoff
 
 # synthesis
 # Every stage's inputs are summed by content (inputs_sum), so a stage runs again only when one of them changes,
@@ -114,6 +114,39 @@ check-floorplan-bad: $(BUILD)/placed.def $(BUILD)/3_scan.odb
 # the placed netlist against the RTL
 equivalence: $(BUILD)/placed.v
 	$(call equivalence,$(BUILD)/placed.v,$(BUILD)/equivalence)
+
+# release 3.0's RTL against release 2.1's, in function
+# Release 2.1's RTL is that of eaef493 with the ECO 2 patch of the same commit, written into the build folder.
+RELEASE21_COMMIT := eaef493
+RELEASE21 := $(BUILD)/release21
+RELEASE21_FILES = $(addprefix $(RELEASE21)/,$(shell cat $(RELEASE21)/files.txt 2>/dev/null))
+RTL_EQUIVALENCE_OUT ?= $(BUILD)/rtl_equivalence
+RTL_EQUIVALENCE_FILES ?= $(RTL_FILES)
+
+$(RELEASE21)/files.txt:
+	rm -rf $(RELEASE21) && mkdir -p $(RELEASE21)/rtl $(RELEASE21)/eco
+	for file in $$(git ls-tree --name-only $(RELEASE21_COMMIT) rtl/) eco/eco2_rtl.patch; do \
+		git show $(RELEASE21_COMMIT):$$file > $(RELEASE21)/$$file || exit 1; \
+	done
+	patch -s -p1 -d $(RELEASE21) < $(RELEASE21)/eco/eco2_rtl.patch
+	git show $(RELEASE21_COMMIT):design.json | python3 -c "import json, sys; print('\n'.join(json.load(sys.stdin)['files']))" \
+		> $@.new
+	mv $@.new $@
+
+rtl-equivalence: $(RELEASE21)/files.txt
+	$(call rtl_equivalence,$(RTL_EQUIVALENCE_OUT),$(RTL_EQUIVALENCE_FILES),$(RELEASE21_FILES))
+
+# a controller that leaves its idle state on bist_start alone, with bist_mode low, must fail
+rtl-equivalence-bad: $(RELEASE21)/files.txt
+	rm -rf $(BUILD)/rtl_equivalence_bad && mkdir -p $(BUILD)/rtl_equivalence_bad/src
+	cp -r $(sort $(dir $(RTL_FILES))) $(BUILD)/rtl_equivalence_bad/src/
+	patch -s -p1 -d $(BUILD)/rtl_equivalence_bad/src < tests/cases/rtl_equivalence/start_without_mode.patch
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) rtl-equivalence \
+		RTL_EQUIVALENCE_OUT=$(BUILD)/rtl_equivalence_bad/proof \
+		RTL_EQUIVALENCE_FILES="$(addprefix $(BUILD)/rtl_equivalence_bad/src/,$(RTL_FILES))" \
+		> $(BUILD)/rtl_equivalence_bad/proof.log 2>&1; status=$$?; grep '^FAIL' $(BUILD)/rtl_equivalence_bad/proof.log; \
+		test $$status -ne 0
+	grep -q '^FAIL rtl equivalence: controller against its idle model, status 1' $(BUILD)/rtl_equivalence_bad/proof.log
 
 # sign-off checks on the sources, and on the constraints and taps of the placed design
 sources-signoff:
