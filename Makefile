@@ -18,6 +18,7 @@ include scripts/views.mk
 include scripts/density.mk
 include scripts/fill_timing.mk
 include scripts/power.mk
+include scripts/capture.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence sources-signoff early ci clean-layout model-test signoff
