@@ -69,13 +69,15 @@ class Netlist:
         Path(path).write_text(self.text[:start] + edited + self.text[end:])
 
 
-def simulate(command, files, top, seed, plusargs, folder, timeout):
-    """Runs one simulation and returns its exit status, its output and its run time."""
+def simulate(command, files, top, seed, plusargs, folder, timeout, cache=None):
+    """Runs one simulation and returns its exit status, its output and its run time. Runs that name one cache
+    folder share their compiled design, where the command takes {cache}."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / "files.f"
     file_list.write_text("".join(f"{Path(name).resolve()}\n" for name in files))
-    words = shlex.split(command.format(files=file_list.resolve(), top=top, seed=seed)) + list(plusargs)
+    cache = Path(cache or folder / "cache").resolve()
+    words = shlex.split(command.format(files=file_list.resolve(), top=top, seed=seed, cache=cache)) + list(plusargs)
     log = folder / "simulation.log"
     started = time.monotonic()
     try:

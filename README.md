@@ -151,6 +151,8 @@ for each of them first and stops with a plain message naming what is missing.
 | `make signoff` | Release 2.0 and release 2.1 from the sources: release 2.0's layout to the filled GDS with every hand-off view and its sign-off run, ECO 2 on release 2.0's routed database with its own views, every own check of both with its bad case, then ECO 2's sign-off run (with `--record`) once release 2.0's own checks miss only pending items, and the read-back of each layout's views and final timing against its sign-off. It fails unless both verdicts are SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
 | `make eco2-handoff` | Release 2.1's hand-off views into `build/gusty_ceq/eco2/`: the views of `make handoff` and the scan description. |
 | `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
+| `make check-cones` | The nets and cells that reach nothing but functional macro inputs, by macro kind and pin class, on the netlists after the clock tree, after routing and at the end. Any but the ties fails it. |
+| `make check-scan-capture` | Stuck-at faults on the nets from the source registers to the macro pins of the final netlist, planted one at a time in simulation. Each must change a scan output after one capture through the test points. |
 | `make handoff` | Every hand-off view of release 2.0 into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode, spare-cell map. |
 | `make power-breakdown` | The workload's power on the routed layout by class, unit and macro, the clock gates' open shares, and the repair and hold buffers by the nets they drive. |
 | `make clock-report` | The clock tree of the final layout at slow and fast: buffers, gates, levels, insertion delay and each gated bank against its neighbours. |
