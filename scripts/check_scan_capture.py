@@ -6,6 +6,7 @@ import argparse
 import hashlib
 import random
 import re
+import shutil
 import sys
 import time
 from collections import Counter, defaultdict
@@ -240,7 +241,10 @@ def main():
         if name not in position:
             return fail(f"observe flip-flop {name} is on no chain of the description")
 
+    # runs of an earlier netlist would mislead, its compiled design would not
     out = Path(arguments.out)
+    for folder in ("fault_free", "faults"):
+        shutil.rmtree(out / folder, ignore_errors=True)
     out.mkdir(parents=True, exist_ok=True)
     generator = random.Random(arguments.seed)
     vectors = out / "vectors.mem"
