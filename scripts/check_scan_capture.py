@@ -82,21 +82,21 @@ class Cones:
         self.sites = sorted(registered)
         self.site_set = registered
 
-        # leaves of each observe group that each site reaches
+        # test points of each observe group that each site reaches
         self.leaves_of = defaultdict(list)
         for name, pin, net, groups in test_points.leaves:
             nets, _, _ = design.fan_in([net])
             for cone_net in nets & registered:
                 for group in groups:
-                    self.leaves_of[cone_net].append((group, name, pin))
+                    self.leaves_of[cone_net].append((group, net, test_points.entry(name)))
 
     def shared(self):
         """Sites whose fan-out reaches two inputs of one observe group."""
         found = {}
         for net in self.sites:
             by_group = defaultdict(set)
-            for group, name, pin in self.leaves_of.get(net, []):
-                by_group[group].add((name, pin))
+            for group, leaf_net, entry in self.leaves_of.get(net, []):
+                by_group[group].add((leaf_net, entry))
             groups = sorted(group for group, inputs in by_group.items() if len(inputs) > 1)
             if groups:
                 found[net] = groups

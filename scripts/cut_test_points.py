@@ -64,16 +64,17 @@ def main():
 
     edits = {}
     if arguments.twin:
-        # two inputs of one group on different macro pin nets
+        # two test points of one group on different macro pin nets, each with its own gate
         by_groups = {}
         for name, pin, net, groups in test_points.leaves:
             if net in pin_nets:
-                by_groups.setdefault(groups, []).append((name, pin, net))
+                by_groups.setdefault(groups, []).append((name, pin, net, test_points.entry(name)))
         for groups, leaves in sorted(by_groups.items(), key=lambda item: sorted(item[0])):
-            nets = sorted({net for _, _, net in leaves})
-            if len(nets) > 1:
-                kept = nets[0]
-                name, pin, net = next(leaf for leaf in sorted(leaves) if leaf[2] != kept)
+            kept = min(net for _, _, net, _ in leaves)
+            gates = {entry for _, _, net, entry in leaves if net == kept}
+            moved = sorted(leaf for leaf in leaves if leaf[2] != kept and leaf[3] not in gates)
+            if moved:
+                name, pin, net, _ = moved[0]
                 edits[(name, pin)] = kept
                 group = ", ".join(f"{wrapper}.observe[{bit}]" for wrapper, bit in sorted(groups))
                 print(f"{group}: pin {pin} of {name} moved from {net} to {kept}, which the group already observes")

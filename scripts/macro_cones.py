@@ -222,3 +222,15 @@ class TestPoints:
             if not (driver and driver[0] in self.cells):
                 self.leaves.append((name, "D", net, frozenset([group])))
         self.groups = sorted(set(self.flops.values()))
+
+    def entry(self, name):
+        """The first gate of the test points that an input reaches, past their buffers and inverters. An
+        exclusive-or made of an and-or-invert takes each input and its complement, which is one test point."""
+        seen = set()
+        while name in self.cells and self.design.role(name) == "repeater" and name not in seen:
+            seen.add(name)
+            loads = [load for net in self.design.outputs(name) for load in self.design.loads.get(net, [])]
+            if len(loads) != 1:
+                break
+            name = loads[0][0]
+        return name
