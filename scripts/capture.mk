@@ -4,9 +4,8 @@
 STAGE_NETLISTS := $(BUILD)/9_cts.v $(BUILD)/10_route.v
 CONES = python3 scripts/check_cones.py --top $(TOP) --models $(KIT_MODELS)
 CUT_TEST_POINTS = python3 scripts/cut_test_points.py --top $(TOP) --models $(KIT_MODELS)
-# Each simulation runs on one thread but keeps one and a half to two cores busy, so three side by side stay near
-# four.
-SCAN_CAPTURE_JOBS ?= 3
+# Each simulation runs on one thread but keeps one and a half to two cores busy, so two side by side fill four.
+SCAN_CAPTURE_JOBS ?= 2
 SCAN_CAPTURE = python3 scripts/check_scan_capture.py --top $(TOP) --models $(KIT_MODELS) \
 	--simulator '$(GATE_SIM_SHARED)' --seed $(SEED) --jobs $(SCAN_CAPTURE_JOBS)
 

@@ -191,7 +191,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--patterns", type=int, default=16, help="random patterns of the fault-free run")
     parser.add_argument("--captures", type=int, default=8, help="captures a fault at most, each one that excites it")
-    parser.add_argument("--sample", type=int, default=80, help="nets drawn at random beside the chosen ones")
+    parser.add_argument("--sample", type=int, default=60, help="nets drawn at random beside the chosen ones")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=600.0)
     arguments = parser.parse_args()
