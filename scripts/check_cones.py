@@ -67,7 +67,7 @@ def count(design, path, started):
     hidden_nets, hidden_cells = hidden_cone(design)
     reached = reached_classes(design, hidden_nets, hidden_cells)
 
-    # each hidden cell by the pins its output reaches
+    # each hidden cell and net by the pins it reaches
     rows = defaultdict(Counter)
     ties = defaultdict(Counter)
     for cell in hidden_cells:
@@ -75,11 +75,13 @@ def count(design, path, started):
         role = design.role(cell)
         if role == "tie":
             ties[classes]["cells"] += 1
-            ties[classes]["nets"] += len(design.outputs(cell))
         else:
             rows[classes]["cells"] += 1
-            rows[classes]["nets"] += len(design.outputs(cell))
             rows[classes]["repeaters" if role == "repeater" else "gates"] += 1
+    for net in hidden_nets:
+        driver = design.driver(net)
+        tied = driver is not None and design.role(driver[0]) == "tie"
+        (ties if tied else rows)[reached[net]]["nets"] += 1
 
     # pins on constants, with or without a tie cell
     tied_pins = Counter((pin.kind, pin.pin_class) for pin in design.pins if design.is_tied(pin))
@@ -100,11 +102,12 @@ def count(design, path, started):
 
     # the specification's rows
     for title, kind, prefix in PORT_GROUPS:
-        cells = sum(row["cells"] for classes, row in rows.items()
-                    if classes and all(k == kind and pin.startswith(prefix) for k, pin in classes))
+        inside = [classes for classes in rows
+                  if classes and all(k == kind and pin.startswith(prefix) for k, pin in classes)]
         tie_cells = sum(row["cells"] for classes, row in ties.items()
                         if classes and all(k == kind and pin.startswith(prefix) for k, pin in classes))
-        print(f"{title}: {cells} hidden cells, {tie_cells} ties")
+        print(f"{title}: {sum(rows[classes]['cells'] for classes in inside)} hidden cells, "
+              f"{sum(rows[classes]['nets'] for classes in inside)} hidden nets, {tie_cells} ties")
     grouped = [classes for classes in rows
                if not any(all(k == kind and pin.startswith(prefix) for k, pin in classes)
                           for _, kind, prefix in PORT_GROUPS)]
