@@ -266,7 +266,6 @@ def main():
     shares = [sorted(share) for share in shares if share]
     orders = [share + ([shares[(part + 1) % len(shares)][0]] if len(shares) > 1 else [])
               for part, share in enumerate(shares)]
-    runs = []
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         runs = list(pool.map(lambda part: run(arguments, files, [
             *plusargs, "+site=-1", "+order=" + ",".join(map(str, orders[part])),
@@ -290,8 +289,8 @@ def main():
             any(len(bits) != len(cones.sites) for bits in values.values()):
         return fail("the fault-free runs did not report every site at every capture")
 
-    # masked unload of each pattern, the same whatever came before
-    # Past a chain's length its output shows the next load, which differs with the order of the patterns.
+    # The unload of each pattern, masked. Past a chain's length its output shows the next load, which differs with
+    # the order of the patterns.
     mask = defaultdict(set)
     for index, chain in chains.items():
         for shift in range(chain["length"], length):
