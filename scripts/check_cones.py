@@ -6,7 +6,7 @@ import sys
 import time
 from collections import Counter, defaultdict
 
-from macro_cones import PIN_CLASSES, TIED_CLASSES, Design, Failure
+from macro_cones import TIED_CLASSES, Design, Failure
 
 PORT_GROUPS = [("two-port port B", "two-port", "B_"), ("two-port port A", "two-port", "A_"),
                ("single-port", "single-port", "")]

@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 from gate_sim import Netlist as TextNetlist
-from macro_cones import SIMPLE_NAME, Design, Failure, TestPoints
+from macro_cones import Design, Failure, TestPoints
+from scan_description import SIMPLE_NAME
 
 
 def text_name(name):

@@ -3,7 +3,7 @@
 import re
 from collections import defaultdict
 
-from scan_description import CONSTANT, SIMPLE_NAME, Failure, Netlist, read_cells
+from scan_description import CONSTANT, Failure, Netlist, read_cells
 
 KINDS = {"RM_IHPSG13_2P_": "two-port", "RM_IHPSG13_1P_": "single-port"}
 PIN_CLASSES = {
