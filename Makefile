@@ -160,8 +160,8 @@ early: $(BUILD)/placed.def
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-ci: model-test sources-signoff check-observe check-observe-bad route check-floorplan check-floorplan-bad equivalence \
-	early
+ci: model-test sources-signoff check-observe check-observe-bad rtl-equivalence rtl-equivalence-bad route \
+	check-floorplan check-floorplan-bad equivalence early
 
 # The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off run, and the
 # own checks beside it. A failing check stops nothing else, so one run reports every miss. The target fails on any
@@ -171,7 +171,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_THREADS := 4
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
-	check-bist check-bist-bad check-observe check-observe-bad mode-power mode-power-bad power-breakdown power-breakdown-bad
+	check-bist check-bist-bad check-observe check-observe-bad mode-power mode-power-bad power-breakdown power-breakdown-bad \
+	scan-description-bad check-scan-order check-scan-order-bad check-cones check-cones-bad check-scan-capture \
+	check-scan-capture-bad rtl-equivalence rtl-equivalence-bad
 REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad
 PENDING_OWN := $(shell awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
 
