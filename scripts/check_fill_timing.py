@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Worst setup and hold slack of every mode and corner must stay at zero or above once the metal fill is extracted."""
+"""Worst setup and hold slack of every mode and corner must stay at its bound, or at zero where none is given, once
+the metal fill is extracted."""
 
 import argparse
 import os
@@ -49,7 +50,21 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--setup-bound", nargs=2, action="append", default=[], metavar=("CORNER", "NS"))
+    parser.add_argument("--hold-bound", nargs=2, action="append", default=[], metavar=("CORNER", "NS"))
     args = parser.parse_args()
+
+    bounds = {}
+    for side, given in (("setup", args.setup_bound), ("hold", args.hold_bound)):
+        for corner, figure in given:
+            try:
+                bounds[(side, corner)] = float(figure)
+            except ValueError:
+                print(f"FAIL fill timing: {side} bound '{figure}' at {corner} is not a slack in ns")
+                return 1
+            if corner not in args.corners:
+                print(f"FAIL fill timing: {side} bound at {corner}, a corner that is not timed")
+                return 1
 
     faults = []
     rows = []
@@ -71,9 +86,10 @@ def main():
               f"{after[1]} to {after[2]}")
 
     for mode, corner, side, before, after in rows:
-        if after[0] < 0:
-            faults.append(f"{mode} {corner} {side} {after[0]:.4f} ns with fill ({before[0]:.4f} ns without), "
-                          f"{after[1]} to {after[2]}")
+        bound = bounds.get((side, corner), 0.0)
+        if after[0] < bound:
+            faults.append(f"{mode} {corner} {side} {after[0]:.4f} ns with fill, under the bound of {bound:.4f} ns "
+                          f"({before[0]:.4f} ns without), {after[1]} to {after[2]}")
     if faults:
         for fault in faults:
             print(f"FAIL fill timing: {fault}")
@@ -83,6 +99,9 @@ def main():
     hold = min((row for row in rows if row[2] == "hold"), key=lambda row: row[4][0])
     print(f"PASS fill timing: with fill, worst setup {setup[4][0]:.4f} ns ({setup[0]} {setup[1]}), "
           f"worst hold {hold[4][0]:.4f} ns ({hold[0]} {hold[1]})")
+    for (side, corner), bound in sorted(bounds.items()):
+        worst = min(row[4][0] for row in rows if row[2] == side and row[1] == corner)
+        print(f"PASS fill timing: {side} at {corner} {worst:.4f} ns with fill, bound {bound:.4f} ns")
     return 0
 
 

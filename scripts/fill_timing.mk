@@ -6,6 +6,11 @@ FILL_CORNERS := slow fast
 FILL_MODES := func bist shift capture
 FILL_CHECK := python3 scripts/check_fill_timing.py --modes $(FILL_MODES) --corners $(FILL_CORNERS)
 
+# release 3.0's targets with the fill at ground, in ns
+FILL_SETUP_MIN_NS ?= 0.270
+FILL_HOLD_MIN_NS ?= 0.086
+FILL_BOUNDS = --setup-bound slow $(FILL_SETUP_MIN_NS) --hold-bound fast $(FILL_HOLD_MIN_NS)
+
 .PHONY: fill-timing check-fill-timing-bad
 
 # The layout is summed rather than made a prerequisite, so that a missing one fails here instead of starting the
@@ -49,12 +54,19 @@ FILL_REPORTS := $(foreach state,$(FILL_STATES),$(foreach corner,$(FILL_CORNERS),
 	$(FILL_TIMING)/$(state)_$(corner)_$(mode)_setup.rpt $(FILL_TIMING)/$(state)_$(corner)_$(mode)_hold.rpt)))
 
 fill-timing: $(FILL_REPORTS)
-	$(FILL_CHECK) --reports $(FILL_TIMING) > $(FILL_TIMING)/check.log; status=$$?; cat $(FILL_TIMING)/check.log; \
+	$(FILL_CHECK) $(FILL_BOUNDS) --reports $(FILL_TIMING) > $(FILL_TIMING)/check.log; status=$$?; cat $(FILL_TIMING)/check.log; \
 		exit $$status
 
-# a hand-written hold report with a negative slack after fill must fail
+# A hand-written hold report with a negative slack after fill must fail, and so must reports 1 ps under the bounds.
 check-fill-timing-bad:
 	mkdir -p $(FILL_TIMING)
-	python3 scripts/check_fill_timing.py --modes func --corners fast --reports tests/cases/fill_timing_negative \
-		> $(FILL_TIMING)/negative.log; status=$$?; cat $(FILL_TIMING)/negative.log; test $$status -ne 0
+	python3 scripts/check_fill_timing.py --modes func --corners fast --hold-bound fast $(FILL_HOLD_MIN_NS) \
+		--reports tests/cases/fill_timing_negative > $(FILL_TIMING)/negative.log; status=$$?; \
+		cat $(FILL_TIMING)/negative.log; test $$status -ne 0
 	grep -q '^FAIL fill timing: func fast hold -0.0120 ns with fill' $(FILL_TIMING)/negative.log
+	python3 scripts/check_fill_timing.py --modes func --corners slow fast --setup-bound slow 0.270 \
+		--hold-bound fast 0.086 --reports tests/cases/fill_timing_bound > $(FILL_TIMING)/bound.log; status=$$?; \
+		cat $(FILL_TIMING)/bound.log; test $$status -ne 0
+	grep -q '^FAIL fill timing: func slow setup 0.2690 ns with fill, under the bound of 0.2700 ns ' $(FILL_TIMING)/bound.log
+	grep -q '^FAIL fill timing: func fast hold 0.0850 ns with fill, under the bound of 0.0860 ns ' $(FILL_TIMING)/bound.log
+	! grep -q '^FAIL fill timing: func \(slow hold\|fast setup\)' $(FILL_TIMING)/bound.log
