@@ -11,7 +11,7 @@ FILL_SETUP_MIN_NS ?= 0.270
 FILL_HOLD_MIN_NS ?= 0.086
 FILL_BOUNDS = --setup-bound slow $(FILL_SETUP_MIN_NS) --hold-bound fast $(FILL_HOLD_MIN_NS)
 
-.PHONY: fill-timing check-fill-timing-bad
+.PHONY: fill-timing fill-nets check-fill-timing-bad
 
 # The layout is summed rather than made a prerequisite, so that a missing one fails here instead of starting the
 # layout flow.
@@ -56,6 +56,20 @@ FILL_REPORTS := $(foreach state,$(FILL_STATES),$(foreach corner,$(FILL_CORNERS),
 fill-timing: $(FILL_REPORTS)
 	$(FILL_CHECK) $(FILL_BOUNDS) --reports $(FILL_TIMING) > $(FILL_TIMING)/check.log; status=$$?; cat $(FILL_TIMING)/check.log; \
 		exit $$status
+
+# nets of the worst setup paths at slow in func with the fill, and their capacitance without and with it
+FILL_PATH_COUNT ?= 20
+
+$(FILL_TIMING)/paths_with.txt: $(FILL_TIMING)/with_slow.spef $(FILL_TIMING)/timing.sum flow/fill_paths.tcl
+	FILL_STATE=with FILL_PATH_COUNT=$(FILL_PATH_COUNT) \
+		$(call layout_stage,flow/fill_paths.tcl,$(FILL_TIMING)/paths_with.log)
+
+$(FILL_TIMING)/paths_without.txt: $(FILL_TIMING)/paths_with.txt $(FILL_TIMING)/without_slow.spef
+	FILL_STATE=without $(call layout_stage,flow/fill_paths.tcl,$(FILL_TIMING)/paths_without.log)
+
+fill-nets: $(FILL_TIMING)/paths_without.txt
+	python3 scripts/fill_nets.py --folder $(FILL_TIMING) --detail $(FILL_TIMING)/nets_detail.txt \
+		> $(FILL_TIMING)/nets.txt; status=$$?; cat $(FILL_TIMING)/nets.txt; exit $$status
 
 # A hand-written hold report with a negative slack after fill must fail, and so must reports 1 ps under the bounds.
 check-fill-timing-bad:
