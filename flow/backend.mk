@@ -105,12 +105,20 @@ $(BUILD)/13_timing.rpt: $(BUILD)/13_timing.sum
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP)_%.spef $(BUILD)/11_eco.odb flow/views.tcl constraints/func.sdc
 	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)
 
-$(BUILD)/14_gds.sum: $(BUILD)/$(TOP).def flow/gds.py FORCE
+# nets that the fill keeps away from, picked on the final layout's slow parasitics
+$(BUILD)/14_keep_out.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef flow/fill_keep_out.tcl flow/settings.tcl \
+	constraints/func.sdc FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^))
+
+$(BUILD)/fill_keep_out.txt: $(BUILD)/14_keep_out.sum
+	FLOW_TOP=$(TOP) $(call layout_stage,flow/fill_keep_out.tcl,$(BUILD)/14_keep_out.log)
+
+$(BUILD)/14_gds.sum: $(BUILD)/$(TOP).def $(BUILD)/fill_keep_out.txt flow/gds.py FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
 $(BUILD)/$(TOP).gds: $(BUILD)/14_gds.sum
-	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(BUILD)/$(TOP).def -rd gds=$@ -rd top=$(TOP) > $(BUILD)/14_gds.log 2>&1 \
-		|| { tail -30 $(BUILD)/14_gds.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/gds.py -rd design_def=$(BUILD)/$(TOP).def -rd gds=$@ -rd top=$(TOP) \
+		-rd keep_out=$(BUILD)/fill_keep_out.txt > $(BUILD)/14_gds.log 2>&1 || { tail -30 $(BUILD)/14_gds.log; exit 1; }
 
 # picture of the final routed layout
 final-image: $(BUILD)/final_layout.png

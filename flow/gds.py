@@ -1,4 +1,5 @@
 # Run as: klayout -zz -r flow/gds.py -rd design_def=LAYOUT.def -rd gds=OUT.gds -rd top=NAME
+#   [-rd keep_out=KEEP_OUT.txt]
 
 import os
 import sys
@@ -53,6 +54,49 @@ if abstract:
 
 dbu = layout.dbu
 die = top_cell.bbox()
+
+# wires of the nets that the fill keeps away from
+# The DEF is read a second time with net names on its wires, so that the merged layout carries no properties.
+metal_numbers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
+kept_wires = {number: db.Region() for number in metal_numbers.values()}
+kept_distance = None
+kept_nets = set()
+if "keep_out" in globals():
+    with open(keep_out) as file:
+        for number, line in enumerate(file, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "distance" and len(fields) == 2:
+                kept_distance = int(round(float(fields[1]) / dbu))
+            elif fields[0] == "net" and len(fields) == 3:
+                kept_nets.add(fields[1])
+            else:
+                fail(f"gds: line {number} of {keep_out} not understood: {line.strip()[:100]}")
+    if kept_distance is None:
+        fail(f"gds: no distance in {keep_out}")
+    config.net_property_name = "net"
+    net_layout = db.Layout()
+    net_layout.read(design_def, options)
+    config.net_property_name = None
+    net_top = net_layout.top_cell()
+    found = set()
+    for index in net_layout.layer_indexes():
+        info = net_layout.get_info(index)
+        if info.datatype != 0 or info.layer not in kept_wires:
+            continue
+        for shape in net_top.shapes(index).each():
+            name = shape.property("net") if shape.prop_id else None
+            if name in kept_nets:
+                kept_wires[info.layer].insert(shape.polygon)
+                found.add(name)
+    if kept_nets - found:
+        missing = sorted(kept_nets - found)
+        fail(f"gds: {len(missing)} nets of {keep_out} have no wires in {design_def}, such as {missing[0]}")
+    for name, number in metal_numbers.items():
+        kept_wires[number].merge()
+        print(f"gds: fill kept {kept_distance * dbu:.2f} um from {len(kept_nets)} nets, {kept_wires[number].count()} "
+              f"wire pieces on {name}", flush=True)
 
 
 def layer(number, datatype):
@@ -118,10 +162,10 @@ for name, number, shapes, clearance, kept_clear in fills:
         footprint = db.DBox(-(pitch_x - width) / 2, -(pitch_y - height) / 2, width + (pitch_x - width) / 2,
                             height + (pitch_y - height) / 2).to_itype(dbu)
         patterns.append((fill_cell.cell_index(), footprint))
-    keep_out = int(clearance / dbu)
+    spacing = int(clearance / dbu)
     for box in tiles:
         search = box.enlarged(margin, margin)
-        free = db.Region(box) - (outlines[kept_clear] & db.Region(search)).sized(keep_out)
+        free = db.Region(box) - (outlines[kept_clear] & db.Region(search)).sized(spacing)
         if free.is_empty():
             continue
         if number in front_end_fill:
@@ -131,7 +175,10 @@ for name, number, shapes, clearance, kept_clear in fills:
                     blocked += shapes_near(other, (22,), search)
         else:
             blocked = shapes_near(number, drawn, search)
-        free -= blocked.sized(keep_out)
+        free -= blocked.sized(spacing)
+        if number in kept_wires and not kept_wires[number].is_empty():
+            reach = box.enlarged(kept_distance, kept_distance)
+            free -= (kept_wires[number] & db.Region(reach)).sized(kept_distance)
         # The small squares find their own origin in each leftover piece.
         for index, (cell_index, footprint) in enumerate(patterns):
             left = db.Region()

@@ -82,3 +82,10 @@ set setup_margin 0.0
 # The ECO stage times on sign-off's corner parasitics, so its setup margin is the worst slack that release 1.1 kept
 # at the slow corner (+0.536 ns) with some room for the wires that the repair itself changes.
 set eco_setup_margin 0.6
+
+# density fill
+# The fill keeps its distance from the wires of nets on setup paths with little slack at slow, because fill held
+# at ground beside the long hand-over nets took most of their setup margin. The distance is the widest spacing of
+# the extraction rules' patterns (2.52 um), beyond which a neighbour adds no capacitance.
+set fill_keep_out_slack 1.0
+set fill_keep_out_distance 2.6

@@ -1,0 +1,37 @@
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $results/11_eco.odb
+read_spef $results/$::env(FLOW_TOP)_slow.spef
+report_parasitic_annotation
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+report_worst_slack -max -digits 4
+
+# nets under the slack bound
+# A net's slack at its driver is that of the worst path through it, so every net of such a path is listed.
+set drivers [concat [get_pins -hierarchical -filter "direction == output" *] \
+    [get_ports -filter "direction == input" *]]
+set nets [dict create]
+foreach driver $drivers {
+    set slack [get_property $driver slack_max]
+    if {![string is double -strict $slack] || $slack >= $fill_keep_out_slack} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne ""} {
+        dict set nets [get_full_name $net] $slack
+    }
+}
+
+set file [open $results/fill_keep_out.txt w]
+puts $file "# nets on setup paths at slow in func with less than $fill_keep_out_slack ns of slack, with their slack"
+puts $file "distance $fill_keep_out_distance"
+foreach name [lsort [dict keys $nets]] {
+    puts $file [format "net %s %.4f" $name [dict get $nets $name]]
+}
+close $file
+puts "fill keep-out: [dict size $nets] nets under $fill_keep_out_slack ns of setup slack at slow"
