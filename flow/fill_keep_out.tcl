@@ -30,6 +30,7 @@ foreach driver $drivers {
 set file [open $results/fill_keep_out.txt w]
 puts $file "# nets on setup paths at slow in func with less than $fill_keep_out_slack ns of slack, with their slack"
 puts $file "distance $fill_keep_out_distance"
+puts $file "adjacent_distance $fill_keep_out_adjacent_distance"
 foreach name [lsort [dict keys $nets]] {
     puts $file [format "net %s %.4f" $name [dict get $nets $name]]
 }

@@ -57,24 +57,25 @@ die = top_cell.bbox()
 
 # wires of the nets that the fill keeps away from
 # The DEF is read a second time with net names on its wires, so that the merged layout carries no properties.
-metal_numbers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
-kept_wires = {number: db.Region() for number in metal_numbers.values()}
-kept_distance = None
-kept_nets = set()
+metal_stack = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67), ("TopMetal1", 126)]
+kept_wires = {number: db.Region() for _, number in metal_stack}
+kept_out = {number: db.Region() for _, number in metal_stack}
 if "keep_out" in globals():
+    distances = {}
+    kept_nets = set()
     with open(keep_out) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
             if not fields or fields[0].startswith("#"):
                 continue
-            if fields[0] == "distance" and len(fields) == 2:
-                kept_distance = int(round(float(fields[1]) / dbu))
+            if fields[0] in ("distance", "adjacent_distance") and len(fields) == 2:
+                distances[fields[0]] = int(round(float(fields[1]) / dbu))
             elif fields[0] == "net" and len(fields) == 3:
                 kept_nets.add(fields[1])
             else:
                 fail(f"gds: line {number} of {keep_out} not understood: {line.strip()[:100]}")
-    if kept_distance is None:
-        fail(f"gds: no distance in {keep_out}")
+    if len(distances) != 2:
+        fail(f"gds: {keep_out} gives no distance or no adjacent_distance")
     config.net_property_name = "net"
     net_layout = db.Layout()
     net_layout.read(design_def, options)
@@ -93,10 +94,19 @@ if "keep_out" in globals():
     if kept_nets - found:
         missing = sorted(kept_nets - found)
         fail(f"gds: {len(missing)} nets of {keep_out} have no wires in {design_def}, such as {missing[0]}")
-    for name, number in metal_numbers.items():
+
+    # A wire also gains capacitance from fill right above and below it, so the layers next to each wire's own
+    # layer are kept clear of it too, at a smaller distance.
+    for number in kept_wires:
         kept_wires[number].merge()
-        print(f"gds: fill kept {kept_distance * dbu:.2f} um from {len(kept_nets)} nets, {kept_wires[number].count()} "
-              f"wire pieces on {name}", flush=True)
+    for position, (name, number) in enumerate(metal_stack):
+        kept_out[number] = kept_wires[number].sized(distances["distance"])
+        for _, other in metal_stack[max(position - 1, 0):position] + metal_stack[position + 1:position + 2]:
+            kept_out[number] += kept_wires[other].sized(distances["adjacent_distance"])
+        kept_out[number].merge()
+        print(f"gds: {name} fill kept {distances['distance'] * dbu:.2f} um from {kept_wires[number].count()} wires "
+              f"of {len(kept_nets)} nets, {distances['adjacent_distance'] * dbu:.2f} um from theirs on the layers next "
+              f"to it", flush=True)
 
 
 def layer(number, datatype):
@@ -176,9 +186,8 @@ for name, number, shapes, clearance, kept_clear in fills:
         else:
             blocked = shapes_near(number, drawn, search)
         free -= blocked.sized(spacing)
-        if number in kept_wires and not kept_wires[number].is_empty():
-            reach = box.enlarged(kept_distance, kept_distance)
-            free -= (kept_wires[number] & db.Region(reach)).sized(kept_distance)
+        if number in kept_out and not kept_out[number].is_empty():
+            free -= kept_out[number] & db.Region(box)
         # The small squares find their own origin in each leftover piece.
         for index, (cell_index, footprint) in enumerate(patterns):
             left = db.Region()

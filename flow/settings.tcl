@@ -85,7 +85,9 @@ set eco_setup_margin 0.6
 
 # density fill
 # The fill keeps its distance from the wires of nets on setup paths with little slack at slow, because fill held
-# at ground beside the long hand-over nets took most of their setup margin. The distance is the widest spacing of
-# the extraction rules' patterns (2.52 um), beyond which a neighbour adds no capacitance.
+# at ground beside and under the long hand-over nets took most of their setup margin. On a wire's own layer the
+# distance is past the extraction rules' widest spacing (2.52 um), so a neighbour there adds no capacitance. The
+# layers above and below are kept clear of the wire's outline grown by the smaller distance.
 set fill_keep_out_slack 1.0
 set fill_keep_out_distance 2.6
+set fill_keep_out_adjacent_distance 1.0
