@@ -12,7 +12,12 @@ read_sdc constraints/func.sdc
 report_worst_slack -max -digits 4
 
 # nets under the slack bound
-# A net's slack at its driver is that of the worst path through it, so every net of such a path is listed.
+# Fill held at ground beside and under the long hand-over nets took up to 0.57 ns from their paths, so every net
+# on a path with less than 1.0 ns is kept clear. On a wire's own layer the distance is past the extraction rules'
+# widest spacing (2.52 um). A net's slack at its driver is that of the worst path through it.
+set fill_keep_out_slack 1.0
+set fill_keep_out_distance 2.6
+set fill_keep_out_adjacent_distance 1.0
 set drivers [concat [get_pins -hierarchical -filter "direction == output" *] \
     [get_ports -filter "direction == input" *]]
 set nets [dict create]

@@ -82,12 +82,3 @@ set setup_margin 0.0
 # The ECO stage times on sign-off's corner parasitics, so its setup margin is the worst slack that release 1.1 kept
 # at the slow corner (+0.536 ns) with some room for the wires that the repair itself changes.
 set eco_setup_margin 0.6
-
-# density fill
-# The fill keeps its distance from the wires of nets on setup paths with little slack at slow, because fill held
-# at ground beside and under the long hand-over nets took most of their setup margin. On a wire's own layer the
-# distance is past the extraction rules' widest spacing (2.52 um), so a neighbour there adds no capacitance. The
-# layers above and below are kept clear of the wire's outline grown by the smaller distance.
-set fill_keep_out_slack 1.0
-set fill_keep_out_distance 2.6
-set fill_keep_out_adjacent_distance 1.0
