@@ -342,3 +342,91 @@ change itself.
      - minor
      - Not fixed; listed.
      - Not covered.
+
+Re-spin for test coverage, release 3.0
+--------------------------------------
+
+The re-spin that brings release 2.1's memory test into the RTL, observes
+every functional macro input in scan and adds memory-test elements was read
+against the requirements, the plan, the specification, the interface, the
+RTL and ECO 2's patch, the flow scripts and the run records of the power
+recovery and ECO 2. It followed a count on release 2.0's final netlist of
+1,327 cells besides ties that reach nothing but a functional macro input.
+The proposal was changed as rows S1 to S6 say before the work began. Rows S7
+to S13 are the findings that started the change and the hazards met while it
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - S1
+     - The hold repair puts delay cells only in front of the load under its margin. A macro pin needs about 1 ns of hold at slow and a test point none, so the delay cells would land between a test point and its pin, as 709 of them did behind the ``job_sum_re`` branch to the engine.
+     - serious
+     - The layout moves each test point's input to the net on its macro pin after every hold repair (clock tree, global route, last repairs), with an inverter in the test point's own branch where the chain inverts (Design specification, Test points).
+     - ``make check-cones`` on the netlists after the clock tree, after routing and at the end.
+   * - S2
+     - The final stage's port paths read 44 to 77 ps under sign-off at fast setup, and both corners in one session and one corner a session were tried.
+     - serious
+     - A third attempt timed the port paths against sign-off's own reference registers and found that the register was not the cause: the router's timer counts an output budget from the register's early arrival with reconvergence credit, sign-off from the arrival on the path's own side. The port timing stage after sign-off counts as sign-off does.
+     - ``make check-stage-timing`` on the port timing stage; Runs, Release 3.0.
+   * - S3
+     - Fault sites named from release 2.1's netlist cannot be found in a new layout, whose buffers carry new names.
+     - serious
+     - The scan capture check finds its sites afresh from the macro pin, its source register and the nets between them; the bad case is release 3.0's own netlist with every test point's input cut by a script.
+     - ``make check-scan-capture`` and its bad cases.
+   * - S4
+     - Two test points that share a net of the cone (``A_MEN`` and ``A_REN`` both follow ``acc_read``) cancel in one exclusive-or group, so a fault on the shared net is missed while the cone count reads it as observed.
+     - serious
+     - A port's memory enable and its read or write enable go to different groups; faults are planted on every net that two inputs of one group share; a bad case puts two equal test points in one group.
+     - ``make check-scan-capture`` and its grouping bad case.
+   * - S5
+     - The last repairs aimed at +0.6 ns of setup, and two of release 2.0's four layouts read +0.607 ns, under the +0.608 ns goal.
+     - serious
+     - The last repairs aim at +0.75 ns, the margin of a trial that read +0.720 ns at sign-off.
+     - Sign-off setup goals at slow in func, bist and capture.
+   * - S6
+     - Port A's test write enable stuck at 1 is already caught by M1, whose first read runs with the complement of the expected data.
+     - minor
+     - Kept as a regression fault; only the port-B write enable and the fault between the ports are shown to pass release 2.1.
+     - The three new faults of the sign-off configuration (Runs, Release 3.0).
+   * - S7
+     - 875 cells at the two-port macros' port B, 249 at their port A and 203 at the single-port macros reached nothing but a functional macro input, so a stuck net there passed every test of the chip.
+     - serious
+     - Test points on every functional macro input that is not tied (Design specification, Test points).
+     - ``make check-cones``; ``make check-scan-capture``.
+   * - S8
+     - ``B_BIST_WEN`` stuck at 1 passed the memory test, because a port-B read that also writes stores the word it should read.
+     - serious
+     - During a read a port's test data is the complement of the expected word; M7's port-B reads then write 1 into every word and M8 reads them back.
+     - Fault ``port_b_test_write_enable_high`` caught by the memory-test run, and shown passing release 2.1.
+   * - S9
+     - No element read one port while the other wrote, though the accumulators do so on every beat.
+     - serious
+     - M8 reads port A at every address while port B writes the word 256 away in the same cycle, and M9 reads back what port B wrote.
+     - Fault ``port_a_read_bit12_flips_during_port_b_write`` caught by the memory-test run, and shown passing release 2.1.
+   * - S10
+     - Synthesis shares the observe groups' gates between wrappers whose pins carry one signal (the two accumulators of a lane, the applied tables of all lanes), and the repairs put one buffer in front of several wrappers' test points, so one test point could only sit on one of the pins' nets.
+     - serious
+     - The floorplan copies every shared cone gate so each observe flip-flop has a cone of its own, and the move to the pin's net walks through repair buffers shared between wrappers.
+     - The layout stages' count of observed pins (824 of 824); ``make check-cones``.
+   * - S11
+     - A test point placed by the nets of synthesis lies by its source register (the engine for the applied tables' write port); moved to the pin's net it pulled long wires from the pin and slowed its edge.
+     - moderate
+     - After the global placement each test point's gate goes to its pin, and each bank with its clock gate to the middle of its pins.
+     - Layout trials of release 3.0 (Runs, Release 3.0).
+   * - S12
+     - The observe flip-flops are clocked only in shift and capture. The multi-mode layout sessions let the constraints' helper pick one as the reference of the port budgets, and func and bist then counted every input and output from the ideal edge: 1.5 ns of hold missed at each input at global route, and the delay cells that fixed it went onto setup paths.
+     - serious
+     - The layout sessions free the clock gates' test enables in every mode, so the observe flip-flops are clocked in each scene; the committed constraints are unchanged.
+     - Layout trials of release 3.0 (Runs, Release 3.0); sign-off setup and hold.
+   * - S13
+     - With ``test_mode`` high every clock gate opens, so a bench that captures during traffic sees the engine's pipeline load on every edge and cannot check the outputs there.
+     - minor
+     - The capture window comes at the end of run ``converge``, with the outputs unchecked from its first edge.
+     - ``make check-observe``, which compares every observe bank with its groups in that run.
