@@ -397,6 +397,8 @@ Memory test
      - Ignored
    * - ``bist_mode`` falls
      - A running test is abandoned. ``bist_done`` and ``bist_fail`` go low. After one idle cycle the macros return to the function, the initialization pass runs, and the block resumes unlocked.
+   * - ``bist_mode`` falls during a core reset
+     - Never seen, because the reset holds its synchronizer cleared. If ``bist_mode`` is sampled low at the third rising edge of ``clk``, counting the first edge that samples ``rst_n`` high as the first, and stays low, the block leaves the reset as it does with ``bist_mode`` low: the memory test is not entered, ``bist_done`` and ``bist_fail`` stay low, the initialization pass runs once, and the first beat that can be accepted is the one sampled at the 515th rising edge after that first edge. A level still sampled high at the third edge is seen: the block enters the memory test mode as on a rise of ``bist_mode`` and leaves it as on a fall.
 
 Scan
 ----
