@@ -1,6 +1,6 @@
 # Included by the top Makefile after tools/tools.mk, which gives BUILD, FLOW_SDC, THREADS and layout_stage.
 
-BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl flow/test_enables.tcl flow/test_points.tcl $(wildcard constraints/*.sdc)
+BACKEND_SETTINGS := flow/settings.tcl flow/scenes.tcl flow/test_enables.tcl flow/test_points.tcl flow/read_banks.tcl $(wildcard constraints/*.sdc)
 KLAYOUT ?= klayout
 VIEW_CORNERS := slow typ fast
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -44,7 +44,7 @@ $(BUILD)/8_spares.sum: $(BUILD)/6_stitch.odb flow/spares.tcl flow/load.tcl flow/
 $(BUILD)/8_spares.odb $(BUILD)/spare_map.txt &: $(BUILD)/8_spares.sum
 	$(call layout_stage,flow/spares.tcl,$(BUILD)/8_spares.log)
 
-$(BUILD)/9_cts.sum: $(BUILD)/8_spares.odb flow/cts.tcl $(BACKEND_SETTINGS) FORCE
+$(BUILD)/9_cts.sum: $(BUILD)/8_spares.odb flow/cts.tcl tools/hooks/cts.tcl $(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
 $(BUILD)/9_cts.odb: $(BUILD)/9_cts.sum

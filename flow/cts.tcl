@@ -42,6 +42,12 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_mode_constraints
 
+# read data banks no earlier than their macros
+source flow/read_banks.tcl
+balance_read_banks $block
+detailed_placement
+estimate_parasitics -placement
+
 # setup and hold repair
 # The hold margin covers the gap between these estimates and sign-off's extracted wires, which is widest at the
 # SRAM inputs, whose own hold time is about 1 ns at the slow corner.

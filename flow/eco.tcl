@@ -31,6 +31,8 @@ puts "eco: $removed fill cells removed"
 # repair of the last violations
 set hold_margin 0.1
 global_route -start_incremental
+source flow/read_banks.tcl
+balance_read_banks $block
 repair_design_all_nets
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
