@@ -417,7 +417,7 @@ description among the views.
    * - ``scan_en`` low, ``test_mode`` high, one ``clk`` edge (capture)
      - Every register takes its functional next state. Each memory wrapper's ``observe`` bank takes the exclusive-or of its groups of functional macro input pins (Design specification of gusty_ceq, Test points), so the captured bits show the nets that drive the macros.
    * - ``test_mode`` low
-     - The ``observe`` banks hold, with their clock stopped.
+     - The ``observe`` banks hold, with their clock stopped, except while the memory test controls the macros (``bist_mode`` high), when they load on every edge and their value is of no use.
 
 Resets
 ------

@@ -627,8 +627,11 @@ each gate at its registers, since the gate drives only them. In release 2.0,
 eight others (the engine's two slot gates, its two pipeline gates and its
 tail gate, the output gate and two spare gates) drive banks that spread over
 0.3 to 1.6 mm, and lie 60 to 490 um from their middle. A gated register that
-captures a macro's read data must not be clocked earlier than a free one
-would be, because the read takes 6.97 ns of the period at slow.
+captures a macro's read data must not be clocked earlier than its macro,
+because the read takes 6.97 ns of the period at slow. The tree builder
+balances a gated branch against the free ones and not against the macro, so
+the clock tree stage and the last repairs give such a bank buffers after its
+gate until it is clocked within 30 ps of its macro's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -917,9 +920,13 @@ enables, and each wrapper observes its own pins, so these shared nets reach
 two groups of two wrappers. The bits of one address or data bus come from
 separate registers.
 
-The observe bank's clock comes through its own ``ceq_clock_gate``, with its
-enable tied low and its test enable on ``test_mode``, so it runs in shift and
-capture and draws no clock power in function and memory test. The bank has no reset. Its bits
+The observe bank's clock comes through its own ``ceq_clock_gate``, enabled by
+the memory test's ``bist_en`` and test-enabled by ``test_mode``, so it runs in
+shift, capture and the memory test and draws no clock power in function. The
+bank's outputs reach the scan inputs of its chain neighbours, and a clock
+held off in every functional mode would leave those inputs without a timed
+path in the func and bist timing modes. In the memory test the bank takes its
+groups as in capture, and its value is of no use there. The bank has no reset. Its bits
 join the ``clk`` scan chains (0 to 6) by placement. In function the groups
 switch with the macro inputs, which the power breakdown reports as the
 observe logic's share.

@@ -71,12 +71,13 @@ module ceq_sram_sp512x32 (
 
     // test points
     // Scan observes every functional input pin in exclusive-or groups, with the memory enable apart from the
-    // write and read enables. The bank is clocked only in shift and capture.
+    // write and read enables. The bank is clocked in shift, capture and the memory test, never in function, so
+    // that its chain neighbours' scan inputs keep a timed path in the functional modes.
     logic observe_clk;
 
     ceq_clock_gate u_gate_observe (
         .clk         (clk),
-        .enable      (1'b0),
+        .enable      (bist_en),
         .test_enable (test_mode),
         .gclk        (observe_clk)
     );

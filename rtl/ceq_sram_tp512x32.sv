@@ -110,12 +110,14 @@ module ceq_sram_tp512x32 (
     // test points
     // Scan observes every functional input pin that is not tied, in exclusive-or groups. A memory enable and the
     // read or write enable of its port follow one register, so they go to different groups, where a fault on
-    // the shared net cannot cancel. The bank is clocked only in shift and capture.
+    // the shared net cannot cancel. The bank is clocked in shift, capture and the memory test, never in function.
+    // Its outputs reach the scan inputs of its chain neighbours, and with a clock held off in every functional
+    // mode those inputs would have no timed path there.
     logic observe_clk;
 
     ceq_clock_gate u_gate_observe (
         .clk         (clk),
-        .enable      (1'b0),
+        .enable      (bist_en),
         .test_enable (test_mode),
         .gclk        (observe_clk)
     );
