@@ -7,6 +7,7 @@ import sys
 from layout_files import read_def
 
 BUFFER = re.compile(r"sg13g2_buf_\d+$")
+REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 FLOP = re.compile(r"spare_(\d+)_flop_\d+$")
 SPARE_GATE = re.compile(r"spare_clock_gate_\d+$")
@@ -78,6 +79,20 @@ def def_graph(path):
     return cells, pins, ports
 
 
+def inverters_on(source_net, drivers, cells, pins):
+    """Inverters on the way up from a net through buffers and inverters."""
+    net = source_net
+    count = 0
+    for _ in range(64):
+        driver = drivers.get(net)
+        if driver is None or not REPEATER.match(cells[driver[0]]):
+            return count
+        if cells[driver[0]].startswith("sg13g2_inv_"):
+            count += 1
+        net = pins[driver[0]].get("A")
+    return count
+
+
 def trace(source_net, drivers, cells, pins, ports, allow):
     """Walks from a net up through cells that match allow; returns the port name or (instance, pin) reached."""
     net = source_net
@@ -121,9 +136,12 @@ def check(label, cells, pins, ports, outputs):
         driver = drivers.get(enable)
         if driver is None or cells[driver[0]] != "sg13g2_tielo":
             failures.append("%s enable %s not tied low" % (gate, enable))
-        test_enable = trace(pins[gate].get("SCE"), drivers, cells, pins, ports, BUFFER)
-        if test_enable != ("port", "test_mode"):
-            failures.append("%s test enable from %s, not test_mode" % (gate, "/".join(map(str, test_enable))))
+        # the test_mode tree may hold inverter pairs, which the repairs build where its fanout grew
+        test_enable = trace(pins[gate].get("SCE"), drivers, cells, pins, ports, REPEATER)
+        inversions = inverters_on(pins[gate].get("SCE"), drivers, cells, pins)
+        if test_enable != ("port", "test_mode") or inversions % 2:
+            failures.append("%s test enable from %s through %d inverters, not test_mode" %
+                            (gate, "/".join(map(str, test_enable)), inversions))
         root = trace(pins[gate].get("CLK"), drivers, cells, pins, ports, BUFFER)
         if root != ("port", "clk"):
             failures.append("%s clock from %s, not clk" % (gate, "/".join(map(str, root))))
