@@ -5,7 +5,7 @@ gusty_ceq is delivered as a hard block for the chip's top level. It sits
 between the channelizer on its west edge and the beamformer on its east edge,
 with the register ring on its north edge and the test ports on its south
 edge. Eight copies serve a 48-antenna, dual-polarization station. The
-figures below come from the release 2.0 run (README, Targets and results)
+figures below come from the release 3.0 run (README, Targets and results)
 unless a paragraph names another run.
 
 Hand-off views
@@ -421,40 +421,42 @@ port is budgeted at 20 ns in shift.
      - ``ring_clk``
      - 462
 
-The chains hold all 5,798 functional flip-flops. Release 2.1's one new
-flip-flop, the memory test's ``bist_s_men``, sits on chain 2 after
-``u_mbist.address[0]``; the scan description gives its place. The 276 spare flip-flops
-are placed after the chains are stitched and are on none. They are clocked
-in shift and capture through the spare clock gates (Spare cells), with their
-data and reset tied low. ``make check-scan`` shifts 256 bits through every
-chain of the final netlist in simulation.
+The chains hold XXX flip-flops, the 124 observe flip-flops of the test
+points among them. The 276 spare flip-flops are placed after the chains are
+stitched and are on none. They are clocked in shift and capture through the
+spare clock gates (Spare cells), with their data and reset tied low. ``make
+check-scan`` shifts 256 bits through every chain of the final netlist in
+simulation.
 
 In capture every gated bank is clocked, so a bank whose gate was its only
-load condition takes its next-state value in every capture cycle. Release
-2.0 has 17 flip-flops more than release 1.1 (the read enables of the 16
-memory wrappers and the engine's ``tail_due``), and release 2.1 one more.
-Scan patterns must therefore be generated for release 2.1's netlist from its
-scan description, and those of earlier releases do not apply.
+load condition takes its next-state value in every capture cycle. Scan
+patterns must be generated for release 3.0's netlist from its scan
+description, and those of earlier releases do not apply.
 
-The memory test runs March C- on all 16 macros through their own test ports.
-On the twelve two-port macros every write goes through port B, the write port
-in function, and every read through port A, and two more elements write
-through port A and read through port B. The four single-port macros run
-March C- on their one port beside the first six elements. That is 14 times
-512 operations. With ``bist_mode`` high, a rising ``bist_start`` starts it,
-and ``bist_done`` rises at the 7,178th rising edge of ``clk`` after the edge
-that first samples ``bist_start`` high (release 2.0: the 5,642nd), within
-7,200 cycles. ``bist_fail`` is then high if any macro failed. The Design
-specification, Memory test, gives the elements and the faults each finds.
+Every functional macro input that is not tied is observed in capture. Each
+memory wrapper's ``observe`` bank (8 flip-flops for a two-port macro, 7 for a
+single-port macro) takes the exclusive-or of groups of its macro's pins, at
+the pin's end of each net, after every buffer and delay cell (Design
+specification, Test points). The banks are clocked only while ``test_mode``
+is high. A stuck net between a register and a macro pin therefore changes a
+captured bit, and the chip's pattern generation sees these nets as ordinary
+logic in front of the observe flip-flops. The 408 pins tied to a constant
+(``A_DIN``, ``A_WEN`` and ``B_REN`` of the two-port macros) cannot be tested.
+``make check-scan-capture`` plants stuck-at faults on those nets in the final
+netlist and finds each in a scan capture.
 
-Neither test reaches the functional port-B nets of the two-port macros:
-while ``BIST_EN`` is high the macro takes its test pins, and scan sees the
-macro as a black box. In release 2.0's final netlist the fan-in of the 528
-functional port-B pins holds 1,806 nets and 1,463 cells, of which 887 nets
-and 887 cells reach nothing but those pins (709 cells on ``B_DIN``, 131 on
-``B_ADDR``, 35 on ``B_WEN`` and ``B_MEN``, 12 ties on ``B_REN``). The chip's
-test program must cover them, for example by a functional write and read
-through the block's ports.
+The memory test runs on all 16 macros through their own test ports. On the
+twelve two-port macros it runs March C- with every write through port B and
+every read through port A, then two elements that write through port A and
+read through port B, then one that reads port A while port B writes the word
+256 away in the same cycle, and a last read through port A. The four
+single-port macros run March C- on their one port beside the first six
+elements. The test takes 16 times 512 cycles. With ``bist_mode`` high, a
+rising ``bist_start`` starts it, and ``bist_done`` rises at the 8,202nd rising
+edge of ``clk`` after the edge that first samples ``bist_start`` high
+(release 2.1: the 7,178th), within 8,224 cycles. ``bist_fail`` is then high
+if any macro failed. The Design specification, Memory test, gives the
+elements and the faults each finds.
 
 Scan description
 ~~~~~~~~~~~~~~~~
@@ -570,9 +572,13 @@ Releases
      - new layout from synthesis on the same outline, pins, floorplan and grid, with clock gating and quiet spare flip-flops
      - as release 1.1
    * - 2.1
-     - this release
+     - eaef493
      - release 2.0's layout with one functional ECO (ECO 2): the memory test's new cones placed in free sites, every other cell at its place and size
      - as release 2.0, with the memory test through both ports of the two-port macros
+   * - 3.0
+     - this release
+     - new layout from synthesis on the same outline, pins and grid, with test points on every functional macro input
+     - as release 2.1, with the memory test's elements M8 and M9
 
 Release 2.0 has release 1.1's function at every port and register, so
 software written for release 1.1 needs no change and cannot tell the two
@@ -582,11 +588,17 @@ releases 1.0 and 1.1, so the abstract's pins and supply shapes stand where
 they stood.
 
 Release 2.1 changes only the memory test. Its function at every other port
-and register is release 2.0's, and its abstract equals release 2.0's. Its
-test length and ``bist_done`` edge differ (Test access), and it has one
-flip-flop more on chain 2. Release 2.0 is built from a clean checkout of
-commit 744eb63 by ``make handoff`` and signed off by ``make signoff`` there;
-``make signoff`` of release 2.1 also rebuilds it and signs it off first.
+and register is release 2.0's, and its abstract equals release 2.0's. Release
+2.0 is built from a clean checkout of commit 744eb63 by ``make handoff`` and
+signed off by ``make signoff`` there.
+
+Release 3.0 has release 2.1's function at every port with ``test_mode``,
+``scan_en`` and ``bist_mode`` low, which ``make rtl-equivalence`` proves on
+the RTL. Its memory test is longer (Test access), its scan chains hold the
+observe flip-flops, and its abstract keeps release 2.1's outline, pins and
+supply shapes. Release 2.1 is built and signed off from a clean checkout of
+commit eaef493 by ``make signoff``, which rebuilds release 2.0 first and then
+applies ECO 2 on its routed database.
 
 Release 1.1 is built from a clean checkout of commit 4bd0ccc by ``make
 eco1-handoff`` (views in ``build/gusty_ceq/eco1/``) and signed off by ``make
