@@ -11,12 +11,10 @@ unless a paragraph names another run.
 Hand-off views
 --------------
 
-The chip takes release 2.1, which is release 2.0's layout with one functional
-ECO of the memory test (ECO 2). ``make eco2-handoff`` builds its views from a
-clean checkout into ``build/gusty_ceq/eco2/``, after release 2.0's, which
-``make handoff`` builds into ``build/gusty_ceq/``. ``make signoff`` builds
-both. None of them is committed. Releases, below, names the commits of the
-earlier layouts.
+The chip takes release 3.0. ``make handoff`` builds its views from a clean
+checkout into ``build/gusty_ceq/``, and ``make scan-description`` adds the
+scan description; ``make signoff`` builds both. None of them is committed.
+Releases, below, names the commits of the earlier layouts.
 
 .. list-table::
    :header-rows: 1
