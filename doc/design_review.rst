@@ -430,3 +430,13 @@ was built.
      - minor
      - The capture window comes at the end of run ``converge``, with the outputs unchecked from its first edge.
      - ``make check-observe``, which compares every observe bank with its groups in that run.
+   * - S14
+     - With its clock gate held closed by ``test_mode`` in function and memory test, an observe bank launched nothing there, and the scan inputs of its chain neighbours had no timed path: sign-off's early run found 78 unconstrained endpoints in every mode.
+     - serious
+     - The bank's gate is enabled by ``bist_en`` too, so it loads in the memory test and is timed in the func and bist modes; it still draws no clock in function.
+     - Sign-off ``constrained`` (early and final).
+   * - S15
+     - The tree builder balances a gated read data bank against the free registers, not against its macro, and fed one macro's clock pins over a 470 um wire across a macro row: the macro came 0.42 ns after its bank and the read path fell to +0.448 ns.
+     - serious
+     - The clock tree stage and the last repairs put buffers after such a bank's gate until it is clocked within 30 ps of its macro.
+     - Sign-off setup goals at slow; Runs, Release 3.0.
