@@ -340,18 +340,18 @@ Power
      - Source
    * - Functional, peak workload
      - bench ``workload`` run from its first to its last output beat at full rate with the engine sweeping (10,791 to 113,179 ns)
-     - 146.9
-     - 88.0
+     - 146.7
+     - 87.9
      - sign-off power check
    * - Memory test
-     - March test of all 16 macros on the final netlist, ``clk`` at 120 MHz
-     - 67.7
-     - 48.0
+     - the memory test of all 16 macros on the final netlist, ``clk`` at 120 MHz
+     - 66.2
+     - 45.4
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - 20.3
-     - 1.5
+     - 20.96
+     - 1.6
      - ``make mode-power``
 
 Each figure comes from the activity of a simulation on the extracted layout
@@ -363,19 +363,22 @@ currents at the same corner, against its 1.2 V supply.
 
 The peak window leaves out reset, the ring's boot writes and the tables'
 initialization, which the whole run of earlier releases' figures averaged in.
-At the same window release 1.1 draws 155.4 mW and release 2.0 146.9 mW
-(whole run: 134.9 and 126.5 mW). The macros draw 88.0 mW there against 71.3
-mW over the whole run, because their enables are high for more of the
-cycles. The memory test's new sequence draws less than release 2.0's, because
+At the same window release 1.1 draws 155.4 mW, release 2.0 146.9 mW and
+release 2.1 147.0 mW (whole run of release 1.1 and 2.0: 134.9 and 126.5 mW).
+The macros draw 87.9 mW there against 71.3 mW over the whole run, because
+their enables are high for more of the cycles. The test points' observe logic
+draws 0.55 mW at the window by the project's own breakdown, none of it clock
+power. In scan shift their exclusive-or groups switch with the shifted data,
+which brings shift to 20.96 mW from release 2.1's 20.3 mW. The memory test's new sequence draws less than release 2.0's, because
 its data nets change only between elements. The macros are idle in scan
 shift, since their memory enables are held low while ``scan_en`` is high, and
 the port-B test data is held low then too.
 
 The block's own static drop at the peak power, fed at its twelve pins, is
-10.8 mV (0.90%) on ``VDD`` and 10.2 mV (0.85%) on ``VSS``. The requirements allow a
+10.4 mV (0.87%) on the worse rail. The requirements allow a
 static drop of 2% per rail at 1.25 times the peak workload's power (183.7
 mW). The block's own drop grows in proportion with the power, to about
-1.12% (13.5 mV) there, so the rest of the 2% is left to the chip's grid from its
+1.09% (13.1 mV) there, so the rest of the 2% is left to the chip's grid from its
 supply down to the block's pins.
 
 Reset
@@ -406,20 +409,17 @@ port is budgeted at 20 ns in shift.
    * - Chains
      - Clock
      - Flip-flops each
-   * - 0, 1, 3 to 5
+   * - 0 to 5
      - ``clk``
-     - 763
-   * - 2
-     - ``clk``
-     - 764 (763 in release 2.0)
+     - 783
    * - 6
      - ``clk``
-     - 757
+     - 778
    * - 7
      - ``ring_clk``
      - 462
 
-The chains hold XXX flip-flops, the 124 observe flip-flops of the test
+The chains hold 5,938 flip-flops, the 124 observe flip-flops of the test
 points among them. The 276 spare flip-flops are placed after the chains are
 stitched and are on none. They are clocked in shift and capture through the
 spare clock gates (Spare cells), with their data and reset tied low. ``make
@@ -507,8 +507,10 @@ swapped flip-flops always fail, which a shift through the chain cannot show.
 ``make check-scan-order-bad`` swaps flip-flops 100 and 101 of chain 3 in a
 copy of the description, and ``make scan-description-bad`` ties the scan
 input of that chain's 100th flip-flop low in a copy of the netlist. Both must
-fail. On release 2.0 the description lists the chains of the table above and
-the check passes in 3.5 s of simulation. Capture itself is not simulated.
+fail. On release 3.0 the description lists the chains of the table above and
+the check passes in 1.8 s of simulation. ``make check-scan-capture``
+simulates one capture through the test points for each planted fault (Test
+access).
 
 Spare cells
 -----------
@@ -659,33 +661,29 @@ fail on all three. With the slow model in its place, the outputs' hold slack rea
 Open items
 ----------
 
-These are the limits of what was measured for release 2.1, and the own check
-that misses.
+These are the limits of what was measured for release 3.0. Every own check
+passes in the release run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
-   * - Final stage's timing at fast
-     - The layout's final timing stage agrees with the sign-off within 3.1 ps in 13 of its 16 worst slacks. At the fast corner the worst setup path of func, bist and capture is the output port ``m_axis_eq_tdata[35]`` (+2.928 ns at sign-off), which the stage reads 44 ps worse, because the port budgets count from a reference register that each timing session picks for itself. The project's check allows 10 ps, so it fails there (signoff/pending). Release 2.1's stage reads the same corner 77 ps under sign-off.
    * - Metal fill and timing
-     - The fill goes into the GDS alone. Timed with the fill held at ground in a copy of the routed layout, release 2.1's worst setup slack at slow falls from 0.617 ns to 0.156 ns (release 2.0: 0.618 to 0.280 ns) and the worst hold slack at fast from 0.099 ns to 0.096 ns. Release 2.1 misses its target of +0.270 ns there (signoff/pending): the path is lane 3's ``job_sum_re[26]`` to the engine's ``queue_head[30]``, which keeps its slack without the fill. Floating fill and the typical corner were not timed.
+     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 1.0 ns of setup slack at slow, and 1.0 um on the layers above and below them. Timed with the fill held at ground in a copy of the routed layout, the worst setup slack at slow falls from 0.693 ns to 0.551 ns and the worst hold slack at fast stays at 0.099 ns, against bounds of +0.270 and +0.086 ns. Floating fill and the typical corner were not timed. A net just above the keep-out's bound can still lose about 0.44 ns to the fill.
+   * - Scan shift power
+     - 20.96 mW against a bound of 21.0 mW. The test points' exclusive-or groups switch with the shifted data.
+   * - Test points
+     - Every functional macro input that is not tied is observed in capture, and the scan capture check catches every one of the 166 faults that it plants on 83 of the 2,690 nets between the source registers and the pins. It does not plant on every net, and nets that the random patterns never set both ways are not drawn. No pattern set was generated.
    * - TopMetal2 density
      - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
    * - Equivalence
-     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and 589 of its 21,856 compare points rest on 20,000 random cycles rather than a full proof. Scan is checked by the shift simulation.
-   * - Scan patterns
-     - Release 2.1's netlist has 18 flip-flops more than release 1.1's and its gated banks load in every capture cycle, so its patterns must be generated anew from its scan description. Capture is not simulated by the project.
-   * - Functional port-B paths
-     - The nets and cells from the lanes' and engine's registers to the two-port macros' functional port-B pins (887 nets and 887 cells that reach nothing else) are covered by neither the memory test nor scan (Test access).
-   * - Memory test
-     - ``B_BIST_WEN`` stuck at 1 is not caught, since a port-B read that also writes stores the word it should read. Faults between the two ports in one cycle are not tested.
+     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and some compare points rest on random cycles rather than a full proof. Scan is checked by the shift, order and capture simulations. The proof against release 2.1's RTL is a chain of four runs around an idle model of each memory test controller.
    * - Views read-back
-     - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a setup path for 2 of the 4 read noise inputs and a hold path for 3 of them, so the others are not compared at that check.
+     - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a path for only some of the noise and ring inputs, so the others are not compared at that check.
    * - Power
-     - The macros' share of every figure is an estimate from their typical models, and the timer takes their enables' duties as independent, which reads them lower than they are at full rate (0.77 against 0.88). The project's own breakdown reads 0.66% under the sign-off at the peak window; the rest is the accumulator words that the four-state simulation keeps unknown until first written.
+     - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 0.64% under the sign-off at the peak window.
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - The sign-off's draw on release 2.1's RTL catches 26 of 30 and 16 of 20 mutants. Two survivors lie in the memory test: a collar's fail flag without its reset (it is cleared at every start and read only at the end) and ``BIST_EN`` rising one cycle early, which no port shows. The other six are those of release 2.0 (runs, ECO 2).
+     - The sign-off's draw on release 3.0's RTL catches 26 of 30 and 16 of 20 mutants. Runs, Release 3.0, gives the reason why no port shows each of the eight survivors.

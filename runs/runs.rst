@@ -150,3 +150,33 @@ scan swap, macros excluded.
      - clean
      - 775,150 and the ECO's cells
      - ECO 2, release 2.1
+   * - Release 3.0, layout trials of the test points
+     - 9596b88 to e4f3d86
+     - final stage timing on the layout
+     - +0.405 to +0.690 (stage)
+     - 0.00
+     - +0.086 to +0.100 (stage)
+     - not counted
+     - not run
+     - not measured
+     - Release 3.0
+   * - Release 3.0, first clean run
+     - e4f3d86
+     - filled GDS, views, own checks, sign-off FAIL (constrained: scan inputs behind the observe flip-flops; spare clock check)
+     - +0.690 (stage)
+     - 0.00
+     - +0.100 (stage)
+     - not counted
+     - clean (sign-off drc)
+     - not measured
+     - Release 3.0
+   * - Release 3.0
+     - a0654fc
+     - filled GDS, views, every own check, sign-off PASS, make signoff PASS
+     - +0.693
+     - 0.00
+     - +0.099
+     - not counted
+     - clean
+     - 791,394
+     - Release 3.0

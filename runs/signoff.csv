@@ -1,21 +1,23 @@
 name,figure,value
+gusty_ceq,bench_full_rate_end_ns,113179
+gusty_ceq,bench_full_rate_start_ns,10791.2
 gusty_ceq,bench_lane_latency_cycles,7
 gusty_ceq,bench_refresh_cycles,3072
 gusty_ceq,bench_throughput_msps,480.02
-gusty_ceq,cell_area_um2,775150
+gusty_ceq,cell_area_um2,791394
 gusty_ceq,core_area_um2,4.93152e+06
 gusty_ceq,die_area_um2,5.12843e+06
-gusty_ceq,excepted_endpoints,9040
+gusty_ceq,excepted_endpoints,9074
 gusty_ceq,exceptions,17
-gusty_ceq,hold_slack_ns,0.099013
+gusty_ceq,hold_slack_ns,0.098693
 gusty_ceq,lane_latency_spread_cycles,0
 gusty_ceq,max_delays_ns,20
 gusty_ceq,period_ns,8.333
-gusty_ceq,power_mw,126.532
-gusty_ceq,setup_slack_ns,0.61782
-gusty_ceq,synth_cells,32626
-gusty_ceq,timed_endpoints,66352
-gusty_ceq,wire_length_um,3.6438e+06
+gusty_ceq,power_mw,146.694
+gusty_ceq,setup_slack_ns,0.692686
+gusty_ceq,synth_cells,33187
+gusty_ceq,timed_endpoints,68800
+gusty_ceq,wire_length_um,3.8568e+06
 gusty_ceq-eco1,bench_lane_latency_cycles,7
 gusty_ceq-eco1,bench_refresh_cycles,3072
 gusty_ceq-eco1,bench_throughput_msps,480.02

@@ -11,59 +11,53 @@ SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
 
 ![final routed layout](runs/final_layout.png)
 
-The routed layout of release 2.1, drawn by `flow/final_picture.tcl` from the
-release run's final DEF of ECO 2, with the supply straps shown and the fill
-and decap cells hidden, reduced to 64 colours for the page.
+The routed layout of release 3.0, drawn by `flow/final_picture.tcl` from the
+release run's final DEF, with the supply straps shown and the fill and decap
+cells hidden, reduced to 64 colours for the page.
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 is the layout that goes to the chip. It is release 2.0's routed
-layout with one functional ECO (ECO 2): the memory test now writes each
-two-port macro through port B, its write port in function, and reads it
-through port A, then writes through port A and reads through port B, so that
-a fault in port B's write path no longer passes the test. The new cones sit
-in free sites beside their loads, and every other cell keeps its place and
-size (runs, ECO 2). Sign-off's power and IR drop are now those of the
-peak-power window of the workload, and the hand-off views include a scan
-description of the final netlist.
+Release 3.0 is a new layout at release 2.1's function, outline and pins. Its
+memory test adds two elements, one of which reads port A while port B writes
+another word in the same cycle, as the accumulators do on every beat, and a
+read's test data is the complement of the expected word, so that a stuck test
+write enable writes a wrong word. Every functional macro input that is not
+tied is observed in scan capture through test points at the pin's end of its
+net, where release 2.1 left 1,329 cells between registers and macro pins that
+no test reached (Design specification, Memory test and Test points; runs,
+Release 3.0).
 
-One `make signoff THREADS=4` from a clean checkout of commit 5d42748, in a
-new, empty build folder, rebuilt release 2.0 and signed it off, built ECO 2
-on its routed database with its own views, ran every own check of both with
-its bad case, and ended in 158 minutes
+One `make signoff THREADS=4` from a clean checkout of commit a0654fc, in a
+new, empty build folder, built the layout to the filled GDS with every view,
+ran the sign-off and every own check with its bad case, and ended in 93
+minutes
 
-    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS gusty_ceq-eco2: 31 passed; not applicable: rebuilt, levels, record
-    ECO 2 own checks missed: eco2-check-frozen check-scan check-scan-bad power-breakdown
-    power-breakdown-bad check-stage-timing
-    FAIL make signoff: see the failures above
+    SIGNOFF PASS gusty_ceq: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    own checks missed:
+    PASS make signoff: the sign-off run, and every own check or its pending row
 
-The sign-off command passes both release 2.0 and release 2.1 (ECO 2), with
-the six planted memory-test faults caught, and every own check of release 2.0
-but the pending one passed. The run ended FAIL because five of the ECO's own
-checks missed on faults of the project's own make rules: one check remade
-stages inside the ECO's folder and overwrote its chain record, and the power
-breakdown did not know the ECO's cell names. Both are fixed at the landing
-commit, and the five checks were run again by hand on the release run's
-folder; they pass (runs, ECO 2, Sign-off run). One target is missed and
-stands in `signoff/pending` with its figure: setup with the metal fill held at
-ground, +0.156 ns against +0.270 ns. The final stage's fast-corner setup at
-the output ports stays pending as in release 2.0. Release 2.1 is therefore
-not signed off in full by the project's own rule. `runs/signoff.csv` holds
-the ECO run's figures from its `--record`.
+The clone lay outside the project's parent folder, so the sign-off found no
+lock to compare there; the same command's `--only lock` from the working
+checkout passes (2 of 2). `runs/signoff.csv` holds the run's figures from its
+`--record`. The commits after a0654fc change documents only. Release 3.0
+keeps every target of the requirements and meets
+release 3.0's own: no hidden cell at a functional macro input besides the
+ties, every planted fault caught, setup and hold with the fill at ground
+above their bounds, and the final stage within 10 ps of sign-off.
 
 ## Earlier releases
 
 | Release | Commit | Layout | Rebuilt and signed off by |
 | --- | --- | --- | --- |
-| 2.0 | 744eb63 | new layout from synthesis with clock gating and quiet spare flip-flops | `make signoff` in a clean checkout of 744eb63; the `make signoff` of release 2.1 also rebuilds it byte for byte and signs it off first |
+| 2.1 | eaef493 | release 2.0's with ECO 2, the memory test through port B | `make signoff` in a clean checkout of eaef493, which rebuilds release 2.0 and applies ECO 2 on its routed database |
+| 2.0 | 744eb63 | new layout from synthesis with clock gating and quiet spare flip-flops | `make signoff` in a clean checkout of 744eb63 |
 | 1.1 | 4bd0ccc | release 1.0's with ECO 1, a metal-only change (`LOOP` reset 0x0102, `ID` 0xCE24) | `make signoff` in a clean checkout of 4bd0ccc; `make eco1-handoff` builds its views into `build/gusty_ceq/eco1/` |
 | 1.0 | 700c1ab | first full layout | `make signoff` in a clean checkout of 700c1ab, or of 4bd0ccc, which rebuilds it byte for byte before ECO 1 |
 
 ## Targets and results
 
-Every figure is release 2.1's, from the `make signoff` run of commit 5d42748
-(runs, ECO 2, release 2.1), with release 2.0's beside it where release 2.1
+Every figure is release 3.0's, from the `make signoff` run of commit
+a0654fc (runs, Release 3.0), with release 2.1's beside it where release 3.0
 sets a target of its own. Slack is the sign-off timing's, on extracted
 parasitics with 5% OCV. Power and IR drop are at the peak window of the
 workload (10,791 to 113,179 ns of the bench's `workload` run).
@@ -73,52 +67,57 @@ workload (10,791 to 113,179 ns of the bench's `workload` run).
 | Throughput | at least 480 Msamples/s | 480.02 | bench `workload` |
 | Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0 | bench, all runs that carry samples |
 | Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload` |
-| Memory test | release 2.1: the six planted port-B faults caught; `bist_done` at the 7,178th edge, within 7,200 cycles | 6 of 6 caught by the memory-test run (release 2.0: 0 of 6); `bist_done` at edge 7,178 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
-| Setup at slow with OCV | closed in every mode; release 2.1: at least +0.608 ns in func, bist, capture | +0.617 ns (func, bist, capture), +11.89 ns (shift); release 2.0 +0.618 ns | sign-off slack (goal) |
-| Hold at slow and fast | closed in every mode; release 2.1: at least +0.089 ns | +0.099 ns (fast, every mode), +0.212 ns (slow); release 2.0 +0.099 ns | sign-off slack (goal) |
-| Power at the peak window | release 2.1: at most release 2.0's plus 0.5 mW (147.4 mW) | 146.95 mW; release 2.0 146.90 mW, release 1.1 155.44 mW at the same window | sign-off power (goal) |
-| Power of the memory test and of scan shift | release 2.1: at most 79.6 mW and 20.5 mW | 67.7 mW and 20.3 mW; release 2.0 74.4 and 20.2 mW | `make mode-power` |
-| Setup and hold with the fill at ground | release 2.1: at least +0.270 ns and +0.086 ns | +0.156 ns (missed, pending) and +0.096 ns; release 2.0 +0.280 and +0.096 ns | `make fill-timing` |
-| Frozen cells | every release cell outside the ECO at its place and size | 0 moved, 0 resized; 558 removed (396 ties, 162 old cone gates) as the frozen table lists | sign-off frozen; the repair stage's own check |
-| Final stage's slack against sign-off | within 10 ps in every mode and corner | within 3.1 ps but at fast setup in func, bist and capture: 77 ps (release 2.0 44 ps); pending | `make check-stage-timing` |
-| Starting utilization | 56% | 55.8% at the floorplan (58.8% after layout) | floorplan log; sign-off placement |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 0.90% on VDD (10.8 mV at 146.9 mW), about 1.12% at 1.25 times | sign-off ir, six pins per rail |
+| Hidden cells at functional macro inputs | release 3.0: none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end (release 2.1: 1,329) | `make check-cones` |
+| Planted stuck-at faults at those nets | release 3.0: every one caught in scan capture, missed with the test points cut | 166 of 166 caught; cut: 42 of 54 missed; two equal test points in one group: the shared net's faults missed | `make check-scan-capture` |
+| Memory test | release 3.0: release 2.1's six faults and three new ones caught; `bist_done` at the 8,202nd edge, within 8,224 cycles | 9 of 9 caught (release 2.1: 7 of 9); `bist_done` at edge 8,202 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
+| Setup at slow with OCV | closed in every mode; release 3.0: at least +0.608 ns in func, bist, capture | +0.693 ns (func, bist, capture), +12.55 ns (shift); release 2.1 +0.617 ns | sign-off slack (goal) |
+| Hold at slow and fast | closed in every mode; release 3.0: at least +0.089 ns | +0.099 ns (fast, every mode), +0.268 ns (slow); release 2.1 +0.099 ns | sign-off slack (goal) |
+| Setup and hold with the fill at ground | release 3.0: at least +0.270 ns and +0.086 ns | +0.551 ns and +0.099 ns; release 2.1 +0.156 and +0.096 ns | `make fill-timing` |
+| Power at the peak window | release 3.0: at most 147.9 mW (release 2.1 plus 1.0 mW for the observe logic) | 146.69 mW, of which the observe logic 0.55 mW in the own breakdown; release 2.1 146.95 mW | sign-off power (goal); `make power-breakdown` |
+| Power of the memory test and of scan shift | release 3.0: at most the peak-window figure, and at most 21.0 mW | 66.2 mW and 20.96 mW; release 2.1 67.7 and 20.3 mW | `make mode-power` |
+| Final stage's slack against sign-off | within 10 ps in every mode and corner | within 6.1 ps in all 16 figures (release 2.1: 77 ps at fast setup), timed as sign-off times the port budgets | `make check-stage-timing` |
+| Pins and outline | the abstract's pins and outline equal to release 2.1's | the frozen outline and pin positions, held by the floorplan check | `make check-floorplan`, `make check-views` |
+| Starting utilization | 56% | 56.2% at the floorplan (59.2% after layout) | floorplan log; sign-off placement |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 0.87% on the worse rail (10.4 mV at 146.7 mW), about 1.09% at 1.25 times | sign-off ir, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
-| Spare cells | at least 2% of instances, a group within 150 um | 2.92%, farthest point 106.6 um | `make backend-checks` |
-| Decap | at least 60% of the free row area | 69.5% | `make backend-checks` |
+| Spare cells | at least 2% of instances, a group within 150 um | 2.87%, farthest point 107.0 um | `make backend-checks` |
+| Decap | at least 60% of the free row area | 70.1% | `make backend-checks` |
 | Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker | `make check-density` |
 | DRC | clean on the filled GDS | clean | sign-off drc |
 | LVS | clean on the filled GDS | clean | sign-off lvs |
-| BIST on the final netlist | pass in simulation | 16 macros, 106,496 accesses, `bist_done` at edge 7,178, `bist_fail` low | `make check-bist`; sign-off gatesim |
-| Scan on the final netlist | pass in simulation | 8 chains (5 of 763, 764, 757, 462 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description | `make check-scan`, `make check-scan-order` |
+| BIST on the final netlist | pass in simulation | 16 macros, 124,928 accesses, `bist_done` at edge 8,202, `bist_fail` low | `make check-bist`; sign-off gatesim |
+| Scan on the final netlist | pass in simulation | 8 chains (6 of 783, 778 and 462 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description | `make check-scan`, `make check-scan-order` |
+| Mutants | the sign-off's bar | 26 of 30 and 16 of 20 caught; coverage 99.8% of lines, 99.5% of branches | sign-off mutants, coverage |
 
 The density rules are the kit's, measured by the project's own check on the
 final GDS, because the sign-off command's density deck also holds the block
 to the global TopMetal2 minimum. TopMetal2 belongs to the chip, so its rules
 (TM2.c, TM2.d) are left to the chip.
 
-Release 2.0's power job aimed to cut release 1.1's power by 5.9% (134.9 to
-127.0 mW over the whole workload run). At the peak window release 2.0 cuts
-it by 5.5% (155.4 to 146.9 mW), so it does not make that cut there: the
-macros, which both releases share, draw more of the power at full rate.
-
 ## Closed and open
 
-Closed: the memory test through port B with the single-port macros on their
-own test enable, specified, built as a functional ECO on release 2.0's routed
-layout and signed off; the six planted faults caught, which release 2.0's test
-passes; the late loads of the port-B read register and the queue tail caught
-by a bench run; power and IR drop at the peak window, with the own breakdown
-traced to within 0.66% of the sign-off; the scan description as a hand-off
-view with its check; release 2.0 rebuilt byte for byte and signed off in the
-same run.
+Closed: release 2.1's memory test in the RTL, with two new elements that
+catch a stuck port-B test write enable and a fault between the ports; test
+points on every functional macro input, kept at the pin's end of each net
+after every hold repair, with the cone count and the scan capture check on
+the final netlist; the RTL proved equal to release 2.1's with the test inputs
+low; the fill margin recovered at its cause (ground capacitance of the fill
+on the hand-over buses, kept off the nets under 1.0 ns of slack); the final
+stage's port paths timed as sign-off times them; every own check and its bad
+case in one `make signoff` run.
 
-Open, and described in the integration notes and the run record: setup with
-the fill at ground (+0.156 ns against +0.270 ns, pending); the final stage's
-fast-corner setup at the output ports (pending); the functional port-B nets of
-the two-port macros, which neither the memory test nor scan covers; a stuck-at-1
-port-B test write enable; scan patterns must be generated from release 2.1's
-scan description; eight mutants of the sign-off's draw survive (26 of 30 and 16 of 20 caught), two of them in the memory test where no port can show them.
+Open, and described in the integration notes and the run record: scan
+shift power stands at 20.96 mW against its 21.0 mW bound, since the test
+points' exclusive-or groups switch with the shifted data; the scan capture
+check plants 166 faults on 83 of the 2,690 nets between registers and macro
+pins, and 19 nets that the random patterns never set both ways are not drawn;
+the RTL proof against release 2.1 is a chain of four runs around an idle
+model of each memory test controller, not one run of the whole design; the
+fill is timed at ground only; the sign-off's proof of the layout against the
+RTL leaves some compare points to random simulation; eight mutants of the
+sign-off's draw survive (26 of 30 and 16 of 20 caught), each with a written
+reason why no port shows it; scan patterns must be generated from release
+3.0's scan description.
 
 ## RTL freeze
 
@@ -131,7 +130,7 @@ release keeps it:
 | Die | 0, 0 | 2681.28, 1912.68 | 5,128,472 |
 | Core | 20.16, 22.68 | 2661.12, 1890.00 | 4,931,517 |
 
-Release 2.0's netlist, on which release 2.1 stands, needs 55.8% of the core at the floorplan. The design is
+Release 3.0's netlist needs 56.2% of the core at the floorplan (release 2.0: 55.8%). The design is
 one flat level, so the sign-off timing covers every path.
 
 ## Tools
@@ -147,13 +146,14 @@ for each of them first and stops with a plain message naming what is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, and the same source checks on ECO 2's patched sources. `.ci/run` installs the packages it needs and calls it. |
-| `make signoff` | Release 2.0 and release 2.1 from the sources: release 2.0's layout to the filled GDS with every hand-off view and its sign-off run, ECO 2 on release 2.0's routed database with its own views, every own check of both with its bad case, then ECO 2's sign-off run (with `--record`) once release 2.0's own checks miss only pending items, and the read-back of each layout's views and final timing against its sign-off. It fails unless both verdicts are SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
-| `make eco2-handoff` | Release 2.1's hand-off views into `build/gusty_ceq/eco2/`: the views of `make handoff` and the scan description. |
+| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the test point check on the RTL, the RTL proof against release 2.1, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs the packages it needs and calls it. |
+| `make signoff` | Release 3.0 from the sources: the layout to the filled GDS with every hand-off view, the sign-off run (with `--record`), every own check with its bad case beside it, then the read-back of the views and the final timing against the sign-off. It fails unless the verdict is SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
+| `make rtl-equivalence` | The proof that the RTL equals release 2.1's at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
+| `make fill-timing`, `make fill-nets` | Timing with the metal fill held at ground against its bounds, and the capacitance of the worst paths' nets with and without the fill. |
 | `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
 | `make check-cones` | The nets and cells that reach nothing but functional macro inputs, by macro kind and pin class, on the netlists after the clock tree, after routing and at the end. Any but the ties fails it. |
 | `make check-scan-capture` | Stuck-at faults on the nets from the source registers to the macro pins of the final netlist, planted one at a time in simulation. Each must change a scan output after one capture through the test points. |
-| `make handoff` | Every hand-off view of release 2.0 into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode, spare-cell map. |
+| `make handoff` | Every hand-off view into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode, spare-cell map. `make scan-description` adds the scan description. |
 | `make power-breakdown` | The workload's power on the routed layout by class, unit and macro, the clock gates' open shares, and the repair and hold buffers by the nets they drive. |
 | `make clock-report` | The clock tree of the final layout at slow and fast: buffers, gates, levels, insertion delay and each gated bank against its neighbours. |
 
@@ -174,5 +174,4 @@ Build results go to `build/gusty_ceq/`, and none is committed.
 | `scripts/` | The project's own checks that sign-off does not make |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Test inputs written for the project |
-| `tests/cases/faults/` | The planted faults of the memory test, one patch each, for the ECO's sign-off |
-| `eco/` | ECO 2's patches of the RTL and the testbench and its make rules |
+| `tests/cases/faults/` | The planted faults of the memory test, one patch each, for the sign-off's faults check |
