@@ -76,7 +76,7 @@ workload (10,791 to 113,179 ns of the bench's `workload` run).
 | Power at the peak window | release 3.0: at most 147.9 mW (release 2.1 plus 1.0 mW for the observe logic) | 146.69 mW, of which the observe logic 0.55 mW in the own breakdown; release 2.1 146.95 mW | sign-off power (goal); `make power-breakdown` |
 | Power of the memory test and of scan shift | release 3.0: at most the peak-window figure, and at most 21.0 mW | 66.2 mW and 20.96 mW; release 2.1 67.7 and 20.3 mW | `make mode-power` |
 | Final stage's slack against sign-off | within 10 ps in every mode and corner | within 6.1 ps in all 16 figures (release 2.1: 77 ps at fast setup), timed as sign-off times the port budgets | `make check-stage-timing` |
-| Pins and outline | the abstract's pins and outline equal to release 2.1's | the frozen outline and pin positions, held by the floorplan check | `make check-floorplan`, `make check-views` |
+| Pins and outline | the abstract's pins and outline equal to release 2.1's | the die and the pin positions of the frozen floorplan settings, unchanged since release 1.0, held by the floorplan check, and the abstract's pins checked against the layout; the abstract was not compared file for file with release 2.1's | `make check-floorplan`, `make check-views` |
 | Starting utilization | 56% | 56.2% at the floorplan (59.2% after layout) | floorplan log; sign-off placement |
 | Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 0.87% on the worse rail (10.4 mV at 146.7 mW), about 1.09% at 1.25 times | sign-off ir, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
