@@ -80,10 +80,10 @@ every hold repair. The trials that decided how:
      - What it showed
    * - Move after each hold repair, along the pin's chain only
      - +0.446
-     - 224 pins unobserved at the clock tree: the repairs had split the pins' nets over buffers, and a test point hung on a branch beside the chain. Every input missed hold by up to 1.5 ns at global route, and the hold repair added 2,020 delay cells, many on setup paths.
+     - 224 pins unobserved at the clock tree: the repairs had split the pins' nets over buffers, and a test point hung on a branch beside the chain. The hold repair at global route added 1,255 delay cells (release 2.0: 463), many on setup paths.
    * - Search every branch below the chain's top; cones put at the middle of their pins
      - +0.559
-     - 804 of 824 pins observed at the clock tree: 20 test points sat behind repair buffers shared between wrappers. The input hold misses stayed.
+     - 804 of 824 pins observed at the clock tree: 20 test points sat behind repair buffers shared between wrappers. Every input missed hold by up to 1.5 ns at global route, and the hold repair there added 2,020 delay cells.
    * - Shared repair buffers walked through; each test point's gate at its own pin, each bank and its clock gate at the middle; the layout sessions free the gates' test enables in every mode
      - +0.405
      - 824 of 824 observed. The input hold misses were gone: the constraints' helper had picked an observe flip-flop, clocked only in shift and capture, as the port budgets' reference, and func and bist then counted every port from the ideal edge. The test points pushed the read data registers off the macro pins, and a buffer on the tracked tables' read data left those paths at +0.50 ns.
@@ -107,7 +107,8 @@ buffer whose input net ran 470 um across the lane 0 macro row, and the leaf
 took 0.65 ns, so the macro was clocked 0.42 ns after its bank. A stronger
 leaf buffer did not help, since the edge was slow at its input, and a limit
 of 200 um between tree buffers doubled the insertion delay (5.0 ns) for
-+0.456 ns. The tree builder declined useful skew (CTS-0925). The clock tree
++0.456 ns. The tree builder declined to spend skew on the path, since it
+cannot mend hold at a clock gate. The clock tree
 stage and the last repairs now give such a gated read data bank buffers
 after its gate until it is clocked within 30 ps of its macro. On the trial
 two buffers brought the path to +0.690 ns, which was the layout's worst. The
