@@ -1,0 +1,15 @@
+source constraints/clocks.sdc
+
+# capture takes one functional clock with test mode on and the scan enable off
+set_case_analysis 1 [get_ports test_mode]
+# scan enable stays low, so the registers load their functional data
+set_case_analysis 0 [get_ports scan_en]
+
+set sample_budget 3.3
+set noise_budget 3.7
+set output_budget 4.2
+set ring_budget 18.0
+set test_budget 20.0
+source constraints/ports.sdc
+source constraints/asynchronous.sdc
+source constraints/crossings.sdc

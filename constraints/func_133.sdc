@@ -1,0 +1,3 @@
+# the 133 MHz grade
+set clk_period 7.5
+source constraints/func_mode.sdc
