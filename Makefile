@@ -2,8 +2,8 @@ TOP := gusty_ceq
 BUILD ?= build/$(TOP)
 LANES ?= 4
 PARAMS := LANES=$(LANES)
-SYNTH_SDC := constraints/func.sdc
-FLOW_SDC := constraints/func.sdc
+SYNTH_SDC := constraints/func_133.sdc
+FLOW_SDC := constraints/func_133.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-# one corner a session, with the func constraints
+# one corner a session, with the grade's func constraints
 set corner $::env(FLOW_CORNER)
 set library_suffix {
     slow {slow_1p08V_125C slow_1p08V_125C}
@@ -14,7 +14,7 @@ foreach master $macro_masters {
 read_db $results/11_eco.odb
 read_spef $results/gusty_ceq_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $grade_constraints func]
 
 # test_mode free, so that the clock reaches the spare flip-flops through their gates too
 unset_case_analysis [get_ports test_mode]

@@ -8,7 +8,7 @@ read_spef $results/$::env(FLOW_TOP)_slow.spef
 report_parasitic_annotation
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $grade_constraints func]
 report_worst_slack -max -digits 4
 
 # nets under the slack bound

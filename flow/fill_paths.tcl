@@ -11,7 +11,7 @@ read_spef $out/${state}_slow.spef
 report_parasitic_annotation
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc [dict get $grade_constraints func]
 
 proc find_object {name} {
     set object [get_pins -quiet $name]

@@ -22,7 +22,7 @@ report_parasitic_annotation
 
 # The SDC comes after the parasitics, so that port delays count from the clock arrival with these wires.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [dict get $grade_constraints $mode]
 if {$mode in {shift capture}} {
     source flow/test_enables.tcl
     free_gate_test_enables {""}

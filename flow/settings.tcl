@@ -14,6 +14,16 @@ set site CoreSite
 set results $::env(FLOW_RESULTS)
 set sdc_file $::env(FLOW_SDC)
 
+# constraints by mode
+# The layout is closed at the 133 MHz grade (clk at 7.5 ns), which also closes the 120 MHz grade on the same
+# layout. Scan shift is the same at both grades.
+set grade_constraints {
+    func    constraints/func_133.sdc
+    bist    constraints/bist_133.sdc
+    shift   constraints/shift.sdc
+    capture constraints/capture_133.sdc
+}
+
 # floorplan
 # The outline was frozen with the RTL, from the scan netlist at 56% utilization and 1.4 wide to 1 high. A netlist
 # that would need more than the utilization limit in this core stops the floorplan.
