@@ -8,8 +8,10 @@ coefficient tracking its cable, so that the injected calibration noise comes
 out with the same gain and phase on every path. A residual-delay phase ramp,
 set per path over the register ring, rides on top of the tracked coefficient.
 
-The block is one flat level, ``gusty_ceq``, in IHP SG13G2 at 120 MHz at the
-slow corner (1.08 V, 125 C), with 16 SRAM macros. Ports, registers and the
+The block is one flat level, ``gusty_ceq``, in IHP SG13G2 at the slow corner
+(1.08 V, 125 C), with 16 SRAM macros. One layout serves two speed grades: it is
+closed with ``clk`` at 7.5 ns (133.33 MHz) and signed off at that period and at
+8.333 ns (120 MHz). Ports, registers and the
 outcome of every event seen at them are in Interface of gusty_ceq.
 
 Units
@@ -387,11 +389,16 @@ Clocks, resets and modes
      - bist
      - shift
      - capture
-   * - ``clk``
+   * - ``clk``, 120 MHz grade
      - 8.333 ns
      - 8.333 ns
      - 40 ns
      - 8.333 ns
+   * - ``clk``, 133 MHz grade
+     - 7.5 ns
+     - 7.5 ns
+     - 40 ns
+     - 7.5 ns
    * - ``ring_clk``
      - 40 ns
      - 40 ns
@@ -399,7 +406,10 @@ Clocks, resets and modes
      - 40 ns
 
 The clocks are asynchronous in every mode. Uncertainty is 250 ps for setup
-and 50 ps for hold, with 5% on-chip variation. Each mode has its own SDC, with
+and 50 ps for hold, with 5% on-chip variation. Both grades keep the port
+budgets in nanoseconds, since the neighbours' clock-to-output and the wires
+of the channel do not shrink with the clock, and each grade has its own SDC
+for func, bist and capture. The layout's stages read the 133 MHz grade's. Each mode has its own SDC, with
 ``test_mode`` and ``scan_en`` fixed by case analysis. The only signals that
 cross between the clocks are the configuration handshake and transfer
 register and the status bits, each bounded to 20 ns.
@@ -626,12 +636,8 @@ each gate at its registers, since the gate drives only them. In release 2.0,
 60 of the 68 gates lie within 45 um of the middle of their registers. The
 eight others (the engine's two slot gates, its two pipeline gates and its
 tail gate, the output gate and two spare gates) drive banks that spread over
-0.3 to 1.6 mm, and lie 60 to 490 um from their middle. A gated register that
-captures a macro's read data must not be clocked earlier than its macro,
-because the read takes 6.97 ns of the period at slow. The tree builder
-balances a gated branch against the free ones and not against the macro, so
-the clock tree stage and the last repairs give such a bank buffers after its
-gate until it is clocked within 30 ps of its macro's clock pin.
+0.3 to 1.6 mm, and lie 60 to 490 um from their middle. Each macro's clock pins and its read data bank hang on one branch of the
+tree (Read data banks, below).
 
 .. list-table::
    :header-rows: 1
@@ -665,6 +671,128 @@ setup slack at slow went from 0.791 ns to 0.849 ns (tracked tables) and from
 0.696 ns to 0.809 ns (port B), because the layout around them changed too.
 The root buffer at the edge adds two levels at the top of the tree of
 ``clk``.
+
+Read data banks
+---------------
+
+A macro's read takes 6.6 ns of the period at slow before derating, so the
+register bank that captures it at the macro's pins is the tightest stage of
+the design. Setup times it with the bank's early clock arrival, plus the
+credit for the clock path that the bank and the macro share, against the
+macro's late arrival. The tree builder feeds a macro and the flip-flops of
+its bank from branches that part about 1.4 ns above the pins, and the 5%
+derates on that unshared path cost about 0.10 ns. The clock tree stage
+therefore takes out each macro's own leaves and puts two branch buffers on
+the net that fed them, at the macro's clock pins:
+
+- a ``sg13g2_buf_16`` that drives the macro's clock pins alone (four on a
+  two-port macro, two on a single-port one), with an edge of about 40 ps at
+  slow and at most 50 ps on the final layout in every mode,
+- a ``sg13g2_buf_8`` that drives four ``sg13g2_buf_8`` leaves of eight bank
+  flip-flops each, and the gate of the bank that the memory test reads
+  through port B.
+
+The single-port macro's read data bank is gated, and its gate hangs on the
+macro's own branch buffer. The bank then lies one buffer below its macro's
+pins, about 0.17 ns later at slow, and this useful skew is paid by the stage
+that the bank launches. For the applied tables that is the multiplier's first
+stage, for the accumulators a plain copy with about 5 ns to spare, and for
+the tracked tables the engine's read of the tracked coefficient. A gated bank
+gets further buffers after its gate in the clock tree stage and in the last
+repairs while its read has less than 0.2 ns of setup slack and less than the
+paths that it launches by more than a buffer's delay. The clock tree stage
+and the last repairs print, for each macro, the arrival at its clock pins and
+at its bank, the edge at its pins and the read's slack.
+
+Timing budget of the 133 MHz grade
+----------------------------------
+
+The figures are at slow, in func, with the 7.5 ns period, 0.25 ns of setup
+uncertainty and the 5% derates. Release 3.0's flow timing of its final
+layout, taken at 7.5 ns, is the starting point.
+
+.. list-table:: Worst read path, lane 2's applied table
+   :header-rows: 1
+
+   * - Term
+     - Release 3.0 (ns)
+     - Release 4.0, planned (ns)
+   * - Macro clock pin, late arrival
+     - 1.836 (``sg13g2_buf_2`` leaf, 66 ps edge)
+     - shared path plus 0.14 (``sg13g2_buf_16``, 40 ps edge)
+   * - Read, with the 5% derate
+     - 6.959 (6.628 before it)
+     - 6.93, from the sharper edge
+   * - Bank clock, early arrival
+     - 1.700
+     - shared path plus 0.27 (two ``sg13g2_buf_8``)
+   * - Credit for the shared clock path
+     - 0.035
+     - all of the shared path's derate
+   * - Setup time, uncertainty
+     - 0.334, 0.250
+     - 0.32, 0.250
+   * - Slack at 7.5 ns
+     - -0.144
+     - about +0.15
+
+Without the derates, release 3.0's bank was clocked 40 ps after its macro.
+The planned figures are those of the clock tree stage with the two branch
+buffers. Of the gain of about 0.3 ns, about 0.10 ns comes from the shared
+path, 0.03 ns from the edge at the macro's pins, and the rest from the bank's
+useful skew.
+
+.. list-table:: Path classes at 7.5 ns
+   :header-rows: 1
+
+   * - Class
+     - Release 3.0 at 7.5 ns
+     - Fix
+     - Where
+     - Expected at 7.5 ns
+   * - Applied tables' read data into their banks (20 endpoints under +0.05 ns)
+     - -0.146
+     - One branch for each macro and its bank, sharp macro edge, useful skew
+     - clock tree
+     - about +0.15
+   * - Lane multiplier's first stage (``xr_ar_s4``, ``xi_ai_s4``, ``xr_ai_s4``, ``xi_ar_s4``), launched by the applied bank (21)
+     - -0.083
+     - Products split by the coefficient's halves, the halves added in the second stage, so that the first stage gains about 0.3 ns and pays the bank's 0.13 ns of extra skew
+     - RTL
+     - about +0.1
+   * - Accumulator sums (``job_sum_re``, ``job_sum_im``) and the hand-over to ``queue_head`` (8)
+     - -0.073
+     - Retiming of the hand-over's shift and clamp into the lane, where the RTL allows it without a cycle; else placement and sizing at the grade's clock
+     - RTL, layout
+     - about +0.1
+   * - Accumulators' read data, tracked tables' read data (24)
+     - -0.033
+     - As the applied tables' read
+     - clock tree
+     - about +0.15
+   * - Engine (``s1_index``, ``app_din_q``, ``queue_tail``, ``s5_q_re``) (7)
+     - -0.053
+     - Sizing and buffering by the repairs, which now aim at 7.5 ns
+     - layout
+     - about +0.05
+
+The multiplier's first stage must gain at least 0.26 ns in the RTL before
+any work on the tree: it starts at -0.083 ns, the bank's skew takes 0.13 ns
+more from it than release 3.0's tree did, and the target is +0.05 ns. A bank
+may be clocked after its macro by at most the slack that the stage it
+launches has at zero skew, less 0.05 ns. For the applied banks that bound is
+what the multiplier's first stage leaves, for the accumulators' and tracked
+tables' banks it is several nanoseconds, so their skew is set by the tree
+alone. The class that the grade leaves nearest its target is the
+multiplier's first stage, and with it the hand-over, both under +0.2 ns.
+
+The cells that the grade adds to the synthesized netlist must fit in the
+14,800 um2 between release 3.0's starting utilization (56.2%) and the
+floorplan check's limit (56.5%), about 230 scan flip-flops. The multiplier's
+split adds 32 flip-flops a lane, 128 in all (about 6,300 um2). The branch
+buffers (a ``sg13g2_buf_16`` and five ``sg13g2_buf_8`` a macro, less the
+leaves that they replace) are layout cells and do not count there. At 120 MHz
+every path has 0.833 ns more.
 
 Memory test
 -----------

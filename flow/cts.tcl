@@ -42,11 +42,15 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_mode_constraints
 
-# read data banks no earlier than their macros
+# each macro and its read data bank on one branch, then the gated banks balanced against the stage they launch
 source flow/read_banks.tcl
+branch_read_banks $block
+detailed_placement
+estimate_parasitics -placement
 balance_read_banks $block
 detailed_placement
 estimate_parasitics -placement
+report_read_banks $block
 
 # setup and hold repair
 # The hold margin covers the gap between these estimates and sign-off's extracted wires, which is widest at the
@@ -72,6 +76,7 @@ report_worst_slack -min
 report_tns -max
 report_tns -min
 report_clock_skew
+report_read_banks $block
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $results/9_cts.odb

@@ -29,9 +29,13 @@ foreach inst [$block getInsts] {
 puts "eco: $removed fill cells removed"
 
 # repair of the last violations
-set hold_margin 0.1
+# At a hold margin of 0.1 ns the first layout at 7.5 ns read +0.0896 ns at fast after the ECO's own routing and
+# the final extraction, 1 ps over the +0.089 ns floor, at the port-B read banks' scan inputs, which the bank's
+# branch now clocks a leaf later.
+set hold_margin 0.115
 global_route -start_incremental
 source flow/read_banks.tcl
+report_read_banks $block
 balance_read_banks $block
 repair_design_all_nets
 repair_timing -setup -setup_margin $eco_setup_margin

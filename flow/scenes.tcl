@@ -54,7 +54,7 @@ source $platform_dir/setRC.tcl
 # first trial). The gates' test enables are therefore free in every mode of these sessions.
 proc read_mode_constraints {} {
     foreach mode $::modes {
-        read_sdc -mode $mode [dict get $grade_constraints $mode]
+        read_sdc -mode $mode [dict get $::grade_constraints $mode]
     }
     free_gate_test_enables {func bist} 0
     free_gate_test_enables {shift capture}
