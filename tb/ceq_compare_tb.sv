@@ -121,8 +121,21 @@ module ceq_compare_tb;
     end
   end
 
+  // At 7.5 ns the ring clock's edges fall in only three phases of clk, so each seed starts the ring clock at a phase
+  // of its own. The phase stays 0.1 ns or more away from every clk edge at that period, so that no edge of one clock
+  // meets an edge of the other in the same time step.
+  real ring_phase_ns = 3.1;
+
   initial begin
-    #3.1;
+    int run_seed;
+    logic [31:0] h;
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    h = 32'(run_seed) * 32'h9E37_79B9;
+    h ^= h >> 15;
+    h *= 32'h2C1B_3C6D;
+    h ^= h >> 12;
+    ring_phase_ns = 1.25 * real'(h[4:0]) + 0.1 + 0.01 * real'(h[15:8] % 106);
+    #(ring_phase_ns);
     forever begin
       #20 ring_clk = 1'b1;
       #20 ring_clk = 1'b0;
@@ -225,15 +238,37 @@ module ceq_compare_tb;
   int missing_starts = 0;
   int noise_faults = 0;
 
+  // applied tables as release 3.0 writes them, to tell a bypass that brings a new coefficient
+  logic [31:0] applied[LANES][512];
+  logic        read_valid[LANES];
+  logic [8:0]  read_addr[LANES];
+  longint      new_bypasses = 0;
+
   function automatic void count_events();
     if (reference.u_engine.accept === 1'b1) begin
       if (reference.u_engine.in_rephase === 1'b1) rephase_jobs++;
       else handovers++;
     end
-    if (reference.g_lane[0].u_lane.bypass_s2 === 1'b1) bypasses++;
-    if (reference.g_lane[1].u_lane.bypass_s2 === 1'b1) bypasses++;
-    if (reference.g_lane[2].u_lane.bypass_s2 === 1'b1) bypasses++;
-    if (reference.g_lane[3].u_lane.bypass_s2 === 1'b1) bypasses++;
+    read_valid[0] = reference.g_lane[0].u_lane.in_valid;
+    read_valid[1] = reference.g_lane[1].u_lane.in_valid;
+    read_valid[2] = reference.g_lane[2].u_lane.in_valid;
+    read_valid[3] = reference.g_lane[3].u_lane.in_valid;
+    read_addr[0] = reference.g_lane[0].u_lane.in_addr;
+    read_addr[1] = reference.g_lane[1].u_lane.in_addr;
+    read_addr[2] = reference.g_lane[2].u_lane.in_addr;
+    read_addr[3] = reference.g_lane[3].u_lane.in_addr;
+    for (int k = 0; k < LANES; k++)
+      if (reference.u_engine.app_we[k] === 1'b1) begin
+        logic [8:0]  addr;
+        logic [31:0] word;
+        addr = reference.u_engine.app_addr[9 * k +: 9];
+        word = reference.u_engine.app_din[32 * k +: 32];
+        if (read_valid[k] === 1'b1 && read_addr[k] === addr) begin
+          bypasses++;
+          if (word !== applied[k][addr]) new_bypasses++;
+        end
+        applied[k][addr] = word;
+      end
     if (reference.u_aligner.frame_error === 1'b1) frame_errors++;
     if (reference.u_aligner.noise_error === 1'b1) noise_errors++;
     if (reference.u_aligner.load === 1'b1) config_changes++;
@@ -435,8 +470,8 @@ module ceq_compare_tb;
   // Release 3.0 writes an applied entry 23 or 24 cycles after the lane read it for the beat that handed it over. A
   // frame cut short at full rate after about that many beats therefore has the next frame read the same entries in
   // the cycles of their writes, so the early frame starts are drawn partly from that range.
-  int bypass_low = 22;
-  int bypass_high = 25;
+  int bypass_low = 23;
+  int bypass_high = 24;
 
   function automatic frame_t faulty_frame(int gap_pct);
     frame_t o;
@@ -489,11 +524,25 @@ module ceq_compare_tb;
         0, 1, 2, 3, 4: begin
           // Peak workload: full rate, full-scale noise, every window handed over. New cables move the loop away
           // from lock, so that its updates change the coefficients by more than the output's resolution.
-          if (chance(40)) new_cables();
+          // A frame cut short in the first sweeps after new cables has the lane read entries whose update is large.
+          int cut_at;
+          cut_at = -1;
+          if (chance(40)) begin
+            new_cables();
+            if (chance(50)) cut_at = between(9, 16);
+          end
           n = between(24, 48);
           o = clean_frame();
           o.lead = between(0, 6);
-          repeat (n) next_frame(o);
+          for (int i = 0; i < n; i++) begin
+            frame_t cut;
+            cut = o;
+            if (i == cut_at) begin
+              cut.beats = between(bypass_low, bypass_high);
+              early_starts++;
+            end
+            next_frame(cut);
+          end
           if (chance(60)) begin
             o.beats = chance(70) ? between(bypass_low, bypass_high) : between(1, BEATS - 1);
             early_starts++;
@@ -810,7 +859,7 @@ module ceq_compare_tb;
 
     if (output_beats == 0) zero.push_back("output beats");
     if (handovers == 0) zero.push_back("hand-overs");
-    if (bypasses == 0) zero.push_back("bypasses");
+    if (new_bypasses == 0) zero.push_back("bypasses with a new coefficient");
     if (frame_errors == 0) zero.push_back("frame errors");
     if (noise_errors == 0) zero.push_back("noise errors");
     if (core_resets == 0) zero.push_back("core resets");
@@ -821,16 +870,16 @@ module ceq_compare_tb;
     if (config_changes == 0) zero.push_back("configuration changes");
     pass = mismatches == 0 && zero.size() == 0;
 
-    counts = $sformatf({"output beats %0d, hand-overs %0d (%0.1f sweeps), rephase jobs %0d, bypasses %0d, frame errors %0d ",
+    counts = $sformatf({"output beats %0d, hand-overs %0d (%0.1f sweeps), rephase jobs %0d, bypasses %0d (%0d with a new coefficient), frame errors %0d ",
                         "(early %0d, late %0d, missing %0d), noise errors %0d (%0d faults), core resets %0d, ",
                         "ring resets %0d, both %0d, memory tests %0d (%0d completed, %0d abandoned), ",
                         "configuration changes %0d (%0d ring writes), queue overflows %0d"},
-                       output_beats, handovers, real'(handovers) / real'(LANES * BEATS), rephase_jobs, bypasses, frame_errors,
+                       output_beats, handovers, real'(handovers) / real'(LANES * BEATS), rephase_jobs, bypasses, new_bypasses, frame_errors,
                        early_starts, late_starts, missing_starts, noise_errors, noise_faults, core_resets,
                        ring_resets, both_resets, bist_runs, bist_completed, bist_abandoned, config_changes,
                        ring_writes, overflows);
-    $display("compare seed %0d: %0d cycles compared (%0d ring cycles) from %0.3f ns at %0.3f ns a cycle, %0d mismatches%s; %s: %s",
-             seed, compared_cycles, compared_ring_cycles, compare_from, period_ns, mismatches,
+    $display("compare seed %0d: %0d cycles compared (%0d ring cycles) from %0.3f ns at %0.3f ns a cycle, ring_clk phase %0.2f ns, %0d mismatches%s; %s: %s",
+             seed, compared_cycles, compared_ring_cycles, compare_from, period_ns, ring_phase_ns, mismatches,
              mismatches > 0 ? $sformatf(" (%0d bits, ports %s)", mismatch_bits, mismatch_list) : "",
              counts, pass ? "PASS" : "FAIL");
     foreach (zero[i]) $display("compare seed %0d: no %s", seed, zero[i]);
