@@ -117,29 +117,28 @@ check-floorplan-bad: $(BUILD)/placed.def $(BUILD)/3_scan.odb
 equivalence: $(BUILD)/placed.v
 	$(call equivalence,$(BUILD)/placed.v,$(BUILD)/equivalence)
 
-# release 3.0's RTL against release 2.1's, in function
-# Release 2.1's RTL is that of eaef493 with the ECO 2 patch of the same commit, written into the build folder.
-RELEASE21_COMMIT := eaef493
-RELEASE21 := $(BUILD)/release21
-RELEASE21_FILES = $(addprefix $(RELEASE21)/,$(shell cat $(RELEASE21)/files.txt 2>/dev/null))
+# the RTL against release 3.0's, in function
+# Release 3.0's RTL is the files that the design description of a0654fc lists, written into the build folder.
+RELEASE30_COMMIT := a0654fc
+RELEASE30 := $(BUILD)/release30
+RELEASE30_FILES = $(addprefix $(RELEASE30)/,$(shell cat $(RELEASE30)/files.txt 2>/dev/null))
 RTL_EQUIVALENCE_OUT ?= $(BUILD)/rtl_equivalence
 RTL_EQUIVALENCE_FILES ?= $(RTL_FILES)
 
-$(RELEASE21)/files.txt:
-	rm -rf $(RELEASE21) && mkdir -p $(RELEASE21)/rtl $(RELEASE21)/eco
-	for file in $$(git ls-tree --name-only $(RELEASE21_COMMIT) rtl/) eco/eco2_rtl.patch; do \
-		git show $(RELEASE21_COMMIT):$$file > $(RELEASE21)/$$file || exit 1; \
-	done
-	patch -s -p1 -d $(RELEASE21) < $(RELEASE21)/eco/eco2_rtl.patch
-	git show $(RELEASE21_COMMIT):design.json | python3 -c "import json, sys; print('\n'.join(json.load(sys.stdin)['files']))" \
+$(RELEASE30)/files.txt:
+	rm -rf $(RELEASE30) && mkdir -p $(RELEASE30)
+	git show $(RELEASE30_COMMIT):design.json | python3 -c "import json, sys; print('\n'.join(json.load(sys.stdin)['files']))" \
 		> $@.new
+	for file in $$(cat $@.new); do \
+		mkdir -p $(RELEASE30)/$$(dirname $$file) && git show $(RELEASE30_COMMIT):$$file > $(RELEASE30)/$$file || exit 1; \
+	done
 	mv $@.new $@
 
-rtl-equivalence: $(RELEASE21)/files.txt
-	$(call rtl_equivalence,$(RTL_EQUIVALENCE_OUT),$(RTL_EQUIVALENCE_FILES),$(RELEASE21_FILES))
+rtl-equivalence: $(RELEASE30)/files.txt
+	$(call rtl_equivalence,$(RTL_EQUIVALENCE_OUT),$(RTL_EQUIVALENCE_FILES),$(RELEASE30_FILES))
 
 # a controller that leaves its idle state on bist_start alone, with bist_mode low, must fail
-rtl-equivalence-bad: $(RELEASE21)/files.txt
+rtl-equivalence-bad: $(RELEASE30)/files.txt
 	rm -rf $(BUILD)/rtl_equivalence_bad && mkdir -p $(BUILD)/rtl_equivalence_bad/src
 	cp -r $(sort $(dir $(RTL_FILES))) $(BUILD)/rtl_equivalence_bad/src/
 	patch -s -p1 -d $(BUILD)/rtl_equivalence_bad/src < tests/cases/rtl_equivalence/start_without_mode.patch

@@ -593,12 +593,13 @@ and register is release 2.0's, and its abstract equals release 2.0's. Release
 signed off by ``make signoff`` there.
 
 Release 3.0 has release 2.1's function at every port with ``test_mode``,
-``scan_en`` and ``bist_mode`` low, which ``make rtl-equivalence`` proves on
-the RTL. Its memory test is longer (Test access), its scan chains hold the
-observe flip-flops, and its abstract keeps release 2.1's outline, pins and
-supply shapes. Release 2.1 is built and signed off from a clean checkout of
-commit eaef493 by ``make signoff``, which rebuilds release 2.0 first and then
-applies ECO 2 on its routed database.
+``scan_en`` and ``bist_mode`` low, which ``make rtl-equivalence`` of commit
+a0654fc proved on the RTL. Its memory test is longer (Test access), its scan
+chains hold the observe flip-flops, and its abstract keeps release 2.1's
+outline, pins and supply shapes. Release 2.1 is built and signed off from a
+clean checkout of commit eaef493 by ``make signoff``, which rebuilds release
+2.0 first and then applies ECO 2 on its routed database. In later commits
+``make rtl-equivalence`` compares the RTL with release 3.0's.
 
 Release 1.1 is built from a clean checkout of commit 4bd0ccc by ``make
 eco1-handoff`` (views in ``build/gusty_ceq/eco1/``) and signed off by ``make

@@ -146,9 +146,9 @@ for each of them first and stops with a plain message naming what is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the test point check on the RTL, the RTL proof against release 2.1, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs the packages it needs and calls it. |
+| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the test point check on the RTL, the RTL proof against release 3.0, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs the packages it needs and calls it. |
 | `make signoff` | Release 3.0 from the sources: the layout to the filled GDS with every hand-off view, the sign-off run (with `--record`), every own check with its bad case beside it, then the read-back of the views and the final timing against the sign-off. It fails unless the verdict is SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
-| `make rtl-equivalence` | The proof that the RTL equals release 2.1's at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
+| `make rtl-equivalence` | The proof that the RTL equals release 3.0's (commit a0654fc) at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
 | `make rtl-compare` | The RTL against release 3.0's RTL in one simulation with random stimulus (peak workload, gaps, framing and noise errors, ring writes, resets, memory tests), every output port compared at every falling edge of `clk` and `ring_clk`. Each seed fails on a mismatch and on an event that it never exercised. `make rtl-compare-bad` runs it on two deliberately wrong copies of the RTL. |
 | `make fill-timing`, `make fill-nets` | Timing with the metal fill held at ground against its bounds, and the capacitance of the worst paths' nets with and without the fill. |
 | `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
