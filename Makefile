@@ -6,6 +6,8 @@ SYNTH_SDC := constraints/func.sdc
 FLOW_SDC := constraints/func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"),$(wildcard rtl/*.sv))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_133 := signoff/$(TOP)_133.toml
+GRADE_PERIOD := 7.5
 
 export FLOW_HOME PDK_ROOT
 
@@ -21,7 +23,8 @@ include scripts/power.mk
 include scripts/capture.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
-	equivalence rtl-equivalence rtl-equivalence-bad sources-signoff early ci clean-layout model-test signoff
+	equivalence rtl-equivalence rtl-equivalence-bad sources-signoff sources-signoff-133 early early-133 \
+	check-design-grade check-design-grade-bad ci clean-layout model-test signoff
 
 # synthesis
 # Every stage's inputs are summed by content (inputs_sum), so a stage runs again only when one of them changes,
@@ -148,6 +151,20 @@ rtl-equivalence-bad: $(RELEASE21)/files.txt
 		> $(BUILD)/rtl_equivalence_bad/proof.log 2>&1; status=$$?; grep '^FAIL' $(BUILD)/rtl_equivalence_bad/proof.log; \
 		test $$status -ne 0
 	grep -q '^FAIL rtl equivalence: controller against its idle model, status 1' $(BUILD)/rtl_equivalence_bad/proof.log
+
+# the 133 MHz grade's design description against the main one
+check-design-grade:
+	python3 scripts/check_design_grade.py --main design.json --grade design_133.json --clock clk=$(GRADE_PERIOD)
+
+# a grade whose hold run carries its own period, which would rename the run, must fail
+check-design-grade-bad:
+	mkdir -p $(CHECKS)/design_grade_bad
+	sed 's/"+test=hold"/"+test=hold +period_ns=$(GRADE_PERIOD)"/' design_133.json > $(CHECKS)/design_grade_bad/design_133.json
+	! python3 scripts/check_design_grade.py --main design.json --grade $(CHECKS)/design_grade_bad/design_133.json \
+		--clock clk=$(GRADE_PERIOD) > $(CHECKS)/design_grade_bad/check.log
+	cat $(CHECKS)/design_grade_bad/check.log
+	grep -q '^FAIL design grade: .*: bench.plusargs.11 is "+test=hold +period_ns=$(GRADE_PERIOD)" in the grade' \
+		$(CHECKS)/design_grade_bad/check.log
 
 # sign-off checks on the sources, and on the constraints and taps of the placed design
 sources-signoff:
