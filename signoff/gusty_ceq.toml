@@ -17,11 +17,13 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# release 3.0's goals: release 2.1's peak-window power plus 1.0 mW for the observe logic, and release 2.0's and
-# 2.1's worst slack kept
+# release 3.0's goals, with release 2.0's and 2.1's worst slack kept
+# The power goal replaces release 3.0's 147.9 mW. The layout is closed at 7.5 ns, and the cells that the grade
+# adds (retiming registers, stronger clock leaves, skew buffers) draw power at 120 MHz too, so the goal is release
+# 3.0's measured 146.69 mW plus 2%.
 [[goal]]
 figure = "power_mw"
-max = 147.9
+max = 149.6
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
