@@ -185,6 +185,7 @@ ci: model-test sources-signoff check-observe check-observe-bad rtl-equivalence r
 # miss that the pending list does not hold and on any verdict but SIGNOFF PASS (OPEN ends with status 0). The run
 # renews the recorded figures.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_OUT_133 := $(BUILD)/signoff_133
 SIGNOFF_THREADS := 4
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-xprop check-xprop-bad \
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \

@@ -92,7 +92,7 @@ $(BUILD)/13_extract.sum: $(BUILD)/$(TOP).def flow/extract.tcl flow/settings.tcl 
 $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).spef) &: $(BUILD)/13_extract.sum
 	$(call extract,$(TOP),$(TOP),$(BUILD)/13_extract.log)
 
-# final timing of every mode and corner on the hand-off parasitics
+# final timing of every mode and corner of both grades on the hand-off parasitics
 final-timing: $(BUILD)/13_timing.rpt
 
 $(BUILD)/13_timing.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef flow/final_timing.tcl \
@@ -102,19 +102,27 @@ $(BUILD)/13_timing.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$
 $(BUILD)/13_timing.rpt: $(BUILD)/13_timing.sum
 	FLOW_CORNER_SPEF=$(BUILD)/$(TOP) $(call layout_stage,flow/final_timing.tcl,$(BUILD)/13_timing.log)
 
-# the final layout timed again after a sign-off run, with the port delays of its sessions
+# the final layout timed again after each grade's sign-off run, with the port delays of its sessions
 # Sign-off's files are summed in the recipe and are no prerequisites, so that a missing one fails the stage.
 SIGNOFF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-SIGNOFF_PORT_DELAYS = $(foreach mode,$(MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/effective.sdc))
+signoff_port_delays = $(foreach mode,$(MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(1)/timing/$(mode)/$(corner)/effective.sdc))
 
-port-timing: $(BUILD)/15_port_timing.rpt
+port-timing: $(BUILD)/15_port_timing.rpt $(BUILD)/15_port_timing_133.rpt
 
 $(BUILD)/15_port_timing.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef flow/port_timing.tcl \
 	$(BACKEND_SETTINGS) FORCE
-	$(call inputs_sum,$@,$(filter-out FORCE,$^) $(SIGNOFF_OUT)/report.json $(SIGNOFF_PORT_DELAYS))
+	$(call inputs_sum,$@,$(filter-out FORCE,$^) $(SIGNOFF_OUT)/report.json $(call signoff_port_delays,$(SIGNOFF_OUT)))
 
 $(BUILD)/15_port_timing.rpt: $(BUILD)/15_port_timing.sum
 	FLOW_CORNER_SPEF=$(BUILD)/$(TOP) FLOW_SIGNOFF=$(SIGNOFF_OUT) $(call layout_stage,flow/port_timing.tcl,$(BUILD)/15_port_timing.log)
+
+$(BUILD)/15_port_timing_133.sum: $(BUILD)/11_eco.odb $(BUILD)/$(TOP)_slow.spef $(BUILD)/$(TOP)_fast.spef flow/port_timing.tcl \
+	$(BACKEND_SETTINGS) FORCE
+	$(call inputs_sum,$@,$(filter-out FORCE,$^) $(SIGNOFF_OUT_133)/report.json $(call signoff_port_delays,$(SIGNOFF_OUT_133)))
+
+$(BUILD)/15_port_timing_133.rpt: $(BUILD)/15_port_timing_133.sum
+	FLOW_GRADE=133 FLOW_CORNER_SPEF=$(BUILD)/$(TOP) FLOW_SIGNOFF=$(SIGNOFF_OUT_133) \
+		$(call layout_stage,flow/port_timing.tcl,$(BUILD)/15_port_timing_133.log)
 
 $(BUILD)/$(TOP)_%.lib: $(BUILD)/$(TOP)_%.spef $(BUILD)/11_eco.odb flow/views.tcl constraints/func.sdc
 	FLOW_CORNER=$* $(call layout_stage,flow/views.tcl,$(BUILD)/views_$*.log)

@@ -17,6 +17,10 @@ foreach corner $corners {
     read_spef -name $corner $::env(FLOW_CORNER_SPEF)_$corner.spef
 }
 
+# speed grade
+# FLOW_GRADE names a grade whose constraints end in its name (func_133.sdc). Scan shift has one file for all grades.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? "_$::env(FLOW_GRADE)" : ""}]
+
 # a mode for every scene
 # Sign-off times each mode and corner in a session of its own, where the constraints pick the reference register
 # of the port budgets. The register differs by corner, so every scene here has a mode of its own to take it.
@@ -25,8 +29,12 @@ foreach corner $corners {
 set modes {func bist shift capture}
 set ::clock_tree_built 0
 foreach mode $modes {
+    set sdc constraints/$mode$grade.sdc
+    if {$mode eq "shift"} {
+        set sdc constraints/shift.sdc
+    }
     foreach corner $corners {
-        read_sdc -mode ${mode}_$corner constraints/$mode.sdc
+        read_sdc -mode ${mode}_$corner $sdc
         define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [set ${corner}_libs] -spef $corner
     }
 }
@@ -85,7 +93,7 @@ foreach mode $modes {
 }
 
 # worst slack of every scene
-set file [open $results/15_port_timing.rpt w]
+set file [open $results/15_port_timing$grade.rpt w]
 puts $file "scene setup_ns hold_ns"
 foreach scene [get_scenes] {
     set name [get_name $scene]

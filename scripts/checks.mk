@@ -49,18 +49,44 @@ check-observe-bad:
 		status=$$?; cat $(CHECKS)/observe_bad/check.log; test $$status -ne 0
 	grep -q '^FAIL observe: .*g_lane\[1\]\.u_lane\.u_tracked\.u_observe_check holds ' $(CHECKS)/observe_bad/check.log
 
-# final layout stage against the sign-off timing, after a sign-off run
-STAGE_TIMING = python3 scripts/check_stage_timing.py --signoff $(SIGNOFF_OUT)/report.json
+# final layout stages against each grade's sign-off timing
+STAGE_TIMING = python3 scripts/check_stage_timing.py
 
-.PHONY: check-stage-timing check-stage-timing-bad
+.PHONY: check-stage-timing check-stage-timing-bad check-final-timing check-final-timing-bad
 
-check-stage-timing: $(BUILD)/15_port_timing.rpt
-	$(STAGE_TIMING) --stage $(BUILD)/15_port_timing.rpt
+# the port timing stage, run after each sign-off with its port delays, in every mode and corner
+check-stage-timing: $(BUILD)/15_port_timing.rpt $(BUILD)/15_port_timing_133.rpt
+	$(STAGE_TIMING) --stage $(BUILD)/15_port_timing.rpt --signoff $(SIGNOFF_OUT)/report.json
+	$(STAGE_TIMING) --stage $(BUILD)/15_port_timing_133.rpt --signoff $(SIGNOFF_OUT_133)/report.json
 
-# the stage's func_fast hold moved up by 20 ps must fail
-check-stage-timing-bad: $(BUILD)/15_port_timing.rpt
+# the stage's func_fast hold moved up by 20 ps must fail, and so must the 133 MHz stage's capture_slow setup moved
+# down by 20 ps
+check-stage-timing-bad: $(BUILD)/15_port_timing.rpt $(BUILD)/15_port_timing_133.rpt
 	mkdir -p $(CHECKS)/stage_timing_bad
 	awk '$$1 == "func_fast" { $$3 = sprintf("%.4f", $$3 + 0.020) } { print }' $(BUILD)/15_port_timing.rpt \
 		> $(CHECKS)/stage_timing_bad/15_port_timing.rpt
-	! $(STAGE_TIMING) --stage $(CHECKS)/stage_timing_bad/15_port_timing.rpt > $(CHECKS)/stage_timing_bad/check.log
+	! $(STAGE_TIMING) --stage $(CHECKS)/stage_timing_bad/15_port_timing.rpt --signoff $(SIGNOFF_OUT)/report.json \
+		> $(CHECKS)/stage_timing_bad/check.log
 	grep -q '^FAIL stage timing: func_fast hold ' $(CHECKS)/stage_timing_bad/check.log
+	awk '$$1 == "capture_slow" { $$2 = sprintf("%.4f", $$2 - 0.020) } { print }' $(BUILD)/15_port_timing_133.rpt \
+		> $(CHECKS)/stage_timing_bad/15_port_timing_133.rpt
+	! $(STAGE_TIMING) --stage $(CHECKS)/stage_timing_bad/15_port_timing_133.rpt \
+		--signoff $(SIGNOFF_OUT_133)/report.json > $(CHECKS)/stage_timing_bad/check_133.log
+	grep -q '^FAIL stage timing: capture_slow setup .* at sign-off ' $(CHECKS)/stage_timing_bad/check_133.log
+
+# The final timing stage runs before sign-off and reads nothing that it wrote. At slow it must agree with both
+# grades' sign-off in every mode. Its table is no prerequisite, so that a missing one fails the check.
+FINAL_TIMING = $(STAGE_TIMING) --signoff $(SIGNOFF_OUT)/report.json --grade 133=$(SIGNOFF_OUT_133)/report.json \
+	--corners slow
+
+check-final-timing:
+	$(FINAL_TIMING) --stage $(BUILD)/13_timing.rpt
+
+# the stage's bist_133_slow setup moved up by 20 ps must fail
+check-final-timing-bad:
+	mkdir -p $(CHECKS)/final_timing_bad
+	awk '$$1 == "bist_133_slow" { $$2 = sprintf("%.4f", $$2 + 0.020) } { print }' $(BUILD)/13_timing.rpt \
+		> $(CHECKS)/final_timing_bad/13_timing.rpt
+	! $(FINAL_TIMING) --stage $(CHECKS)/final_timing_bad/13_timing.rpt > $(CHECKS)/final_timing_bad/check.log
+	cat $(CHECKS)/final_timing_bad/check.log
+	grep -q '^FAIL stage timing: bist_133_slow setup .* at sign-off (133 grade) ' $(CHECKS)/final_timing_bad/check.log
