@@ -21,6 +21,7 @@ include scripts/density.mk
 include scripts/fill_timing.mk
 include scripts/power.mk
 include scripts/capture.mk
+include scripts/macro_clock.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \
 	equivalence rtl-equivalence rtl-equivalence-bad sources-signoff sources-signoff-133 early early-133 \
@@ -191,7 +192,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
 	check-bist check-bist-bad check-observe check-observe-bad mode-power mode-power-bad power-breakdown power-breakdown-bad \
 	scan-description-bad check-scan-order check-scan-order-bad check-cones check-cones-bad check-scan-capture \
-	check-scan-capture-bad rtl-equivalence rtl-equivalence-bad
+	check-scan-capture-bad rtl-equivalence rtl-equivalence-bad check-design-grade check-design-grade-bad \
+	check-macro-clock check-macro-clock-bad
 REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad
 PENDING_OWN := $(shell awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
 
