@@ -20,10 +20,12 @@ gds: $(BUILD)/$(TOP).gds
 backend: gds views
 
 MODES := func bist shift capture
+# scan shift runs at 25 MHz in both grades and has one view
+GRADE_MODES := func bist capture
+SDC_VIEWS := $(foreach mode,$(MODES),$(BUILD)/$(TOP)_$(mode).sdc) $(foreach mode,$(GRADE_MODES),$(BUILD)/$(TOP)_$(mode)_133.sdc)
 HANDOFF := $(BUILD)/$(TOP).gds $(BUILD)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).lib) \
 	$(BUILD)/$(TOP).v $(BUILD)/$(TOP)_power.v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(MODES),$(BUILD)/$(TOP)_$(mode).sdc) \
-	$(BUILD)/$(TOP)_spares.txt
+	$(SDC_VIEWS) $(BUILD)/$(TOP)_spares.txt
 
 # every view that chip integration receives
 handoff: $(HANDOFF)
@@ -82,8 +84,8 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.sum
 $(BUILD)/12_final.sum: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
-$(BUILD)/$(TOP).def $(BUILD)/$(TOP).v $(BUILD)/$(TOP)_power.v $(BUILD)/$(TOP).lef \
-$(foreach mode,$(MODES),$(BUILD)/$(TOP)_$(mode).sdc) $(BUILD)/$(TOP)_spares.txt &: $(BUILD)/12_final.sum
+$(BUILD)/$(TOP).def $(BUILD)/$(TOP).v $(BUILD)/$(TOP)_power.v $(BUILD)/$(TOP).lef $(SDC_VIEWS) \
+$(BUILD)/$(TOP)_spares.txt &: $(BUILD)/12_final.sum
 	$(call layout_stage,flow/finish.tcl,$(BUILD)/12_final.log)
 
 $(BUILD)/13_extract.sum: $(BUILD)/$(TOP).def flow/extract.tcl flow/settings.tcl FORCE

@@ -14,9 +14,25 @@ write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $results/$design.v
 write_verilog -include_pwr_gnd $results/${design}_power.v
 write_abstract_lef -bloat_occupied_layers $results/$design.lef
 
-# constraints as applied, one file a mode
-foreach mode $modes {
-    write_sdc -mode $mode $results/${design}_$mode.sdc
+# constraints as applied, one file a mode of each grade
+# Each grade's files are read into modes of their own, whichever grade the stages before time, and with the
+# gates' test enables free as in those stages. Scan shift has one file for both grades.
+set view_files {
+    func        constraints/func.sdc
+    bist        constraints/bist.sdc
+    shift       constraints/shift.sdc
+    capture     constraints/capture.sdc
+    func_133    constraints/func_133.sdc
+    bist_133    constraints/bist_133.sdc
+    capture_133 constraints/capture_133.sdc
+}
+dict for {view sdc} $view_files {
+    read_sdc -mode view_$view $sdc
+}
+free_gate_test_enables {view_func view_bist view_func_133 view_bist_133} 0
+free_gate_test_enables {view_shift view_capture view_capture_133}
+foreach view [dict keys $view_files] {
+    write_sdc -mode view_$view $results/${design}_$view.sdc
 }
 
 # spare map of the final layout

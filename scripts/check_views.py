@@ -682,6 +682,33 @@ def check_timing(report, arguments, corner, top, ports, timed, signoff):
                   f"{high[0] * 1000:+.0f} ps ({high[1]})")
 
 
+def check_constraints(report, views, pairs):
+    """Each constraint view's clk period, and a grade's view against the main one's, line by line."""
+    texts = {}
+    for path, period in views:
+        if not os.path.isfile(path):
+            report.fail(f"{path} is missing")
+            continue
+        texts[path] = open(path).read().splitlines()
+        periods = [float(found) for line in texts[path]
+                   for found in re.findall(r"^create_clock -name clk -period (\S+) ", line)]
+        if len(periods) != 1:
+            report.fail(f"{path} creates clk {len(periods)} times, once expected")
+        elif abs(periods[0] - period) > 0.0005:
+            report.fail(f"{path}: clk period {periods[0]:g} ns, {period:g} expected")
+    for grade, main in pairs:
+        if grade not in texts or main not in texts:
+            report.fail(f"{grade} and {main} can't be compared, one is not a checked view")
+            continue
+        clock = re.compile(r"^create_clock -name clk ")
+        other = [index + 1 for index, (one, two) in enumerate(zip(texts[grade], texts[main]))
+                 if one != two and not (clock.match(one) and clock.match(two))]
+        if len(texts[grade]) != len(texts[main]) or other:
+            report.fail(f"{grade} differs from {main} in more than the clk period, "
+                        f"first at line {other[0] if other else min(len(texts[grade]), len(texts[main])) + 1}")
+    print(f"constraints: {len(texts)} views read, {len(pairs)} compared with the main grade's")
+
+
 class Report:
     def __init__(self):
         self.failures = []
@@ -710,6 +737,10 @@ def main():
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--timer", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--sdc", action="append", default=[], metavar="VIEW=PERIOD",
+                        help="a constraint view and its clk period in ns")
+    parser.add_argument("--sdc-grade", action="append", default=[], metavar="VIEW=MAIN",
+                        help="a grade's constraint view, equal to the main one's but for the clk period")
     arguments = parser.parse_args()
 
     report = Report()
@@ -739,6 +770,9 @@ def main():
             print(f"compared: {arguments.lef}, {arguments.netlist}, {corner['liberty']} against {arguments.layout} "
                   f"and {corner['signoff']['path']}")
 
+        views = [(path, float(period)) for path, _, period in (entry.rpartition("=") for entry in arguments.sdc)]
+        pairs = [tuple(entry.split("=", 1)) for entry in arguments.sdc_grade]
+        check_constraints(report, views, pairs)
         supply_names = check_pins(report, macros[arguments.top], ports, supply_ports, design, settings)
         check_obstructions(report, macros[arguments.top])
         for corner in corners:
