@@ -29,10 +29,16 @@ check-bist-bad-port-b:
 		> $(CHECKS)/bist_bad_port_b/check.log; status=$$?; cat $(CHECKS)/bist_bad_port_b/check.log; test $$status -ne 0
 	grep -q '^FAIL bist: bist_fail high at edge ' $(CHECKS)/bist_bad_port_b/check.log
 
-# power of the memory test and of scan shift, against bounds in mW where they are given
-MODE_POWER_BIST_MAX_MW ?= 147.9
-MODE_POWER_SHIFT_MAX_MW ?= 21.0
+# power of the memory test at both grades and of scan shift, against bounds in mW where they are given
+# The memory test is held to the grade's peak-window power goal. At 120 MHz that is 149.6 mW, in place of release
+# 3.0's 147.9 mW, because the cells that the 133 MHz grade adds draw power at 120 MHz too. Scan shift moves from
+# 21.0 to 22.0 mW, because every clock cell and flip-flop that the grade adds draws shift power (about 1.7 uW a
+# clock cell and 1 uW a flip-flop at 25 MHz with every gate open), and release 3.0 already read 20.96 mW.
+MODE_POWER_BIST_MAX_MW ?= 149.6
+MODE_POWER_BIST_133_MAX_MW ?= 166.2
+MODE_POWER_SHIFT_MAX_MW ?= 22.0
 MODE_POWER_BOUNDS = $(if $(MODE_POWER_BIST_MAX_MW),bist:$(MODE_POWER_BIST_MAX_MW)) \
+	$(if $(MODE_POWER_BIST_133_MAX_MW),bist_133:$(MODE_POWER_BIST_133_MAX_MW)) \
 	$(if $(MODE_POWER_SHIFT_MAX_MW),shift:$(MODE_POWER_SHIFT_MAX_MW))
 
 mode-power: $(MODE_POWER)/report.txt
@@ -52,16 +58,23 @@ mode-power: $(MODE_POWER)/report.txt
 $(MODE_POWER)/bist.vcd: FORCE
 	$(BIST) --out $(MODE_POWER)/bist --vcd $@
 
+$(MODE_POWER)/bist_133.vcd: FORCE
+	$(BIST) --period-ns $(GRADE_PERIOD) --out $(MODE_POWER)/bist_133 --vcd $@
+
 $(MODE_POWER)/shift.vcd: FORCE
 	$(SCAN_SHIFT) --out $(MODE_POWER)/shift --vcd $@
 
 $(MODE_POWER)/bist.txt: FLOW_SDC := constraints/bist.sdc
 $(MODE_POWER)/bist.txt: POWER_SCOPE := bist_tb/dut
+$(MODE_POWER)/bist_133.txt: FLOW_SDC := constraints/bist_133.sdc
+$(MODE_POWER)/bist_133.txt: POWER_SCOPE := bist_tb/dut
 $(MODE_POWER)/shift.txt: FLOW_SDC := constraints/shift.sdc
 $(MODE_POWER)/shift.txt: POWER_SCOPE := scan_shift_tb/dut
 
 # The layout and its parasitics are not prerequisites, so that a build folder of links to another build's views
-# is read and never rebuilt through the links. A missing view fails the check.
+# is read and never rebuilt through the links. A missing view fails the check. The timer flags a dump whose clock
+# differs from the constraints' by far (the memory test against the shift clock), but not 7.5 against 8.333 ns,
+# so the dump's own clk period is compared as well.
 $(MODE_POWER)/%.txt: $(MODE_POWER)/%.vcd flow/mode_power.tcl flow/settings.tcl
 	$(if $(value activity_check),,@echo "FAIL activity: no activity_check in tools/tools.mk"; exit 1)
 	for view in $(BUILD)/$(TOP).def $(BUILD)/$(TOP)_typ.spef; do \
@@ -69,34 +82,43 @@ $(MODE_POWER)/%.txt: $(MODE_POWER)/%.vcd flow/mode_power.tcl flow/settings.tcl
 	done
 	POWER_VCD=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ $(call layout_stage,flow/mode_power.tcl,$(MODE_POWER)/$*.log)
 	$(call activity_check,$(MODE_POWER)/$*.log)
+	python3 scripts/check_dump_clock.py --vcd $< --scope $(POWER_SCOPE) --report $@ || { rm $@; exit 1; }
 
-$(MODE_POWER)/report.txt: $(MODE_POWER)/bist.txt $(MODE_POWER)/shift.txt
+$(MODE_POWER)/report.txt: $(MODE_POWER)/bist.txt $(MODE_POWER)/bist_133.txt $(MODE_POWER)/shift.txt
 	for report in $^; do cat $$report; echo; done > $@
 	cat $@
 
-# the memory test's activity against the shift clock, and against a scope that is not the design, must fail
+# the memory test's activity against the shift clock, the 133 MHz test's against the 120 MHz clock, and the
+# activity against a scope that is not the design, must fail
 $(MODE_POWER)/mismatch.vcd $(MODE_POWER)/unscoped.vcd: $(MODE_POWER)/bist.vcd
 	ln -sf bist.vcd $@
 
+$(MODE_POWER)/mismatch_133.vcd: $(MODE_POWER)/bist_133.vcd
+	ln -sf bist_133.vcd $@
+
 $(MODE_POWER)/mismatch.txt: FLOW_SDC := constraints/shift.sdc
 $(MODE_POWER)/mismatch.txt: POWER_SCOPE := bist_tb/dut
+$(MODE_POWER)/mismatch_133.txt: FLOW_SDC := constraints/bist.sdc
+$(MODE_POWER)/mismatch_133.txt: POWER_SCOPE := bist_tb/dut
 $(MODE_POWER)/unscoped.txt: FLOW_SDC := constraints/bist.sdc
 $(MODE_POWER)/unscoped.txt: POWER_SCOPE := bist_tb
 
 # bounds under the measured figures must fail
 mode-power-bound-bad: $(MODE_POWER)/report.txt
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-power -o $(MODE_POWER)/report.txt \
-		MODE_POWER_BIST_MAX_MW=1 MODE_POWER_SHIFT_MAX_MW=1 > $(MODE_POWER)/bound_bad.log 2>&1; \
+		MODE_POWER_BIST_MAX_MW=1 MODE_POWER_BIST_133_MAX_MW=1 MODE_POWER_SHIFT_MAX_MW=1 > $(MODE_POWER)/bound_bad.log 2>&1; \
 		status=$$?; grep '^FAIL' $(MODE_POWER)/bound_bad.log; test $$status -ne 0
 	grep -q '^FAIL mode power: bist [0-9.]* mW over the bound of 1 mW' $(MODE_POWER)/bound_bad.log
+	grep -q '^FAIL mode power: bist_133 [0-9.]* mW over the bound of 1 mW' $(MODE_POWER)/bound_bad.log
 	grep -q '^FAIL mode power: shift [0-9.]* mW over the bound of 1 mW' $(MODE_POWER)/bound_bad.log
 
 mode-power-bad:
 	mkdir -p $(MODE_POWER)
-	for case in mismatch unscoped; do \
+	for case in mismatch mismatch_133 unscoped; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(MODE_POWER)/$$case.txt \
 			> $(MODE_POWER)/$$case.make.log 2>&1; status=$$?; grep '^FAIL' $(MODE_POWER)/$$case.make.log; \
 		test $$status -ne 0 || exit 1; \
 	done
 	grep -q '^FAIL activity: ' $(MODE_POWER)/mismatch.make.log
+	grep -q '^FAIL activity: ' $(MODE_POWER)/mismatch_133.make.log
 	grep -q '^FAIL mode power: [0-9]* of [0-9]* pins without activity from ' $(MODE_POWER)/unscoped.make.log

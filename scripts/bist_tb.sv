@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 module bist_tb;
-    localparam real CLOCK_PERIOD = 8.333;
     localparam real RING_PERIOD = 40.0;
     localparam int RESET_CYCLES = 4;
     localparam int INIT_CYCLES = 600;
@@ -51,7 +50,15 @@ module bist_tb;
         .bist_fail(bist_fail)
     );
 
-    always #(CLOCK_PERIOD / 2) clk = ~clk;
+    // clk at the period of the grade under test
+    real clock_period = 8.333;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clock_period))
+            clock_period = 8.333;
+        forever #(clock_period / 2) clk = ~clk;
+    end
+
     always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
 
     // read data bit held low for the bad case

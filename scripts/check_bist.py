@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--done-edge", type=int, default=5642,
                         help="rising edge of bist_done, counted from the edge that first samples bist_start")
     parser.add_argument("--limit-cycles", type=int, default=8192, help="cycles to wait for bist_done")
+    parser.add_argument("--period-ns", type=float, default=8.333, help="clk period")
     parser.add_argument("--vcd", help="write the activity of the test to this file")
     parser.add_argument("--stuck-bit", nargs=2, metavar=("MACRO", "PIN"),
                         help="hold one output bit of one macro low during the run, for example A_DOUT[7] or B_DOUT[3]")
@@ -88,7 +89,8 @@ def main():
 
     single_port, two_port = ACCESSES[arguments.done_edge]
     plusargs = [f"+macros={len(macros)}", f"+done_edge={arguments.done_edge}",
-                f"+limit_cycles={arguments.limit_cycles}", "+accesses_1p=" + ",".join(map(str, single_port)),
+                f"+limit_cycles={arguments.limit_cycles}", f"+period_ns={arguments.period_ns}",
+                "+accesses_1p=" + ",".join(map(str, single_port)),
                 "+accesses_2p=" + ",".join(map(str, two_port))]
     if arguments.vcd:
         vcd = Path(arguments.vcd).resolve()
