@@ -171,15 +171,24 @@ check-design-grade-bad:
 sources-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/sources_signoff
 
+# the locked testbench at the 133 MHz grade's period
+# Coverage and mutants count the same cycles at either period, so they run at 120 MHz only.
+sources-signoff-133:
+	signoff run $(SIGNOFF_CONFIG_133) --only lock,design,bench -j 4 --out $(BUILD)/sources_signoff_133
+
 early: $(BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early
+
+early-133: $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG_133) --early $(BUILD)/placed.def --out $(BUILD)/early_133
 
 # reference model tests
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-ci: model-test sources-signoff check-observe check-observe-bad rtl-equivalence rtl-equivalence-bad route \
-	check-floorplan check-floorplan-bad equivalence early
+ci: model-test sources-signoff sources-signoff-133 check-design-grade check-design-grade-bad check-observe \
+	check-observe-bad rtl-equivalence rtl-equivalence-bad route check-floorplan check-floorplan-bad equivalence \
+	early early-133
 
 # The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off run, and the
 # own checks beside it. A failing check stops nothing else, so one run reports every miss. The target fails on any
