@@ -190,10 +190,10 @@ ci: model-test sources-signoff sources-signoff-133 check-design-grade check-desi
 	check-observe-bad rtl-equivalence rtl-equivalence-bad route check-floorplan check-floorplan-bad equivalence \
 	early early-133
 
-# The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off run, and the
-# own checks beside it. A failing check stops nothing else, so one run reports every miss. The target fails on any
-# miss that the pending list does not hold and on any verdict but SIGNOFF PASS (OPEN ends with status 0). The run
-# renews the recorded figures.
+# The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off of the one
+# layout at 120 MHz and at 133.33 MHz, and the own checks beside them. A failing check stops nothing else, so one
+# run reports every miss. The target fails on any miss that the pending list does not hold and on any verdict but
+# SIGNOFF PASS in either configuration (OPEN ends with status 0). Both runs renew their recorded figures.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_OUT_133 := $(BUILD)/signoff_133
 SIGNOFF_THREADS := 4
@@ -203,7 +203,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 	scan-description-bad check-scan-order check-scan-order-bad check-cones check-cones-bad check-scan-capture \
 	check-scan-capture-bad rtl-equivalence rtl-equivalence-bad check-design-grade check-design-grade-bad \
 	check-macro-clock check-macro-clock-bad
-REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad
+REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad check-final-timing \
+	check-final-timing-bad
 PENDING_OWN := $(shell awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
 
 # $(call own_checks,make arguments,checks,record): each check on its own, its misses listed in the record
@@ -222,22 +223,30 @@ define pending_only
 	done
 endef
 
+# The two sign-off runs go one after the other, with the own checks beside them. A whole run of this layout at
+# -j 4 takes about an hour, its timing, power and deck checks alone held 20 GB at their peak, and the own checks'
+# simulations and timing sessions share the same 15 cores. Two runs side by side would come near the machine's
+# 47 GB and oversubscribe its cores, where a check that reaches its time-out fails.
 signoff: packages
 	$(MAKE) $(filter-out $(BUILD)/$(TOP).gds,$(HANDOFF)) final-timing
 	$(MAKE) -j 2 $(BUILD)/$(TOP).gds final-image
 	$(MAKE) model-test
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) \
-		> $(BUILD)/signoff.log 2>&1 & release=$$!; \
+	{ signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT) \
+		> $(BUILD)/signoff.log 2>&1; \
+	  signoff run $(SIGNOFF_CONFIG_133) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --record --out $(SIGNOFF_OUT_133) \
+		> $(BUILD)/signoff_133.log 2>&1; } & release=$$!; \
 	$(call own_checks,,$(OWN_CHECKS),$(BUILD)/own_misses.txt); \
 	wait $$release; \
-	$(call own_checks,SIGNOFF_OUT=$(SIGNOFF_OUT),$(REPORT_CHECKS),$(BUILD)/report_misses.txt); \
-	cat $(BUILD)/signoff.log; \
-	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || status=1; \
+	$(call own_checks,SIGNOFF_OUT=$(SIGNOFF_OUT) SIGNOFF_OUT_133=$(SIGNOFF_OUT_133),$(REPORT_CHECKS),$(BUILD)/report_misses.txt); \
+	for log in $(BUILD)/signoff.log $(BUILD)/signoff_133.log; do \
+		cat $$log; \
+		grep -q '^SIGNOFF PASS ' $$log || status=1; \
+	done; \
 	echo "own checks missed: $$(cat $(BUILD)/own_misses.txt $(BUILD)/report_misses.txt)"; \
 	( $(call pending_only,$(BUILD)/own_misses.txt) ) || status=1; \
 	( $(call pending_only,$(BUILD)/report_misses.txt) ) || status=1; \
-	test $$status -eq 0 && echo 'PASS make signoff: the sign-off run, and every own check or its pending row' \
+	test $$status -eq 0 && echo 'PASS make signoff: both sign-off runs, and every own check or its pending row' \
 		|| { echo 'FAIL make signoff: see the failures above'; exit 1; }
 
 # programs and Python packages that make signoff needs beyond the installed tools

@@ -31,8 +31,10 @@ Releases, below, names the commits of the earlier layouts.
      - ``gusty_ceq.v``, ``gusty_ceq_power.v``
    * - Parasitics of the routed layout, one file a corner
      - ``gusty_ceq_slow.spef``, ``gusty_ceq_typ.spef``, ``gusty_ceq_fast.spef``
-   * - Constraints of each mode as applied to the final layout
+   * - Constraints of each mode as applied to the final layout, at 120 MHz
      - ``gusty_ceq_func.sdc``, ``gusty_ceq_bist.sdc``, ``gusty_ceq_shift.sdc``, ``gusty_ceq_capture.sdc``
+   * - The same at 133.33 MHz (scan shift is the same at both grades)
+     - ``gusty_ceq_func_133.sdc``, ``gusty_ceq_bist_133.sdc``, ``gusty_ceq_capture_133.sdc``
    * - Spare-cell map
      - ``gusty_ceq_spares.txt``
    * - Placed and routed layout
@@ -614,7 +616,10 @@ the netlist must have one pin in the abstract on the side and layer that the
 floorplan gives it, the supply pins must be the three TopMetal1 shapes per
 rail and edge described above, the obstructions must cover Metal1 to Metal5
 over the outline, and nothing may lie on TopMetal2. ``clk`` and ``ring_clk``
-must be clock pins with their arcs in the slow and the fast model.
+must be clock pins with their arcs in the slow and the fast model. Each
+constraint view must create ``clk`` at its grade's period (8.333 ns at
+120 MHz, 7.5 ns at 133.33 MHz, 40 ns in scan shift), and each 133.33 MHz
+view must equal its 120 MHz view line for line apart from that period.
 
 The timing models are compared with the sign-off timing of the same ports in
 a parent session that holds only the model: the slow model on setup, the
@@ -653,9 +658,10 @@ sign-off output of the release 2.0 run. The inputs may read worse in the model
 by any amount, since the sign-off records only each endpoint's worst path.
 
 ``make check-views-bad`` moves one sample pin to the east edge, drops one
-south ``VSS`` shape and gives the slow model in place of the fast one, which
-stands for a fast model written with the slow corner's delays. The check must
-fail on all three. With the slow model in its place, the outputs' hold slack reads
+south ``VSS`` shape, gives the slow model in place of the fast one, which
+stands for a fast model written with the slow corner's delays, and hands off
+the 120 MHz capture constraints as the 133.33 MHz ones. The check must fail on
+all four. With the slow model in its place, the outputs' hold slack reads
 1.3 ns to 2.0 ns better than the sign-off's.
 
 Open items

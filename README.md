@@ -146,16 +146,17 @@ for each of them first and stops with a plain message naming what is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the test point check on the RTL, the RTL proof against release 2.1, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` on the placed design. `.ci/run` installs the packages it needs and calls it. |
-| `make signoff` | Release 3.0 from the sources: the layout to the filled GDS with every hand-off view, the sign-off run (with `--record`), every own check with its bad case beside it, then the read-back of the views and the final timing against the sign-off. It fails unless the verdict is SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
+| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the testbench at the 133 MHz grade's 7.5 ns (`--only lock,design,bench` of its configuration), the check that the grade's design description differs from the main one only in the clock, the test point check on the RTL, the RTL proof against release 2.1, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` of both configurations on the placed design. `.ci/run` installs the packages it needs and calls it. |
+| `make signoff` | The release from the sources: the layout to the filled GDS with every hand-off view, the sign-off of the one layout at 120 MHz (`signoff/gusty_ceq.toml`) and then at 133.33 MHz (`signoff/gusty_ceq_133.toml`), each with `--record` and its own output folder, every own check with its bad case beside them, then the read-back of the views and the final and port timing against each sign-off. It fails unless both verdicts are SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
 | `make rtl-equivalence` | The proof that the RTL equals release 2.1's at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
 | `make fill-timing`, `make fill-nets` | Timing with the metal fill held at ground against its bounds, and the capacitance of the worst paths' nets with and without the fill. |
 | `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
 | `make check-cones` | The nets and cells that reach nothing but functional macro inputs, by macro kind and pin class, on the netlists after the clock tree, after routing and at the end. Any but the ties fails it. |
 | `make check-scan-capture` | Stuck-at faults on the nets from the source registers to the macro pins of the final netlist, planted one at a time in simulation. Each must change a scan output after one capture through the test points. |
-| `make handoff` | Every hand-off view into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode, spare-cell map. `make scan-description` adds the scan description. |
+| `make handoff` | Every hand-off view into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode at 120 MHz and of func, bist and capture at 133.33 MHz (`gusty_ceq_func_133.sdc` and so on), spare-cell map. `make scan-description` adds the scan description. |
 | `make power-breakdown` | The workload's power on the routed layout by class, unit and macro, the clock gates' open shares, and the repair and hold buffers by the nets they drive. |
 | `make clock-report` | The clock tree of the final layout at slow and fast: buffers, gates, levels, insertion delay and each gated bank against its neighbours. |
+| `make check-macro-clock` | The slew at every clock pin of the 16 SRAM macros in every mode at slow, against 50 ps, with each macro's clock arrival against its read data bank's and the read's setup slack at 7.5 ns. |
 
 Build results go to `build/gusty_ceq/`, and none is committed.
 
@@ -167,10 +168,10 @@ Build results go to `build/gusty_ceq/`, and none is committed.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Self-checking top-level testbench and its reference of the specification, and the clock-gating bench |
 | `model/` | Bit-exact Python reference model and its tests |
-| `constraints/` | One SDC per mode (`func`, `bist`, `shift`, `capture`) |
+| `constraints/` | One SDC per mode (`func`, `bist`, `shift`, `capture`), and the 133 MHz grade's `func_133`, `bist_133` and `capture_133` |
 | `flow/` | One Tcl script per layout stage |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `signoff/` | Sign-off configuration of each grade, the part that both share (`gusty_ceq_layout.toml`), and the locked limits |
 | `scripts/` | The project's own checks that sign-off does not make |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tests/cases/` | Test inputs written for the project |
