@@ -12,10 +12,12 @@ read_sdc [dict get $grade_constraints func]
 report_worst_slack -max -digits 4
 
 # nets under the slack bound
-# Fill held at ground beside and under the long hand-over nets took up to 0.57 ns from their paths, so every net
-# on a path with less than 1.0 ns is kept clear. On a wire's own layer the distance is past the extraction rules'
-# widest spacing (2.52 um). A net's slack at its driver is that of the worst path through it.
-set fill_keep_out_slack 1.0
+# Fill held at ground beside and under the long hand-over nets took up to 0.57 ns from their paths. The target
+# with the fill at ground is +0.000 ns at 7.5 ns, so every net on a path with less than 0.75 ns is kept clear.
+# The bound of 1.0 ns that served at 8.333 ns took 17,346 nets at 7.5 ns, and Metal3 then fell to 34.90% of the
+# die, under its 35% minimum. On a wire's own layer the distance is past the extraction rules' widest spacing
+# (2.52 um). A net's slack at its driver is that of the worst path through it.
+set fill_keep_out_slack 0.75
 set fill_keep_out_distance 2.6
 set fill_keep_out_adjacent_distance 1.0
 set drivers [concat [get_pins -hierarchical -filter "direction == output" *] \
