@@ -153,41 +153,35 @@ module ceq_lane (
         end
     end
 
-    // complex multiply, split at the coefficient's middle byte
-    // The read data bank is clocked after its macro, so stage 4 only sums the products of each coefficient byte
-    // (the low byte unsigned) and stage 5 joins the two halves.
+    // complex multiply, products at stage 4
     logic [31:0]        coef;
     logic signed [7:0]  xr;
     logic signed [7:0]  xi;
-    logic signed [8:0]  ar_low;
-    logic signed [7:0]  ar_high;
-    logic signed [8:0]  ai_low;
-    logic signed [7:0]  ai_high;
+    logic signed [15:0] ar;
+    logic signed [15:0] ai;
 
     assign coef = bypass_s3 ? bypass_data_s3 : app_dout;
     assign xr = x_s3[7:0];
     assign xi = x_s3[15:8];
-    assign ar_low = {1'b0, coef[7:0]};
-    assign ar_high = coef[15:8];
-    assign ai_low = {1'b0, coef[23:16]};
-    assign ai_high = coef[31:24];
+    assign ar = coef[15:0];
+    assign ai = coef[31:16];
 
-    logic signed [17:0] pr_low_s4;
-    logic signed [16:0] pr_high_s4;
-    logic signed [17:0] pi_low_s4;
-    logic signed [16:0] pi_high_s4;
+    logic signed [23:0] xr_ar_s4;
+    logic signed [23:0] xi_ai_s4;
+    logic signed [23:0] xr_ai_s4;
+    logic signed [23:0] xi_ar_s4;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pr_low_s4 <= '0;
-            pr_high_s4 <= '0;
-            pi_low_s4 <= '0;
-            pi_high_s4 <= '0;
+            xr_ar_s4 <= '0;
+            xi_ai_s4 <= '0;
+            xr_ai_s4 <= '0;
+            xi_ar_s4 <= '0;
         end else begin
-            pr_low_s4 <= xr * ar_low - xi * ai_low;
-            pr_high_s4 <= xr * ar_high - xi * ai_high;
-            pi_low_s4 <= xr * ai_low + xi * ar_low;
-            pi_high_s4 <= xr * ai_high + xi * ar_high;
+            xr_ar_s4 <= xr * ar;
+            xi_ai_s4 <= xi * ai;
+            xr_ai_s4 <= xr * ai;
+            xi_ar_s4 <= xi * ar;
         end
     end
 
@@ -200,8 +194,8 @@ module ceq_lane (
             pr_s5 <= '0;
             pi_s5 <= '0;
         end else begin
-            pr_s5 <= (25'(pr_high_s4) <<< 8) + 25'(pr_low_s4);
-            pi_s5 <= (25'(pi_high_s4) <<< 8) + 25'(pi_low_s4);
+            pr_s5 <= 25'(xr_ar_s4) - 25'(xi_ai_s4);
+            pi_s5 <= 25'(xr_ai_s4) + 25'(xi_ar_s4);
         end
     end
 
