@@ -187,8 +187,8 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci: model-test sources-signoff sources-signoff-133 check-design-grade check-design-grade-bad check-observe \
-	check-observe-bad rtl-equivalence rtl-equivalence-bad route check-floorplan check-floorplan-bad equivalence \
-	early early-133
+	check-observe-bad rtl-equivalence rtl-equivalence-bad rtl-compare route check-floorplan check-floorplan-bad \
+	equivalence early early-133
 
 # The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off of the one
 # layout at 120 MHz and at 133.33 MHz, and the own checks beside them. A failing check stops nothing else, so one
