@@ -690,10 +690,11 @@ the net that fed them, at the macro's clock pins:
   slow and at most 50 ps on the final layout in every mode,
 - a ``sg13g2_buf_8`` that drives four ``sg13g2_buf_8`` leaves of eight bank
   flip-flops each, and the gate of the bank that the memory test reads
-  through port B.
+  through port B. The single-port macro's read data bank is gated, and its
+  gate alone hangs on this second buffer, since on the first it slowed the
+  edge at the macro's pins to 50.7 ps.
 
-The single-port macro's read data bank is gated, and its gate hangs on the
-macro's own branch buffer. The bank then lies one buffer below its macro's
+The bank then lies one buffer below its macro's
 pins, about 0.17 ns later at slow, and this useful skew is paid by the stage
 that the bank launches. For the applied tables that is the multiplier's first
 stage, for the accumulators a plain copy with about 5 ns to spare, and for

@@ -5,7 +5,8 @@
 # 5% derates on about 1.4 ns of clock path that they do not share cost 0.10 ns. So each macro's own leaves are
 # replaced by two branch buffers on the net that fed them, placed at the macro's clock pins. The first drives the
 # clock pins alone, with an edge of about 40 ps at slow. The second feeds the bank through four leaves, which
-# clock it about a leaf's delay after its macro. That delay is useful skew, and the multiplier's first stage,
+# clock it about a leaf's delay after its macro, and the gates of gated banks, which on the first buffer slowed
+# a single-port macro's edge to 50.7 ps. That delay is useful skew, and the multiplier's first stage,
 # which the applied table's bank launches, pays for it.
 set branch_buffer sg13g2_buf_16
 set bank_branch_buffer sg13g2_buf_8
@@ -129,7 +130,7 @@ proc branch_read_banks {block} {
                 lappend gates [$inst findITerm CLK]
             }
         }
-        if {[llength $bank]} {
+        if {[llength $bank] || [llength $gates]} {
             set bank_branch [new_clock_buffer $block $::bank_branch_buffer "clkbranch_${count}_bank" $x $y]
             [$bank_branch findITerm A] connect $branch_point
             set bank_net [[$bank_branch findITerm X] getNet]
