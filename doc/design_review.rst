@@ -440,3 +440,85 @@ was built.
      - serious
      - The clock tree stage and the last repairs put buffers after such a bank's gate until it is clocked within 30 ps of its macro.
      - Sign-off setup goals at slow; Runs, Release 3.0.
+
+Speed grade of 133 MHz, release 4.0
+-----------------------------------
+
+The change that closes release 3.0's function, outline and pins at 7.5 ns and
+signs the one layout off at 133.33 MHz and at 120 MHz was read against the
+requirements, the plan, the specification, the interface, the lane and engine
+RTL, the constraints, the clock tree and read-bank scripts, the sign-off
+configuration and release 3.0's run record, after release 3.0's final layout,
+timed at 7.5 ns, showed 37 setup endpoints under +0.833 ns at 8.333 ns. The
+proposal was changed as rows G1 to G4 say before the work began. Rows G5 to
+G12 are the hazards of the change and what the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - G1
+     - Lane 2's applied table: macro pin 1.836 ns late, bank 1.700 ns early, credit 0.035 ns. Without derates the bank was clocked 40 ps after its macro, so a rule that a bank is no earlier than its macro, judged late against late with a 30 ps tolerance and only for gated banks, passes the worst bank as it is. The loss is the 5% derate on about 1.4 ns of tree that the two do not share.
+     - serious
+     - A bank is judged as setup judges it. Each macro's clock pins and its bank hang on one branch at the macro's pins (Design specification, Read data banks); gated banks get buffers by setup slack against the stage that they launch.
+     - ``make check-macro-clock`` (per macro: arrivals early and late at the clock pins and the bank, the last shared pin, the read's slack at 7.5 ns); sign-off setup at slow at both grades.
+   * - G2
+     - The kit's 6.555 ns read needs an 8 ps edge that no kit buffer gives at slow, so a sharp edge gains about 0.05 ns, not 0.15 ns, and the multiplier's first stage, launched by the bank, would become the critical item.
+     - serious
+     - The budget states the first stage's required gain before any tree work; the edge at every macro clock pin is bounded to 50 ps at slow in every mode.
+     - Specification, Timing budget of the 133 MHz grade; ``make check-macro-clock``; sign-off setup.
+   * - G3
+     - The 120 MHz configuration held ``power_mw`` and the memory test's bound at 147.9 mW, so a layout at 148.5 mW would meet the grade's targets and fail sign-off at 120 MHz.
+     - serious
+     - The 120 MHz goal and the memory test's bound move to 149.6 mW (release 3.0's 146.69 mW plus 2%), since the grade's cells draw power at 120 MHz too.
+     - Sign-off power goal of both configurations; ``make mode-power``.
+   * - G4
+     - Release 3.0 measured 20.96 mW of scan shift power against 21.0 mW; about 24 clock cells or 40 flip-flops use the margin, and the grade adds branch buffers and leaves.
+     - serious
+     - The shift bound moves to 22.0 mW; quieting the test points' exclusive-or groups in shift is the way back.
+     - ``make mode-power``.
+   * - G5
+     - A bank clocked a leaf after its macro launches later into the stage behind it, and its scan input, fed by a chain neighbour on the ordinary tree, sees a later capture edge, so hold there gets harder in shift.
+     - serious
+     - The stage behind each bank is timed with the skew in every mode and corner; the repairs fix hold with the skew in place, and the last repairs' hold margin is raised to 0.115 ns.
+     - Sign-off slack in every mode and corner at both grades; the class table of the run record (multiplier's first stage at 7.5 ns).
+   * - G6
+     - The multiplier's first stage was planned to need about 0.3 ns from the RTL. A split of the products at the coefficient's middle byte gained 0.33 ns in synthesis but 0.018 ns on the layout, where the repairs at 7.5 ns had already sized the stage to +0.219 ns, and the equivalence checker could not relate the retimed registers to release 3.0's, for the whole design or for the lane alone.
+     - moderate
+     - The RTL keeps release 3.0's multiplier, hand-over and engine, which the layout closes at 7.5 ns. Any later retiming is covered by the random-cycle comparison of both RTLs at the ports.
+     - ``make rtl-equivalence`` (the RTL against release 3.0's) and ``make rtl-compare``; runs, Release 4.0.
+   * - G7
+     - The hand-over from the lanes to the engine crosses the die and stood at -0.073 ns at 7.5 ns in release 3.0's layout; a retiming would move registers around framing errors and mode changes.
+     - serious
+     - Not retimed: the repairs aiming at 7.5 ns close ``queue_head`` and ``job_sum`` with about 0.3 ns to spare, so the hand-over's behaviour at framing errors and mode changes is release 3.0's.
+     - Sign-off setup at slow at 7.5 ns; ``make rtl-compare`` (framing errors, resets and memory tests mid-traffic).
+   * - G8
+     - The memory test and scan capture run at the grade's clock, so their paths and the memory test's power move with it.
+     - serious
+     - The grade's bist and capture modes are timed at 7.5 ns, the bench's memory-test run is judged at 7.5 ns with every planted fault, and the memory test's power is taken at 133.33 MHz.
+     - Sign-off slack, bench and faults of the 133 MHz configuration; ``make mode-power``.
+   * - G9
+     - At 7.5 ns the fill keep-out's bound of 1.0 ns took 17,346 nets, and Metal3 fell to 34.90% of the die, under its 35% minimum.
+     - serious
+     - The bound is 0.75 ns, the fill's worst loss of 0.57 ns over the grade's +0.000 ns target.
+     - ``make check-density``; ``make fill-timing`` at 7.5 ns.
+   * - G10
+     - Release 3.0's macro clock pins saw edges of 50.9 to 70.1 ps (``A_CLK``) and up to 98.0 ps (test clock pins) from ``sg13g2_buf_2`` leaves; the first branch with the single-port bank's gate on the macro's buffer left lane 1's tracked table at 50.7 ps.
+     - serious
+     - A ``sg13g2_buf_16`` drives each macro's clock pins alone; the gates hang on the bank's buffer.
+     - ``make check-macro-clock`` on the final layout in every mode.
+   * - G11
+     - The timer does not flag a 7.5 ns activity dump read against the 8.333 ns constraints, so the memory test's power at one grade could be taken with the other's clock.
+     - moderate
+     - Each mode power report compares the dump's own ``clk`` period with the constraints'.
+     - ``make mode-power`` and its bad case, which reads the 133 MHz dump against the 120 MHz constraints.
+   * - G12
+     - The port timing stage reads sign-off's own port delays, so a final timing stage that misjudged the port budgets at one grade would steer the repairs where the grade's margins are thin and pass the stage-timing check.
+     - serious
+     - The final timing stage times both grades from the committed constraints alone and is held within 10 ps of each sign-off at slow in every mode.
+     - ``make check-final-timing`` and ``make check-stage-timing`` at both grades.

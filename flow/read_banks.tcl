@@ -12,6 +12,7 @@ set branch_buffer sg13g2_buf_16
 set bank_branch_buffer sg13g2_buf_8
 set bank_leaf_buffer sg13g2_buf_8
 set bank_leaf_size 8
+set branch_parent_buffer sg13g2_buf_8
 
 # clock pins by macro, and the gates of gated banks
 set macro_clock_pins {
@@ -152,6 +153,12 @@ proc branch_read_banks {block} {
         }
         foreach net [lsort -unique $old_nets] {
             incr removed [remove_unloaded_buffers $net]
+        }
+        # A weak buffer above the branch slowed the branch buffer's input, and the edge at the pins of lanes 1
+        # and 3's tracked tables reached 50.4 ps.
+        set parent [net_driver $branch_point]
+        if {$parent ne "NULL" && [[$parent getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            $parent swapMaster [[ord::get_db] findMaster $::branch_parent_buffer]
         }
         set fanout [net_load_count $branch_point]
         puts "read banks: [string map {\\ {}} $wrapper] branch clkbranch_$count on [$branch_point getName] (fanout $fanout),\
