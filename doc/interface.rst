@@ -29,7 +29,7 @@ are two's complement. In every complex field the real part is in the low half.
      - 1
      - west
      -
-     - Core clock, 120 MHz (25 MHz in scan shift)
+     - Core clock, 120 MHz or 133.33 MHz by speed grade (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - 1

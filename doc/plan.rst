@@ -750,50 +750,62 @@ useful skew.
      - Release 3.0 at 7.5 ns
      - Fix
      - Where
-     - Expected at 7.5 ns
+     - Planned at 7.5 ns
+     - Release 4.0 at 7.5 ns
    * - Applied tables' read data into their banks (20 endpoints under +0.05 ns)
      - -0.146
      - One branch for each macro and its bank, sharp macro edge, useful skew
      - clock tree
      - about +0.15
-   * - Lane multiplier's first stage (``xr_ar_s4``, ``xi_ai_s4``, ``xr_ai_s4``, ``xi_ar_s4``), launched by the applied bank (21)
-     - -0.083
-     - Products split by the coefficient's halves, the halves added in the second stage, so that the first stage gains about 0.3 ns and pays the bank's 0.13 ns of extra skew
-     - RTL
+     - +0.147
+   * - Lane multiplier's first stage (``xr_ar_s4``, ``xi_ai_s4``, ``xr_ai_s4``, ``xi_ar_s4``), launched by the applied bank (20)
+     - -0.081
+     - Planned: products split by the coefficient's halves in the RTL. Built: sizing by the repairs, which now aim at 7.5 ns
+     - layout
      - about +0.1
+     - +0.229
    * - Accumulator sums (``job_sum_re``, ``job_sum_im``) and the hand-over to ``queue_head`` (8)
-     - -0.073
-     - Retiming of the hand-over's shift and clamp into the lane, where the RTL allows it without a cycle; else placement and sizing at the grade's clock
-     - RTL, layout
+     - -0.077
+     - Placement and sizing at the grade's clock
+     - layout
      - about +0.1
+     - +0.230
    * - Accumulators' read data, tracked tables' read data (24)
      - -0.033
      - As the applied tables' read
      - clock tree
      - about +0.15
+     - +0.144
    * - Engine (``s1_index``, ``app_din_q``, ``queue_tail``, ``s5_q_re``) (7)
-     - -0.053
-     - Sizing and buffering by the repairs, which now aim at 7.5 ns
+     - -0.055
+     - Sizing and buffering by the repairs
      - layout
      - about +0.05
+     - +0.217
 
-The multiplier's first stage must gain at least 0.26 ns in the RTL before
-any work on the tree: it starts at -0.083 ns, the bank's skew takes 0.13 ns
-more from it than release 3.0's tree did, and the target is +0.05 ns. A bank
-may be clocked after its macro by at most the slack that the stage it
-launches has at zero skew, less 0.05 ns. For the applied banks that bound is
-what the multiplier's first stage leaves, for the accumulators' and tracked
-tables' banks it is several nanoseconds, so their skew is set by the tree
-alone. The class that the grade leaves nearest its target is the
-multiplier's first stage, and with it the hand-over, both under +0.2 ns.
+The budget asked the multiplier's first stage to gain at least 0.26 ns in
+the RTL before any work on the tree: it started at -0.081 ns, the bank's skew
+would take 0.13 ns more from it than release 3.0's tree did, and the target
+is +0.05 ns. The repairs of release 3.0 had aimed at 8.333 ns and left the
+stage there; aiming at 7.5 ns they sized it to +0.229 ns with the skew in
+place. A split of the products at the coefficient's middle byte gained
+0.33 ns in synthesis but only 0.018 ns on the layout, and the equivalence
+checker could not relate its registers to release 3.0's, so the RTL is
+release 3.0's. A bank may be clocked after its macro by at most the slack
+that the stage it launches has at zero skew, less 0.05 ns. For the applied
+banks that bound is what the multiplier's first stage leaves, about 0.3 ns,
+and for the accumulators' and tracked tables' banks it is several
+nanoseconds, so their skew is set by the tree alone. The read banks are the
+class that the grade leaves nearest its target, under +0.2 ns with one
+endpoint of the multiplier's second stage; every other class has more.
 
 The cells that the grade adds to the synthesized netlist must fit in the
 14,800 um2 between release 3.0's starting utilization (56.2%) and the
-floorplan check's limit (56.5%), about 230 scan flip-flops. The multiplier's
-split adds 32 flip-flops a lane, 128 in all (about 6,300 um2). The branch
-buffers (a ``sg13g2_buf_16`` and five ``sg13g2_buf_8`` a macro, less the
-leaves that they replace) are layout cells and do not count there. At 120 MHz
-every path has 0.833 ns more.
+floorplan check's limit (56.5%), about 230 scan flip-flops. Release 4.0 adds
+none there, since its RTL is release 3.0's. The branch buffers (a
+``sg13g2_buf_16`` and five ``sg13g2_buf_8`` a macro, less the leaves that
+they replace) are layout cells and do not count there. At 120 MHz every path
+has 0.833 ns more.
 
 Memory test
 -----------
@@ -1280,7 +1292,7 @@ The testbench prints three figures that the specification's targets bind.
      - Target
    * - ``throughput_msps``
      - Output samples per microsecond over the workload run's sustained part, at the bench's clock period
-     - at least 480
+     - at least 480 at 8.333 ns, at least 533.3 at 7.5 ns
    * - ``lane_latency_cycles``
      - Cycles from a beat's presentation at the input to its presentation at the output, printed as the largest and the smallest seen in every run that carries samples
      - 7, with no spread
