@@ -74,11 +74,13 @@ $(BUILD)/10_route_slow.spef $(BUILD)/10_route_fast.spef &: $(BUILD)/10_extract.s
 
 # the last repairs, timed on the routed layout's corner parasitics
 $(BUILD)/11_eco.sum: $(BUILD)/10_route.odb $(BUILD)/10_route_slow.spef $(BUILD)/10_route_fast.spef flow/eco.tcl \
-	$(BACKEND_SETTINGS) FORCE
+	flow/eco_capacitance.tcl $(BACKEND_SETTINGS) FORCE
 	$(call inputs_sum,$@,$(filter-out FORCE,$^))
 
+# the repairs, then the capacitance of their routes on the extracted layout
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.sum
 	FLOW_CORNER_SPEF=$(BUILD)/10_route $(call layout_stage,flow/eco.tcl,$(BUILD)/11_eco.log)
+	$(call layout_stage,flow/eco_capacitance.tcl,$(BUILD)/11_eco_capacitance.log)
 
 # hand-off views
 $(BUILD)/12_final.sum: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_SETTINGS) FORCE

@@ -59,7 +59,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $results/11_eco.odb
-write_def $results/11_eco.def
+write_db $results/11_eco_routed.odb
 
 # The timing after the change is reported by the final timing stage, on the open extractor's corner parasitics.
