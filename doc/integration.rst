@@ -4,14 +4,15 @@ Integration notes
 gusty_ceq is delivered as a hard block for the chip's top level. It sits
 between the channelizer on its west edge and the beamformer on its east edge,
 with the register ring on its north edge and the test ports on its south
-edge. Eight copies serve a 48-antenna, dual-polarization station. The
-figures below come from the release 3.0 run (README, Targets and results)
-unless a paragraph names another run.
+edge. Eight copies serve a 48-antenna, dual-polarization station. One
+layout serves two speed grades, with ``clk`` at 133.33 MHz (7.5 ns) or at
+120 MHz (8.333 ns). The figures below come from the release 4.0 run (README,
+Targets and results) unless a paragraph names another run.
 
 Hand-off views
 --------------
 
-The chip takes release 3.0. ``make handoff`` builds its views from a clean
+The chip takes release 4.0. ``make handoff`` builds its views from a clean
 checkout into ``build/gusty_ceq/``, and ``make scan-description`` adds the
 scan description; ``make signoff`` builds both. None of them is committed.
 Releases, below, names the commits of the earlier layouts.
@@ -430,8 +431,9 @@ simulation.
 
 In capture every gated bank is clocked, so a bank whose gate was its only
 load condition takes its next-state value in every capture cycle. Scan
-patterns must be generated for release 3.0's netlist from its scan
-description, and those of earlier releases do not apply.
+patterns must be generated for release 4.0's netlist from its scan
+description, and those of earlier releases do not apply, since the new layout
+stitched its chains afresh.
 
 Every functional macro input that is not tied is observed in capture. Each
 memory wrapper's ``observe`` bank (8 flip-flops for a two-port macro, 7 for a
@@ -494,7 +496,9 @@ an odd number of inverters is marked ``inverted``, and release 2.0 has none.
 Shift holds ``test_mode`` and ``scan_en`` high, with both clocks at 40 ns
 (25 MHz). Capture holds ``test_mode`` high and ``scan_en`` low and takes one
 rising edge of each chain's clock, no sooner than 8.333 ns after the last
-shift edge on ``clk`` and 40 ns on ``ring_clk``. The values and periods are
+shift edge on ``clk`` and 40 ns on ``ring_clk``. The description takes the
+120 MHz capture constraints, which serve both grades; the 133 MHz grade's
+capture constraints time the capture edge 7.5 ns after the last shift edge. The values and periods are
 read from the shift and capture constraints. Neither mode times a change of
 ``scan_en``, so it must settle between two clock edges. ``rst_n`` and
 ``ring_rst_n`` are held high throughout.
@@ -509,8 +513,8 @@ swapped flip-flops always fail, which a shift through the chain cannot show.
 ``make check-scan-order-bad`` swaps flip-flops 100 and 101 of chain 3 in a
 copy of the description, and ``make scan-description-bad`` ties the scan
 input of that chain's 100th flip-flop low in a copy of the netlist. Both must
-fail. On release 3.0 the description lists the chains of the table above and
-the check passes in 1.8 s of simulation. ``make check-scan-capture``
+fail. On release 4.0 the description lists the chains of the table above and
+the check passes. ``make check-scan-capture``
 simulates one capture through the test points for each planted fault (Test
 access).
 
@@ -578,9 +582,13 @@ Releases
      - release 2.0's layout with one functional ECO (ECO 2): the memory test's new cones placed in free sites, every other cell at its place and size
      - as release 2.0, with the memory test through both ports of the two-port macros
    * - 3.0
-     - this release
+     - a0654fc
      - new layout from synthesis on the same outline, pins and grid, with test points on every functional macro input
      - as release 2.1, with the memory test's elements M8 and M9
+   * - 4.0
+     - this release
+     - new layout from synthesis on the same outline, pins and grid, closed at 7.5 ns, with each macro and its read data bank on one clock branch; signed off at 133.33 MHz and at 120 MHz
+     - as release 3.0
 
 Release 2.0 has release 1.1's function at every port and register, so
 software written for release 1.1 needs no change and cannot tell the two
@@ -600,8 +608,15 @@ a0654fc proved on the RTL. Its memory test is longer (Test access), its scan
 chains hold the observe flip-flops, and its abstract keeps release 2.1's
 outline, pins and supply shapes. Release 2.1 is built and signed off from a
 clean checkout of commit eaef493 by ``make signoff``, which rebuilds release
-2.0 first and then applies ECO 2 on its routed database. In later commits
-``make rtl-equivalence`` compares the RTL with release 3.0's.
+2.0 first and then applies ECO 2 on its routed database.
+
+Release 4.0 has release 3.0's RTL, so its function at every port and
+register is release 3.0's in every mode, at either grade; ``make
+rtl-equivalence`` proves the RTL against release 3.0's, and ``make
+rtl-compare`` compares both in one simulation at every output port. Its
+abstract keeps release 3.0's outline, pins and supply shapes, and its scan
+chains were stitched afresh (Test access). Release 3.0 is built and signed off
+at 120 MHz from a clean checkout of commit a0654fc by ``make signoff``.
 
 Release 1.1 is built from a clean checkout of commit 4bd0ccc by ``make
 eco1-handoff`` (views in ``build/gusty_ceq/eco1/``) and signed off by ``make

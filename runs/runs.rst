@@ -180,3 +180,33 @@ scan swap, macros excluded.
      - clean
      - 791,394
      - Release 3.0
+   * - Release 4.0, first layout at 7.5 ns with the read banks' branches
+     - 749a054
+     - final stage timing, sign-off slack and electrical at 7.5 ns
+     - +0.144 (sign-off, 7.5 ns)
+     - 0.00
+     - +0.0896 (stage); +0.115 (sign-off, hold margin 0.115)
+     - not counted
+     - not run
+     - not measured
+     - Release 4.0
+   * - Release 4.0, multiplier split trial
+     - f38590b
+     - final stage timing at 7.5 ns, filled GDS, density check
+     - +0.130 (stage, 7.5 ns)
+     - 0.00
+     - +0.114 (stage)
+     - not counted
+     - not run
+     - not measured
+     - Release 4.0
+   * - Release 4.0, build of the release sources
+     - 57cd984
+     - filled GDS, density, fill timing, mode power, spares and decap, macro clock check
+     - +0.143 (stage, 7.5 ns)
+     - 0.00
+     - +0.113 (stage)
+     - not counted
+     - not run
+     - not measured
+     - Release 4.0

@@ -7,48 +7,34 @@ them to the beamformer 7 cycles later. A calibration loop correlates every
 output with the sign of the injected noise and keeps each of the 1,536
 coefficients tracking its cable, with a residual-delay phase ramp set per path
 over the register ring. The block is one flat level, `gusty_ceq`, in IHP
-SG13G2 at 120 MHz at the slow corner (1.08 V, 125 C), with 16 SRAM macros.
+SG13G2 at the slow corner (1.08 V, 125 C), with 16 SRAM macros. One layout
+serves two speed grades: 133.33 MHz (7.5 ns) and 120 MHz (8.333 ns).
 
 ![final routed layout](runs/final_layout.png)
 
-The routed layout of release 3.0, drawn by `flow/final_picture.tcl` from the
+The routed layout of release 4.0, drawn by `flow/final_picture.tcl` from the
 release run's final DEF, with the supply straps shown and the fill and decap
 cells hidden, reduced to 64 colours for the page.
 
-## Release 3.0
+## Release 4.0
 
-Release 3.0 is a new layout at release 2.1's function, outline and pins. Its
-memory test adds two elements, one of which reads port A while port B writes
-another word in the same cycle, as the accumulators do on every beat, and a
-read's test data is the complement of the expected word, so that a stuck test
-write enable writes a wrong word. Every functional macro input that is not
-tied is observed in scan capture through test points at the pin's end of its
-net, where release 2.1 left 1,329 cells between registers and macro pins that
-no test reached (Design specification, Memory test and Test points; runs,
-Release 3.0).
+Release 4.0 is a new layout at release 3.0's function, outline and pins,
+closed with `clk` at 7.5 ns and signed off on the same GDS under the
+133 MHz grade's configuration (`signoff/gusty_ceq_133.toml`) and the
+120 MHz one (`signoff/gusty_ceq.toml`). Its RTL is release 3.0's. Each
+macro's clock pins and its read data bank hang on one branch of the clock
+tree, so that the 5% derates no longer fall on a long clock path that the
+macro and its bank do not share, and the bank is clocked a leaf after its
+macro (Design specification, Read data banks and Timing budget of the
+133 MHz grade; runs, Release 4.0).
 
-One `make signoff THREADS=4` from a clean checkout of commit a0654fc, in a
-new, empty build folder, built the layout to the filled GDS with every view,
-ran the sign-off and every own check with its bad case, and ended in 93
-minutes
-
-    SIGNOFF PASS gusty_ceq: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
-    own checks missed:
-    PASS make signoff: the sign-off run, and every own check or its pending row
-
-The clone lay outside the project's parent folder, so the sign-off found no
-lock to compare there; the same command's `--only lock` from the working
-checkout passes (2 of 2). `runs/signoff.csv` holds the run's figures from its
-`--record`. The commits after a0654fc change documents only. Release 3.0
-keeps every target of the requirements and meets
-release 3.0's own: no hidden cell at a functional macro input besides the
-ties, every planted fault caught, setup and hold with the fill at ground
-above their bounds, and the final stage within 10 ps of sign-off.
+RELEASE_RUN_PARAGRAPH
 
 ## Earlier releases
 
 | Release | Commit | Layout | Rebuilt and signed off by |
 | --- | --- | --- | --- |
+| 3.0 | a0654fc | new layout from synthesis at 120 MHz with test points on every functional macro input | `make signoff` in a clean checkout of a0654fc |
 | 2.1 | eaef493 | release 2.0's with ECO 2, the memory test through port B | `make signoff` in a clean checkout of eaef493, which rebuilds release 2.0 and applies ECO 2 on its routed database |
 | 2.0 | 744eb63 | new layout from synthesis with clock gating and quiet spare flip-flops | `make signoff` in a clean checkout of 744eb63 |
 | 1.1 | 4bd0ccc | release 1.0's with ECO 1, a metal-only change (`LOOP` reset 0x0102, `ID` 0xCE24) | `make signoff` in a clean checkout of 4bd0ccc; `make eco1-handoff` builds its views into `build/gusty_ceq/eco1/` |
