@@ -522,3 +522,8 @@ G12 are the hazards of the change and what the work found.
      - serious
      - The final timing stage times both grades from the committed constraints alone and is held within 10 ps of each sign-off at slow in every mode.
      - ``make check-final-timing`` and ``make check-stage-timing`` at both grades.
+   * - G13
+     - The last repairs route their changes around about a thousand new hold cells, with no wires of their own to time: in the first release run lane 0's ``pi_s5[22]`` came out of them at 368 fF (220 fF before) and an inverter at 305 fF, over the kit's 300 fF, and sign-off's capacitance check failed at every mode and corner.
+     - serious
+     - A stage after the last repairs extracts the routed layout, buffers every net over the limit with 10% in hand and routes again.
+     - Sign-off electrical at both grades; runs, Release 4.0.

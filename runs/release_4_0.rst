@@ -217,6 +217,12 @@ Trials
    * - Hand-over retimed into the engine, ``in_m`` registered a cycle ahead, saturation at the queue's head; slot 1's delay chosen at the head
      - In synthesis ``job_sum`` to ``queue_head`` from 3.218 to 2.289 ns and ``s1_index`` from 4.905 to 4.306 ns; the proof undecided on 737 registers without partner. Built on a branch, not laid out.
      - no
+   * - Release run of d469d3f, stopped in its first sign-off
+     - Sign-off at 120 MHz: capacitance failed in every mode at slow and typical, lane 0's ``pi_s5[22]`` at 368.3 fF and ``rebuffer7180`` at 305 fF against 300 fF; lock, design, size, structure, placement, antenna, equivalence, crossings, parasitics, slack, corners, RTL, LVS and routing passed. The last repairs had put 1,045 hold cells in (margin 0.115 ns) and routed around them; the net had 220 fF before.
+     - a capacitance stage after the last repairs (9c105b0): one buffer
+   * - An earlier release run of 57cd984, stopped during its layout
+     - CI on the same commit failed at ``make rtl-compare``: the RTL proof's rule for ``release30/files.txt`` overrode the comparison's, which then simulated without release 3.0's renamed top.
+     - the comparison's copy in ``release30_prefixed`` (d469d3f)
    * - A single-port macro's bank gate on the macro's branch buffer
      - Lane 1's tracked table's clock pins at 50.7 ps; with the gate on the bank's buffer, 50.3 and 50.4 ps at lanes 1 and 3, whose branch buffers took a 0.18 ns edge from a ``sg13g2_buf_2`` above them.
      - gate on the bank's buffer, that buffer's parent upsized to ``sg13g2_buf_8``: 46.3 ps worst

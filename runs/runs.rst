@@ -210,3 +210,13 @@ scan swap, macros excluded.
      - not run
      - not measured
      - Release 4.0
+   * - Release 4.0, release run stopped in sign-off
+     - d469d3f
+     - filled GDS, views, own checks in progress, sign-off at 120 MHz FAIL (capacitance)
+     - +0.977 (120 MHz), +0.144 (stage, 7.5 ns)
+     - 0.00
+     - +0.113 (stage)
+     - not counted
+     - not reached
+     - not measured
+     - Release 4.0
