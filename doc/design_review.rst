@@ -451,7 +451,7 @@ RTL, the constraints, the clock tree and read-bank scripts, the sign-off
 configuration and release 3.0's run record, after release 3.0's final layout,
 timed at 7.5 ns, showed 37 setup endpoints under +0.833 ns at 8.333 ns. The
 proposal was changed as rows G1 to G4 say before the work began. Rows G5 to
-G12 are the hazards of the change and what the work found.
+G13 are the hazards of the change and what the work found.
 
 .. list-table::
    :header-rows: 1
