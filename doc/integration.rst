@@ -265,50 +265,64 @@ along the edge from the lower or left corner of the die.
 Clocks and port budgets
 -----------------------
 
-``clk`` (120 MHz) enters on the west edge and ``ring_clk`` (25 MHz) on the
-north edge. The two are asynchronous in every mode, and every crossing is
-synchronized inside the block. Both clock pins appear in the timing models
-as clock pins, with the setup, hold and clock-to-output arcs of the ports
-that they time.
+``clk`` enters on the west edge and ``ring_clk`` (25 MHz) on the north edge.
+One layout serves both speed grades of ``clk``, and the grade is chosen by
+the clock that the chip gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` in func, bist and capture
+     - ``clk`` in scan shift
+     - ``ring_clk``
+     - Sign-off configuration
+   * - 133 MHz
+     - 7.5 ns
+     - 40 ns
+     - 40 ns
+     - ``signoff/gusty_ceq_133.toml``
+   * - 120 MHz
+     - 8.333 ns
+     - 40 ns
+     - 40 ns
+     - ``signoff/gusty_ceq.toml``
+
+The two clocks are asynchronous in every mode, and every crossing is
+synchronized inside the block. Both clock pins appear in the timing models as
+clock pins, with the setup, hold and clock-to-output arcs of the ports that
+they time. The models do not depend on the grade, and the constraint views
+of each grade are handed off (Hand-off views).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Slow (ns)
-     - Typical (ns)
      - Fast (ns)
-   * - ``clk``, earliest to latest register or macro pin
-     - 1.93 to 2.52
-     - 1.25 to 1.63
-     - 0.87 to 1.13
-   * - ``clk``, mean arrival at the 541 port registers
-     - 2.32
-     - 1.50
-     - 1.03
-   * - ``ring_clk``, earliest to latest register
-     - 1.23 to 1.41
-     - 0.79 to 0.91
-     - 0.54 to 0.62
-   * - ``ring_clk``, mean arrival at the 241 port registers
-     - 1.37
-     - 0.88
-     - 0.60
+   * - ``clk`` and ``ring_clk``, earliest, mean and latest of the 6,270 register and macro clock pins
+     - 1.25, 2.23, 2.74
+     - 0.56, 0.96, 1.18
 
-The ranges are the rising-edge insertion delays from the clock pin, as the
-session that writes each timing model reports them on the extracted layout.
-The earliest ``clk`` sinks are the accumulators' port-B clocks. The mean
-arrivals at the port registers are the sign-off run's, and the spread of the
-port registers around them is at most 0.15 ns. The clock trees of release 2.0
-are deeper than release 1.1's (Design specification, Clock tree), so every
-arrival is 0.3 to 0.4 ns later at slow.
+The figures are the rising-edge insertion delays from the clock pin on the
+extracted final layout (``make clock-report``), with ``test_mode`` free so
+that the spare flip-flops count too. ``clk`` has 1,239 buffers and 67 gates,
+11 to 14 levels above a sink, and ``ring_clk`` 122 buffers and 17 gates. The
+repairs at 7.5 ns deepened the tree, so every ``clk`` arrival is about 0.1 to
+0.2 ns later at slow than in release 3.0. The SRAM macros and their read data
+banks are on branches of their own (Design specification, Read data banks):
+an applied or accumulator bank is clocked 0.14 to 0.18 ns after its macro at
+slow and a tracked table's gated bank 0.5 to 0.65 ns after it, which the
+reads' timing inside the block uses and no port sees.
 
 The port budgets count from the mean arrival of the clock at the block's
 port registers, not from the clock pin. The chip's clock tree must therefore
 deliver ``clk`` to the registers of the channelizer and the beamformer at the
 time that it reaches the block's port registers, which is the mean arrival
-above after the clock pin (2.32 ns at slow). The timing models include that delay in
-their arcs, so a top-level timing run with the models sees it directly.
+above after the clock pin (about 2.2 ns at slow). The timing models include that delay in
+their arcs, so a top-level timing run with the models sees it directly. The
+budgets are the same in nanoseconds at both grades, since the neighbours'
+clock-to-output and the channel's wires do not shrink with the clock.
 
 .. list-table::
    :header-rows: 1

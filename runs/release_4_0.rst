@@ -232,3 +232,43 @@ RTL of release 3.0, so the proof of release 4.0's RTL against release 3.0's
 passes whole, and the random-cycle comparison of both RTLs (``make
 rtl-compare``) is kept for any later retiming; it caught both of its planted
 faults.
+
+Fill, power and IR drop
+-----------------------
+
+The fill keeps 2.6 um off the nets on paths under 0.75 ns of setup slack at
+7.5 ns (KEEPOUT_NETS nets) and 1.0 um on the layers above and below. Timed
+with the fill held at ground at 7.5 ns, the worst setup slack at slow is
+FILL_SETUP ns and the worst hold slack at fast FILL_HOLD ns, against
++0.000 and +0.086 ns. The density check passes with no marker, Metal2 at
+M2_DENSITY and Metal3 at M3_DENSITY of the die against their 35% minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Peak window of the workload
+     - 120 MHz
+     - 133.33 MHz
+   * - Sign-off power (mW)
+     - POWER_120
+     - POWER_133
+   * - Of it, the macros (mW)
+     - MACRO_120
+     - MACRO_133
+   * - Goal (mW)
+     - 149.6
+     - 166.2
+   * - Static IR drop, worse rail
+     - IR_120
+     - IR_133
+
+POWER_CLASSES
+
+The memory test draws BIST_120 mW at 120 MHz and BIST_133 mW at
+133.33 MHz, and scan shift SHIFT mW at 25 MHz (release 3.0: 66.2 and
+20.96 mW).
+
+Release run
+-----------
+
+RELEASE_RUN

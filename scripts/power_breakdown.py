@@ -24,12 +24,13 @@ POWER_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 
 # Instance name prefixes that the router gives, and the class of a buffer or inverter that carries one. Port
 # buffers (input, output), the inverters of gate remapping (remap), the cells that ECO 2 copied from its synthesis
-# (eco2_cell) and the inverters in the test points' branches (observe_inverter) count with the other buffers.
+# (eco2_cell) and the inverters in the test points' branches (observe_inverter) count with the other buffers. The
+# branch buffers at the macros (clkbranch) are clock tree buffers.
 LAYOUT_PREFIXES = {
     "rebuffer": "repair", "fanout": "repair", "load_slew": "repair", "max_cap": "repair",
     "hold": "hold",
     "input": "other", "output": "other", "remap": "other", "eco": "other",
-    "clkbuf": "clock tree", "clkbuf_leaf": "clock tree", "clkload": "clock tree",
+    "clkbuf": "clock tree", "clkbuf_leaf": "clock tree", "clkload": "clock tree", "clkbranch": "clock tree",
     "spare": "spare", "FILLER": "physical", "DECAP": "physical", "ANTENNA": "physical",
     "observe_inverter": "other",
 }

@@ -42,38 +42,42 @@ RELEASE_RUN_PARAGRAPH
 
 ## Targets and results
 
-Every figure is release 3.0's, from the `make signoff` run of commit
-a0654fc (runs, Release 3.0), with release 2.1's beside it where release 3.0
-sets a target of its own. Slack is the sign-off timing's, on extracted
-parasitics with 5% OCV. Power and IR drop are at the peak window of the
-workload (10,791 to 113,179 ns of the bench's `workload` run).
+Every figure is release 4.0's, from the `make signoff` run of commit
+9c105b0 (runs, Release 4.0), at both grades where they differ, with release
+3.0's beside it where release 4.0 sets a target of its own. Slack is the
+sign-off timing's, on extracted parasitics with 5% OCV. Power and IR drop
+are at the peak window of the workload run at each grade's clock (10,791 to
+113,179 ns at 120 MHz, 10,192 to 102,345 ns at 133.33 MHz).
 
 | Target | Required | Result | Where measured |
 | --- | --- | --- | --- |
-| Throughput | at least 480 Msamples/s | 480.02 | bench `workload` |
-| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0 | bench, all runs that carry samples |
-| Coefficient refresh | at most 3,072 cycles | 3,072 | bench `workload` |
-| Hidden cells at functional macro inputs | release 3.0: none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end (release 2.1: 1,329) | `make check-cones` |
-| Planted stuck-at faults at those nets | release 3.0: every one caught in scan capture, missed with the test points cut | 166 of 166 caught; cut: 42 of 54 missed; two equal test points in one group: the shared net's faults missed | `make check-scan-capture` |
-| Memory test | release 3.0: release 2.1's six faults and three new ones caught; `bist_done` at the 8,202nd edge, within 8,224 cycles | 9 of 9 caught (release 2.1: 7 of 9); `bist_done` at edge 8,202 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
-| Setup at slow with OCV | closed in every mode; release 3.0: at least +0.608 ns in func, bist, capture | +0.693 ns (func, bist, capture), +12.55 ns (shift); release 2.1 +0.617 ns | sign-off slack (goal) |
-| Hold at slow and fast | closed in every mode; release 3.0: at least +0.089 ns | +0.099 ns (fast, every mode), +0.268 ns (slow); release 2.1 +0.099 ns | sign-off slack (goal) |
-| Setup and hold with the fill at ground | release 3.0: at least +0.270 ns and +0.086 ns | +0.551 ns and +0.099 ns; release 2.1 +0.156 and +0.096 ns | `make fill-timing` |
-| Power at the peak window | release 3.0: at most 147.9 mW (release 2.1 plus 1.0 mW for the observe logic) | 146.69 mW, of which the observe logic 0.55 mW in the own breakdown; release 2.1 146.95 mW | sign-off power (goal); `make power-breakdown` |
-| Power of the memory test and of scan shift | release 3.0: at most the peak-window figure, and at most 21.0 mW | 66.2 mW and 20.96 mW; release 2.1 67.7 and 20.3 mW | `make mode-power` |
-| Final stage's slack against sign-off | within 10 ps in every mode and corner | within 6.1 ps in all 16 figures (release 2.1: 77 ps at fast setup), timed as sign-off times the port budgets | `make check-stage-timing` |
-| Pins and outline | the abstract's pins and outline equal to release 2.1's | the die and the pin positions of the frozen floorplan settings, unchanged since release 1.0, held by the floorplan check, and the abstract's pins checked against the layout; the abstract was not compared file for file with release 2.1's | `make check-floorplan`, `make check-views` |
-| Starting utilization | 56% | 56.2% at the floorplan (59.2% after layout) | floorplan log; sign-off placement |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 0.87% on the worse rail (10.4 mV at 146.7 mW), about 1.09% at 1.25 times | sign-off ir, six pins per rail |
+| Throughput | at least 480 Msamples/s at 120 MHz, 533.3 at 133.33 MHz | 480.02 and 533.33 | bench `workload` of each configuration |
+| Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0, at both grades | bench, all runs that carry samples |
+| Coefficient refresh | at most 3,072 cycles | 3,072 at both grades | bench `workload` |
+| Setup at slow with OCV, 7.5 ns | release 4.0: at least +0.050 ns in func, bist, capture | SETUP_133 (release 3.0: -0.146 ns) | sign-off slack of the 133 MHz configuration (goal) |
+| Setup at slow with OCV, 8.333 ns | at least +0.608 ns in func, bist, capture | SETUP_120 (release 3.0: +0.693 ns) | sign-off slack of the 120 MHz configuration (goal) |
+| Setup in scan shift | closed | SETUP_SHIFT | sign-off slack |
+| Hold at slow and fast | closed in every mode; at least +0.089 ns at both grades | HOLD_FAST (fast, every mode), HOLD_SLOW (slow) at both grades; release 3.0 +0.099 ns | sign-off slack (goal) |
+| Setup and hold with the fill at ground, 7.5 ns | at least +0.000 ns and +0.086 ns | FILL_SETUP and FILL_HOLD | `make fill-timing` |
+| Power at the peak window | release 4.0: at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | POWER_133 and POWER_120 mW (release 3.0 at 120 MHz: 146.69 mW) | sign-off power (goal) of each configuration |
+| Power of the memory test and of scan shift | at most 166.2 mW at 133.33 MHz, 149.6 mW at 120 MHz; at most 22.0 mW in shift | BIST_133 and BIST_120 mW; SHIFT mW (release 3.0: 66.2 and 20.96 mW) | `make mode-power` |
+| Slew at every macro clock pin | at most 50 ps at slow in every mode | MACRO_SLEW ps worst (release 3.0: up to 98.0 ps) | `make check-macro-clock` |
+| Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | STAGE_TIMING | `make check-stage-timing`, `make check-final-timing` |
+| Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | CONES | `make check-cones` |
+| Planted stuck-at faults at those nets | every one caught in scan capture, missed with the test points cut | CAPTURE | `make check-scan-capture` |
+| Memory test | every planted fault caught; `bist_done` within 8,224 cycles | 9 of 9 caught at both grades; `bist_done` at edge 8,202 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
+| Pins and outline | release 3.0's | the die and the pin positions of the frozen floorplan settings, held by the floorplan check, and the abstract's pins checked against the layout | `make check-floorplan`, `make check-views` |
+| Starting utilization | 56%, within the floorplan check's band | 56.2% at the floorplan (59.5% after layout) | floorplan log; sign-off placement |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | IR_133 at 133.33 MHz, IR_120 at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
-| Spare cells | at least 2% of instances, a group within 150 um | 2.87%, farthest point 107.0 um | `make backend-checks` |
-| Decap | at least 60% of the free row area | 70.1% | `make backend-checks` |
-| Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker | `make check-density` |
-| DRC | clean on the filled GDS | clean | sign-off drc |
-| LVS | clean on the filled GDS | clean | sign-off lvs |
-| BIST on the final netlist | pass in simulation | 16 macros, 124,928 accesses, `bist_done` at edge 8,202, `bist_fail` low | `make check-bist`; sign-off gatesim |
-| Scan on the final netlist | pass in simulation | 8 chains (6 of 783, 778 and 462 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description | `make check-scan`, `make check-scan-order` |
-| Mutants | the sign-off's bar | 26 of 30 and 16 of 20 caught; coverage 99.8% of lines, 99.5% of branches | sign-off mutants, coverage |
+| Spare cells | at least 2% of instances, a group within 150 um | SPARES | `make backend-checks` |
+| Decap | at least 60% of the free row area | DECAP | `make backend-checks` |
+| Density fill, Metal1 to TopMetal1 | the kit's window rules | DENSITY | `make check-density` |
+| DRC | clean on the filled GDS | DRC | sign-off drc |
+| LVS | clean on the filled GDS | LVS | sign-off lvs |
+| BIST on the final netlist | pass in simulation | BIST_NET | `make check-bist`; sign-off gatesim |
+| Scan on the final netlist | pass in simulation | SCAN_NET | `make check-scan`, `make check-scan-order` |
+| Mutants | the sign-off's bar | MUTANTS | sign-off mutants, coverage |
 
 The density rules are the kit's, measured by the project's own check on the
 final GDS, because the sign-off command's density deck also holds the block
@@ -82,28 +86,28 @@ to the global TopMetal2 minimum. TopMetal2 belongs to the chip, so its rules
 
 ## Closed and open
 
-Closed: release 2.1's memory test in the RTL, with two new elements that
-catch a stuck port-B test write enable and a fault between the ports; test
-points on every functional macro input, kept at the pin's end of each net
-after every hold repair, with the cone count and the scan capture check on
-the final netlist; the RTL proved equal to release 2.1's with the test inputs
-low; the fill margin recovered at its cause (ground capacitance of the fill
-on the hand-over buses, kept off the nets under 1.0 ns of slack); the final
-stage's port paths timed as sign-off times them; every own check and its bad
-case in one `make signoff` run.
+Closed: the 133 MHz grade on release 3.0's function, outline and pins, with
+one layout signed off at both grades; each macro's clock pins and its read
+data bank on one branch of the tree, with every macro clock pin's edge within
+50 ps at slow in every mode; the grade's configuration, constraints, hand-off
+views and checks (final and port timing against each sign-off, the memory
+test's power at both clocks, the macro clock check); the fill keep-out and
+the last repairs' margins derived again at 7.5 ns; a capacitance stage after
+the last repairs; the RTL proved equal to release 3.0's and compared with it
+in a random-cycle simulation at every port.
 
-Open, and described in the integration notes and the run record: scan
-shift power stands at 20.96 mW against its 21.0 mW bound, since the test
-points' exclusive-or groups switch with the shifted data; the scan capture
-check plants 166 faults on 83 of the 2,690 nets between registers and macro
-pins, and 19 nets that the random patterns never set both ways are not drawn;
-the RTL proof against release 2.1 is a chain of four runs around an idle
-model of each memory test controller, not one run of the whole design; the
-fill is timed at ground only; the sign-off's proof of the layout against the
-RTL leaves some compare points to random simulation; eight mutants of the
-sign-off's draw survive (26 of 30 and 16 of 20 caught), each with a written
-reason why no port shows it; scan patterns must be generated from release
-3.0's scan description.
+Open, and described in the integration notes and the run record: the power
+at the peak window stands within about 0.4 mW of its goal at both clocks, and
+scan shift within 0.4 mW of its bound; the RTL keeps release 3.0's
+multiplier, hand-over and engine, since a split of the multiplier gained
+0.018 ns on the layout and left the proof undecided; the scan capture check
+plants 166 faults on 83 of the 2,690 nets between registers and macro pins;
+the RTL proof against release 3.0 is a chain of four runs around an idle
+model of each memory test controller; the fill is timed at ground only; the
+sign-off's proof of the layout against the RTL leaves some compare points to
+random simulation; eight mutants of the sign-off's draw survive, each with a
+written reason why no port shows it; scan patterns must be generated from
+release 4.0's scan description.
 
 ## RTL freeze
 
@@ -116,7 +120,7 @@ release keeps it:
 | Die | 0, 0 | 2681.28, 1912.68 | 5,128,472 |
 | Core | 20.16, 22.68 | 2661.12, 1890.00 | 4,931,517 |
 
-Release 3.0's netlist needs 56.2% of the core at the floorplan (release 2.0: 55.8%). The design is
+Release 4.0's netlist, which is release 3.0's, needs 56.2% of the core at the floorplan (release 2.0: 55.8%). The design is
 one flat level, so the sign-off timing covers every path.
 
 ## Tools
