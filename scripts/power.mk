@@ -23,6 +23,10 @@ endef
 
 .PHONY: power-breakdown power-breakdown-bad power-session-unscoped
 
+# The workload runs at the bench's own period of 8.333 ns, so its power is taken with the 120 MHz constraints.
+# With the layout's 7.5 ns constraints the macros read 97.4 mW, their power at 133.33 MHz, against sign-off's 87.9.
+power-breakdown power-breakdown-bad power-session-unscoped: FLOW_SDC := constraints/func.sdc
+
 # power of the workload by class and unit
 # The layout's files are not prerequisites, because a missing one must fail rather than start the layout flow.
 power-breakdown:

@@ -55,29 +55,29 @@ are at the peak window of the workload run at each grade's clock (10,791 to
 | Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0, at both grades | bench, all runs that carry samples |
 | Coefficient refresh | at most 3,072 cycles | 3,072 at both grades | bench `workload` |
 | Setup at slow with OCV, 7.5 ns | release 4.0: at least +0.050 ns in func, bist, capture | SETUP_133 (release 3.0: -0.146 ns) | sign-off slack of the 133 MHz configuration (goal) |
-| Setup at slow with OCV, 8.333 ns | at least +0.608 ns in func, bist, capture | SETUP_120 (release 3.0: +0.693 ns) | sign-off slack of the 120 MHz configuration (goal) |
-| Setup in scan shift | closed | SETUP_SHIFT | sign-off slack |
-| Hold at slow and fast | closed in every mode; at least +0.089 ns at both grades | HOLD_FAST (fast, every mode), HOLD_SLOW (slow) at both grades; release 3.0 +0.099 ns | sign-off slack (goal) |
-| Setup and hold with the fill at ground, 7.5 ns | at least +0.000 ns and +0.086 ns | FILL_SETUP and FILL_HOLD | `make fill-timing` |
-| Power at the peak window | release 4.0: at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | POWER_133 and POWER_120 mW (release 3.0 at 120 MHz: 146.69 mW) | sign-off power (goal) of each configuration |
-| Power of the memory test and of scan shift | at most 166.2 mW at 133.33 MHz, 149.6 mW at 120 MHz; at most 22.0 mW in shift | BIST_133 and BIST_120 mW; SHIFT mW (release 3.0: 66.2 and 20.96 mW) | `make mode-power` |
+| Setup at slow with OCV, 8.333 ns | at least +0.608 ns in func, bist, capture | +0.977 ns (func, bist, capture) (release 3.0: +0.693 ns) | sign-off slack of the 120 MHz configuration (goal) |
+| Setup in scan shift | closed | +12.17 ns at both grades | sign-off slack |
+| Hold at slow and fast | closed in every mode; at least +0.089 ns at both grades | +0.113 ns (fast, every mode), +0.278 ns (slow) at both grades; release 3.0 +0.099 ns | sign-off slack (goal) |
+| Setup and hold with the fill at ground, 7.5 ns | at least +0.000 ns and +0.086 ns | +0.145 ns and +0.113 ns (release 3.0 at 8.333 ns: +0.551 and +0.099 ns) | `make fill-timing` |
+| Power at the peak window | release 4.0: at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | POWER_133 and 149.27 mW (release 3.0 at 120 MHz: 146.69 mW) | sign-off power (goal) of each configuration |
+| Power of the memory test and of scan shift | at most 166.2 mW at 133.33 MHz, 149.6 mW at 120 MHz; at most 22.0 mW in shift | 74.85 and 67.39 mW; 21.60 mW (release 3.0: 66.2 and 20.96 mW) | `make mode-power` |
 | Slew at every macro clock pin | at most 50 ps at slow in every mode | MACRO_SLEW ps worst (release 3.0: up to 98.0 ps) | `make check-macro-clock` |
 | Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | STAGE_TIMING | `make check-stage-timing`, `make check-final-timing` |
-| Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | CONES | `make check-cones` |
-| Planted stuck-at faults at those nets | every one caught in scan capture, missed with the test points cut | CAPTURE | `make check-scan-capture` |
+| Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end; with the test points cut 1,488 | `make check-cones` |
+| Planted stuck-at faults at those nets | every one caught in scan capture, missed with the test points cut | 166 of 166 caught; cut: 44 of 54 missed | `make check-scan-capture` |
 | Memory test | every planted fault caught; `bist_done` within 8,224 cycles | 9 of 9 caught at both grades; `bist_done` at edge 8,202 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
 | Pins and outline | release 3.0's | the die and the pin positions of the frozen floorplan settings, held by the floorplan check, and the abstract's pins checked against the layout | `make check-floorplan`, `make check-views` |
 | Starting utilization | 56%, within the floorplan check's band | 56.2% at the floorplan (59.5% after layout) | floorplan log; sign-off placement |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | IR_133 at 133.33 MHz, IR_120 at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | IR_133 at 133.33 MHz, 0.92% (11.0 mV) at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
-| Spare cells | at least 2% of instances, a group within 150 um | SPARES | `make backend-checks` |
-| Decap | at least 60% of the free row area | DECAP | `make backend-checks` |
-| Density fill, Metal1 to TopMetal1 | the kit's window rules | DENSITY | `make check-density` |
-| DRC | clean on the filled GDS | DRC | sign-off drc |
-| LVS | clean on the filled GDS | LVS | sign-off lvs |
-| BIST on the final netlist | pass in simulation | BIST_NET | `make check-bist`; sign-off gatesim |
-| Scan on the final netlist | pass in simulation | SCAN_NET | `make check-scan`, `make check-scan-order` |
-| Mutants | the sign-off's bar | MUTANTS | sign-off mutants, coverage |
+| Spare cells | at least 2% of instances, a group within 150 um | 2.78%, farthest point 106.6 um | `make backend-checks` |
+| Decap | at least 60% of the free row area | 70.3% | `make backend-checks` |
+| Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker; Metal2 36.0% and Metal3 35.9% of the die against 35% | `make check-density` |
+| DRC | clean on the filled GDS | clean at both grades | sign-off drc |
+| LVS | clean on the filled GDS | clean at both grades | sign-off lvs |
+| BIST on the final netlist | pass in simulation | 16 macros, 124,928 accesses, `bist_done` at edge 8,202, `bist_fail` low | `make check-bist`; sign-off gatesim |
+| Scan on the final netlist | pass in simulation | 8 chains (6 of 783, 778 and 462 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description | `make check-scan`, `make check-scan-order` |
+| Mutants | the sign-off's bar | 26 of 30 and 16 of 20 caught, as release 3.0's RTL; coverage 99.8% of lines, 99.5% of branches | sign-off mutants, coverage |
 
 The density rules are the kit's, measured by the project's own check on the
 final GDS, because the sign-off command's density deck also holds the block
