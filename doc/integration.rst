@@ -355,20 +355,30 @@ Power
      - Power at typical (mW)
      - Macros (mW)
      - Source
-   * - Functional, peak workload
-     - bench ``workload`` run from its first to its last output beat at full rate with the engine sweeping (10,791 to 113,179 ns)
-     - 146.7
-     - 87.9
-     - sign-off power check
-   * - Memory test
-     - the memory test of all 16 macros on the final netlist, ``clk`` at 120 MHz
-     - 66.2
-     - 45.4
+   * - Functional, peak workload, 133.33 MHz
+     - bench ``workload`` run at 7.5 ns from its first to its last output beat at full rate with the engine sweeping (10,192 to 102,345 ns)
+     - 165.82
+     - 97.66
+     - sign-off power check, 133 MHz configuration
+   * - Functional, peak workload, 120 MHz
+     - the same run at 8.333 ns (10,791 to 113,179 ns)
+     - 149.27
+     - 87.90
+     - sign-off power check, 120 MHz configuration
+   * - Memory test, 133.33 MHz
+     - the memory test of all 16 macros on the final netlist, ``clk`` at 7.5 ns
+     - 74.85
+     -
+     - ``make mode-power``
+   * - Memory test, 120 MHz
+     - the same at 8.333 ns
+     - 67.39
+     -
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - 20.96
-     - 1.6
+     - 21.60
+     -
      - ``make mode-power``
 
 Each figure comes from the activity of a simulation on the extracted layout
@@ -378,25 +388,21 @@ estimate. The memory test and scan shift draw less than the workload, so the
 workload sizes the grid. The sign-off's drop analysis takes the workload's
 currents at the same corner, against its 1.2 V supply.
 
-The peak window leaves out reset, the ring's boot writes and the tables'
-initialization, which the whole run of earlier releases' figures averaged in.
-At the same window release 1.1 draws 155.4 mW, release 2.0 146.9 mW and
-release 2.1 147.0 mW (whole run of release 1.1 and 2.0: 134.9 and 126.5 mW).
-The macros draw 87.9 mW there against 71.3 mW over the whole run, because
-their enables are high for more of the cycles. The test points' observe logic
-draws 0.55 mW at the window by the project's own breakdown, none of it clock
-power. In scan shift their exclusive-or groups switch with the shifted data,
-which brings shift to 20.96 mW from release 2.1's 20.3 mW. The memory test's new sequence draws less than release 2.0's, because
-its data nets change only between elements. The macros are idle in scan
-shift, since their memory enables are held low while ``scan_en`` is high, and
-the port-B test data is held low then too.
+The grade costs power at both clocks. At 120 MHz release 4.0 draws 149.27 mW
+against release 3.0's 146.69 mW: the repairs aimed at 7.5 ns, the larger
+cells and the hold cells around the later banks (2,410 hold buffers against
+release 3.0's 1,507), and the branch buffers at the macros. Scan shift rose
+from 20.96 to 21.60 mW for the same reason. The test points' observe logic
+draws 0.57 mW at the window by the project's own breakdown, none of it clock
+power. The macros are idle in scan shift, since their memory enables are held
+low while ``scan_en`` is high, and the port-B test data is held low then too.
 
 The block's own static drop at the peak power, fed at its twelve pins, is
-10.4 mV (0.87%) on the worse rail. The requirements allow a
-static drop of 2% per rail at 1.25 times the peak workload's power (183.7
-mW). The block's own drop grows in proportion with the power, to about
-1.09% (13.1 mV) there, so the rest of the 2% is left to the chip's grid from its
-supply down to the block's pins.
+12.2 mV (1.02%) on the worse rail at 133.33 MHz and 11.0 mV (0.92%) at 120 MHz.
+The requirements allow a static drop of 2% per rail at 1.25 times the peak
+workload's power. The block's own drop grows in proportion with the power,
+to about 1.27% (15.3 mV) at 133.33 MHz, so the rest of the 2% is left to the
+chip's grid from its supply down to the block's pins.
 
 Reset
 -----
@@ -697,29 +703,32 @@ all four. With the slow model in its place, the outputs' hold slack reads
 Open items
 ----------
 
-These are the limits of what was measured for release 3.0. Every own check
-passes in the release run.
+These are the limits of what was measured for release 4.0. Every own check
+passes on the release build; the power breakdown passed only when run again
+after a fix of its own script (runs, Release 4.0).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - What stands
+   * - Power margins
+     - The peak window draws 165.82 mW at 133.33 MHz against 166.2 mW and 149.27 mW at 120 MHz against 149.6 mW; scan shift draws 21.60 mW against 22.0 mW. The hold cells of the last repairs and the deeper clock tree take most of the grade's 2.6 mW.
    * - Metal fill and timing
-     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 1.0 ns of setup slack at slow, and 1.0 um on the layers above and below them. Timed with the fill held at ground in a copy of the routed layout, the worst setup slack at slow falls from 0.693 ns to 0.551 ns and the worst hold slack at fast stays at 0.099 ns, against bounds of +0.270 and +0.086 ns. Floating fill and the typical corner were not timed. A net just above the keep-out's bound can still lose about 0.44 ns to the fill.
-   * - Scan shift power
-     - 20.96 mW against a bound of 21.0 mW. The test points' exclusive-or groups switch with the shifted data.
+     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 0.75 ns of setup slack at 7.5 ns, and 1.0 um on the layers above and below them. Timed with the fill held at ground, the worst setup slack at slow at 7.5 ns stays at +0.145 ns and the worst hold slack at fast at +0.113 ns, against bounds of +0.000 and +0.086 ns. Floating fill and the typical corner were not timed.
+   * - RTL at the grade
+     - The RTL is release 3.0's. The layout closes every path class at 7.5 ns, the read data banks nearest at +0.14 ns. A split of the lane multiplier was tried and not kept (Design review, G6).
    * - Test points
      - Every functional macro input that is not tied is observed in capture, and the scan capture check catches every one of the 166 faults that it plants on 83 of the 2,690 nets between the source registers and the pins. It does not plant on every net, and nets that the random patterns never set both ways are not drawn. No pattern set was generated.
    * - TopMetal2 density
      - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
    * - Equivalence
-     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and some compare points rest on random cycles rather than a full proof. Scan is checked by the shift, order and capture simulations. The proof against release 2.1's RTL is a chain of four runs around an idle model of each memory test controller.
+     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and some compare points rest on random cycles rather than a full proof. Scan is checked by the shift, order and capture simulations. The proof against release 3.0's RTL is a chain of four runs around an idle model of each memory test controller, and ``make rtl-compare`` compares both RTLs at every port in a random-cycle simulation.
    * - Views read-back
      - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a path for only some of the noise and ring inputs, so the others are not compared at that check.
    * - Power
-     - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 0.64% under the sign-off at the peak window.
+     - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 0.63% under the sign-off at the peak window at 120 MHz, and is taken at that clock only.
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - The sign-off's draw on release 3.0's RTL catches 26 of 30 and 16 of 20 mutants. Runs, Release 3.0, gives the reason why no port shows each of the eight survivors.
+     - The sign-off's draw on the RTL, which is release 3.0's, catches 26 of 30 and 16 of 20 mutants. Runs, Release 3.0, gives the reason why no port shows each of the eight survivors.

@@ -237,11 +237,11 @@ Fill, power and IR drop
 -----------------------
 
 The fill keeps 2.6 um off the nets on paths under 0.75 ns of setup slack at
-7.5 ns (KEEPOUT_NETS nets) and 1.0 um on the layers above and below. Timed
+7.5 ns (12,126 nets) and 1.0 um on the layers above and below. Timed
 with the fill held at ground at 7.5 ns, the worst setup slack at slow is
-FILL_SETUP ns and the worst hold slack at fast FILL_HOLD ns, against
++0.145 ns and the worst hold slack at fast +0.113 ns, against
 +0.000 and +0.086 ns. The density check passes with no marker, Metal2 at
-M2_DENSITY and Metal3 at M3_DENSITY of the die against their 35% minimum.
+36.0% and Metal3 at 35.9% of the die against their 35% minimum.
 
 .. list-table::
    :header-rows: 1
@@ -250,25 +250,153 @@ M2_DENSITY and Metal3 at M3_DENSITY of the die against their 35% minimum.
      - 120 MHz
      - 133.33 MHz
    * - Sign-off power (mW)
-     - POWER_120
-     - POWER_133
+     - 149.27
+     - 165.82
    * - Of it, the macros (mW)
-     - MACRO_120
-     - MACRO_133
+     - 87.90
+     - 97.66
    * - Goal (mW)
      - 149.6
      - 166.2
    * - Static IR drop, worse rail
-     - IR_120
-     - IR_133
+     - 0.92% (11.0 mV)
+     - 1.02% (12.2 mV)
 
-POWER_CLASSES
+The project's own breakdown at 120 MHz, by class, against release 3.0's
+(``make power-breakdown``, run again on the release build after its fix):
 
-The memory test draws BIST_120 mW at 120 MHz and BIST_133 mW at
-133.33 MHz, and scan shift SHIFT mW at 25 MHz (release 3.0: 66.2 and
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - mW
+     - Release 3.0 cells
+     - Release 3.0 mW
+   * - Macros
+     - 16
+     - 87.85
+     - 16
+     - 87.89
+   * - Flip-flops
+     - 5,938
+     - 27.82
+     - 5,938
+     - 27.48
+   * - Clock tree buffers and inverters
+     - 1,361
+     - 11.86
+     - 1,343
+     - 10.80
+   * - Repair buffers
+     - 6,827
+     - 6.96
+     - 6,602
+     - 6.43
+   * - Hold buffers
+     - 2,410
+     - 1.45
+     - 1,507
+     - 0.94
+   * - Other buffers and inverters
+     - 2,637
+     - 1.92
+     - 2,607
+     - 1.82
+   * - Other logic
+     - 23,989
+     - 10.24
+     - 23,693
+     - 10.16
+   * - Clock gates, spare, tie, fill and decap cells
+     - 167,368
+     - 0.23
+     - 170,512
+     - 0.23
+   * - Total (sign-off: 149.27 and 146.69)
+     - 210,546
+     - 148.33
+     - 212,218
+     - 145.75
+
+The grade costs 2.6 mW at 120 MHz. The clock tree's share grew by 1.06 mW
+with the branch buffers at the macros and the deeper tree of the repairs at
+7.5 ns, the repair buffers by 0.53 mW, the hold buffers by 0.51 mW (903 more,
+with the last repairs' hold margin at 0.115 ns), and the flip-flops by
+0.34 mW; the cause of the last was not traced. The macros are unchanged.
+
+The memory test draws 67.39 mW at 120 MHz and 74.85 mW at
+133.33 MHz, and scan shift 21.60 mW at 25 MHz (release 3.0: 66.2 and
 20.96 mW).
 
 Release run
 -----------
 
-RELEASE_RUN
+``make signoff THREADS=4 SIGNOFF_THREADS=6`` from a fresh clone of 9c105b0
+beside the project's parent folder, in an empty build folder, from 14:51 to
+16:43:
+
+.. code-block:: text
+
+   SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
+   own checks missed: power-breakdown power-breakdown-bad
+   FAIL make signoff: see the failures above
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 133 MHz configuration
+     - 120 MHz configuration
+   * - Setup at slow, func, bist, capture (ns)
+     - +0.1445
+     - +0.9775
+   * - Setup at slow, shift (ns)
+     - +12.166
+     - +12.166
+   * - Hold at fast, func, bist, capture; shift (ns)
+     - +0.1132; +0.1135
+     - +0.1132; +0.1135
+   * - Hold at slow (ns)
+     - +0.2779
+     - +0.2779
+   * - Power at the peak window (mW)
+     - 165.82 (goal 166.2)
+     - 149.27 (goal 149.6)
+   * - Static IR drop, worse rail
+     - 1.02%
+     - 0.92%
+   * - Throughput (Msamples/s), latency, refresh
+     - 533.33, 7, 3,072
+     - 480.02, 7, 3,072
+   * - Cell area (um2)
+     - 806,520
+     - 806,520
+
+Every own check passed but the power breakdown, which stopped on the prefix
+of the new branch buffers (``clkbranch``), which its classes did not name.
+Fixed, it then read the macros at 97.4 mW, their power at 133.33 MHz, because
+the layout's constraints are now the 7.5 ns ones while the workload runs at
+8.333 ns; with the 120 MHz constraints for its session it reads 148.33 mW,
+0.63% under sign-off, and its bad case fails as it should. Both were run on
+the release build after the fix. Among the other checks: the cone count finds
+no hidden cell besides the 408 ties (1,488 with the test points cut), scan
+capture catches 166 of 166 faults (44 of 54 missed with the inputs cut), the
+memory test catches 9 of 9 faults at both grades, the port timing stage lies
+within 2.0 ps of each sign-off in all 16 figures and the final timing stage
+within 0.3 ps at slow, every macro clock pin stays within 46.3 ps, and the
+density check passes with no marker.
+
+Not covered
+-----------
+
+- No single run of the release sources has ended in PASS make signoff: the
+  power breakdown was run again on the release build after its fix.
+- The power margins are about 0.35 mW at both clocks and 0.4 mW in scan
+  shift. Quieting the test points' exclusive-or groups in shift was not
+  tried.
+- The RTL retiming of the issue's plan (multiplier split, hand-over, the
+  engine's near paths) is not in the release; the trials above give why.
+- The fill is timed held at ground only; the own power breakdown runs at
+  120 MHz only.

@@ -220,3 +220,13 @@ scan swap, macros excluded.
      - not reached
      - not measured
      - Release 4.0
+   * - Release 4.0
+     - 9c105b0
+     - filled GDS, views, every own check but the power breakdown (script fault, fixed and run again), sign-off PASS at both grades
+     - +0.145 (7.5 ns), +0.977 (8.333 ns)
+     - 0.00
+     - +0.113
+     - not counted
+     - clean
+     - 806,520
+     - Release 4.0

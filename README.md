@@ -28,7 +28,24 @@ macro and its bank do not share, and the bank is clocked a leaf after its
 macro (Design specification, Read data banks and Timing budget of the
 133 MHz grade; runs, Release 4.0).
 
-RELEASE_RUN_PARAGRAPH
+One `make signoff THREADS=4 SIGNOFF_THREADS=6` from a fresh clone of commit
+9c105b0 beside the project's parent folder, in a new, empty build folder,
+built the layout to the filled GDS with every view, ran both sign-offs and
+every own check with its bad case, and ended in 112 minutes:
+
+    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
+    own checks missed: power-breakdown power-breakdown-bad
+    FAIL make signoff: see the failures above
+
+Both sign-offs compared the lock (3 of 3). The own power breakdown stopped on
+the name prefix of the new branch buffers at the macros, a fault of the
+breakdown script rather than of the layout; with the script fixed (commits
+6af3a10 and 98845cc) both targets were run again on the same release build
+and pass, at 148.33 mW, 0.63% under sign-off. No single run of the release
+has yet ended in PASS make signoff.
+`runs/signoff.csv` holds both runs' figures from their `--record`. The
+commits after 9c105b0 change that script, its make rule and documents only.
 
 ## Earlier releases
 
@@ -54,21 +71,21 @@ are at the peak window of the workload run at each grade's clock (10,791 to
 | Throughput | at least 480 Msamples/s at 120 MHz, 533.3 at 133.33 MHz | 480.02 and 533.33 | bench `workload` of each configuration |
 | Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0, at both grades | bench, all runs that carry samples |
 | Coefficient refresh | at most 3,072 cycles | 3,072 at both grades | bench `workload` |
-| Setup at slow with OCV, 7.5 ns | release 4.0: at least +0.050 ns in func, bist, capture | SETUP_133 (release 3.0: -0.146 ns) | sign-off slack of the 133 MHz configuration (goal) |
+| Setup at slow with OCV, 7.5 ns | release 4.0: at least +0.050 ns in func, bist, capture | +0.144 ns (func, bist, capture) (release 3.0: -0.146 ns) | sign-off slack of the 133 MHz configuration (goal) |
 | Setup at slow with OCV, 8.333 ns | at least +0.608 ns in func, bist, capture | +0.977 ns (func, bist, capture) (release 3.0: +0.693 ns) | sign-off slack of the 120 MHz configuration (goal) |
 | Setup in scan shift | closed | +12.17 ns at both grades | sign-off slack |
 | Hold at slow and fast | closed in every mode; at least +0.089 ns at both grades | +0.113 ns (fast, every mode), +0.278 ns (slow) at both grades; release 3.0 +0.099 ns | sign-off slack (goal) |
 | Setup and hold with the fill at ground, 7.5 ns | at least +0.000 ns and +0.086 ns | +0.145 ns and +0.113 ns (release 3.0 at 8.333 ns: +0.551 and +0.099 ns) | `make fill-timing` |
-| Power at the peak window | release 4.0: at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | POWER_133 and 149.27 mW (release 3.0 at 120 MHz: 146.69 mW) | sign-off power (goal) of each configuration |
+| Power at the peak window | release 4.0: at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | 165.82 and 149.27 mW (release 3.0 at 120 MHz: 146.69 mW) | sign-off power (goal) of each configuration |
 | Power of the memory test and of scan shift | at most 166.2 mW at 133.33 MHz, 149.6 mW at 120 MHz; at most 22.0 mW in shift | 74.85 and 67.39 mW; 21.60 mW (release 3.0: 66.2 and 20.96 mW) | `make mode-power` |
-| Slew at every macro clock pin | at most 50 ps at slow in every mode | MACRO_SLEW ps worst (release 3.0: up to 98.0 ps) | `make check-macro-clock` |
-| Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | STAGE_TIMING | `make check-stage-timing`, `make check-final-timing` |
+| Slew at every macro clock pin | at most 50 ps at slow in every mode | 46.3 ps worst (release 3.0: up to 98.0 ps) | `make check-macro-clock` |
+| Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | port timing stage within 2.0 ps in all 16 figures at each grade; final timing stage within 0.3 ps at slow in every mode at both grades (release 3.0: 6.1 and 6 ps) | `make check-stage-timing`, `make check-final-timing` |
 | Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end; with the test points cut 1,488 | `make check-cones` |
 | Planted stuck-at faults at those nets | every one caught in scan capture, missed with the test points cut | 166 of 166 caught; cut: 44 of 54 missed | `make check-scan-capture` |
 | Memory test | every planted fault caught; `bist_done` within 8,224 cycles | 9 of 9 caught at both grades; `bist_done` at edge 8,202 on the RTL and the final netlist | sign-off faults; bench; `make check-bist` |
 | Pins and outline | release 3.0's | the die and the pin positions of the frozen floorplan settings, held by the floorplan check, and the abstract's pins checked against the layout | `make check-floorplan`, `make check-views` |
 | Starting utilization | 56%, within the floorplan check's band | 56.2% at the floorplan (59.5% after layout) | floorplan log; sign-off placement |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | IR_133 at 133.33 MHz, 0.92% (11.0 mV) at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 1.02% (12.2 mV) at 133.33 MHz, 0.92% (11.0 mV) at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
 | Spare cells | at least 2% of instances, a group within 150 um | 2.78%, farthest point 106.6 um | `make backend-checks` |
 | Decap | at least 60% of the free row area | 70.3% | `make backend-checks` |
