@@ -82,8 +82,10 @@ under +0.2 ns at 7.5 ns.
      - +0.219
      - 0 / 0
 
-Release 4.0's column is the layout of commit 57cd984 in a build of its own,
-which the release run rebuilt from the same sources. The read banks now bind
+Release 4.0's column is the layout of commit 57cd984 in a build of its own.
+The release sources (9c105b0) add the capacitance stage after the last
+repairs, which put in one buffer; the release run's sign-off reads +0.1445 ns
+where this build's final timing read +0.1443 ns. The read banks now bind
 the design at +0.14 to +0.15 ns, every one of them within a few picoseconds,
 since their slack is set by the tree's two buffers and not by placement.
 Every other class gained from the repairs, which aim at 7.5 ns in every stage
@@ -140,7 +142,7 @@ slack. Release 3.0's tree, from its final layout:
      - shared up to 0.33 to 1.50 ns of about 1.8 ns
      - -0.146 to +0.360
 
-Release 4.0's tree (commit 57cd984):
+Release 4.0's tree (commit 57cd984; the release run's check reads the same worst edge, 46.3 ps):
 
 .. list-table::
    :header-rows: 1
