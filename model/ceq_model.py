@@ -224,10 +224,26 @@ class CeqModel:
             exponent += 2
         return exponent
 
-    def floor(self, tr, ti):
-        if tr * tr + ti * ti < 1 << 20:
-            return 0, 0x2000
-        return tr, ti
+    def correlation_exponent(self, wr, wi):
+        if not (-8192 <= wr < 8192 and -8192 <= wi < 8192):
+            return 27
+        exponent = 14
+        while wr * wr + wi * wi > 1 << exponent:
+            exponent += 1
+        return exponent
+
+    # The second bound keeps |w|^2 / 2^(s + 10) at or below 1, so the error factor of an update is never negative,
+    # whatever T and w are.
+    def step_shift(self, tracked, w, mu):
+        tr, ti = tracked
+        return max(self.exponent(tr * tr + ti * ti) + mu - 16, self.correlation_exponent(*w) - 10)
+
+    def floor(self, tracked, updated):
+        ur, ui = updated
+        if ur * ur + ui * ui < 1 << 20:
+            tr, ti = tracked
+            return saturate(-ti, 16), tr
+        return updated
 
     def derotate(self, nr, ni, cos, sin):
         return round_shift(nr * cos + ni * sin, 14), round_shift(ni * cos - nr * sin, 14)
@@ -243,10 +259,10 @@ class CeqModel:
         tr, ti = tracked
         qr = pr * tr - pi * ti
         qi = pr * ti + pi * tr
-        shift = self.exponent(tr * tr + ti * ti) + config.mu - 16
+        shift = self.step_shift(tracked, (wr, wi), config.mu)
         ur = saturate(tr + round_shift(qr, shift), 16)
         ui = saturate(ti + round_shift(qi, shift), 16)
-        return self.floor(ur, ui), (wr, wi), (er, ei)
+        return self.floor(tracked, (ur, ui)), (wr, wi), (er, ei)
 
     def apply_phase(self, tracked, cos, sin):
         tr, ti = tracked

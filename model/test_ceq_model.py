@@ -87,16 +87,8 @@ class ArmedAfterReset(CeqModel):
 
 
 class NoFloor(CeqModel):
-    def floor(self, tr, ti):
-        return tr, ti
-
-
-class ExponentRoundedDown(CeqModel):
-    def exponent(self, power):
-        exponent = 20
-        while 1 << (exponent + 2) <= power:
-            exponent += 2
-        return exponent
+    def floor(self, tracked, updated):
+        return updated
 
 
 class SingleEntryQueue(CeqModel):
@@ -161,7 +153,7 @@ def test_half_turn_regimes_of_a_single_update():
         new, w, e = model.loop_update((-2048, 0), (ONE, 0), 16384, 0, Config(mu=mu))
         assert w == (-2048, 0) and e == (4096, 0)
         results[mu] = new
-    assert results == {0: (-ONE, 0), 1: (0, 0x2000), 2: (ONE // 2, 0)}
+    assert results == {0: (-ONE, 0), 1: (0, ONE), 2: (ONE // 2, 0)}
 
 
 # convergence
@@ -491,7 +483,7 @@ def test_half_turn_regimes_through_the_lanes():
         jobs = updates(model, 8, 15)
         assert len(jobs) == 1536 and {job.w for job in jobs} == {(-2048, 0)}
         first[mu] = {job.new for job in jobs}
-    assert first == {0: {(-ONE, 0)}, 1: {(0, 0x2000)}, 2: {(ONE // 2, 0)}}
+    assert first == {0: {(-ONE, 0)}, 1: {(0, ONE)}, 2: {(ONE // 2, 0)}}
 
 
 def floor_faults(model):
@@ -543,12 +535,6 @@ def test_error_shrinks_monotonically(mu):
     model, errors = error_history(CeqModel, mu)
     assert len(errors) == 11
     assert oscillation_faults(model, errors) == []
-
-
-@pytest.mark.parametrize("mu", [2, 3])
-def test_exponent_rounded_down_oscillates(mu):
-    model, errors = error_history(ExponentRoundedDown, mu)
-    assert oscillation_faults(model, errors) != []
 
 
 # sweep schedule
