@@ -232,8 +232,8 @@ class CeqModel:
             exponent += 1
         return exponent
 
-    # The second bound keeps |w|^2 / 2^(s + 10) at or below 1, so the error factor of an update is never negative,
-    # whatever T and w are.
+    # The second bound keeps |w|^2 / 2^(s + 10) at or below 1, so that far from lock the error factor of an update
+    # cannot fall below zero.
     def step_shift(self, tracked, w, mu):
         tr, ti = tracked
         return max(self.exponent(tr * tr + ti * ti) + mu - 16, self.correlation_exponent(*w) - 10)
