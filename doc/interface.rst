@@ -4,10 +4,10 @@ Interface of gusty_ceq
 gusty_ceq sits between the station channelizer and the beamformer. It takes
 four complex samples per core clock cycle, multiplies each by the applied
 coefficient of its path and channel, and passes the result on with a fixed
-latency of 7 cycles. Its configuration and status are reached over the
-station's register ring. This document gives everything that can be seen at
-the ports and registers. The arithmetic and the internal schedule are in the
-design specification (Design specification of gusty_ceq).
+latency. Its configuration and status are reached over the station's register
+ring. This document gives everything that can be seen at the ports and
+registers. The arithmetic and the internal schedule are in the design
+specification (Design specification of gusty_ceq).
 
 Ports
 -----
@@ -183,14 +183,17 @@ Sample stream
 
 A frame is 384 beats. Beat ``b`` carries channel ``c = b / 3`` of the paths
 ``4g + k`` with ``g = b mod 3`` and ``k`` the lane (0 to 3). The frame start
-(``tuser``) is set on beat 0. Beats may be separated by any number of cycles
-with ``tvalid`` low, within and between frames.
+(``tuser``) is set on beat 0. With 4 lanes, beats may be separated by any
+number of cycles with ``tvalid`` low, within and between frames. The 3-lane
+variant needs a stricter spacing (Design specification of gusty_ceq,
+Three-lane variant).
 
-Every accepted beat of a locked frame comes out exactly 7 cycles after it was
-presented: a beat with ``tvalid`` set in cycle ``n`` appears on the output with
-``m_axis_eq_tvalid`` set in cycle ``n + 7``, with ``tuser`` copied. While
-``m_axis_eq_tvalid`` is low, ``m_axis_eq_tdata`` and ``m_axis_eq_tuser`` hold the
-values of the last beat that was output (zero after reset).
+Every accepted beat of a locked frame comes out exactly 7 cycles (8 with 3
+lanes) after it was presented: a beat with ``tvalid`` set in cycle ``n``
+appears on the output with ``m_axis_eq_tvalid`` set in cycle ``n + 7``, with
+``tuser`` copied. While ``m_axis_eq_tvalid`` is low, ``m_axis_eq_tdata`` and
+``m_axis_eq_tuser`` hold the values of the last beat that was output (zero
+after reset).
 
 Each output sample is the input sample multiplied by the applied coefficient
 of its path and channel, rounded and saturated to 12+12 bits as the design
@@ -230,9 +233,11 @@ it, not when it arrives.
 The noise sample of channel ``c`` must be presented no later than the cycle in
 which beat ``3c`` of the same frame is presented, and no earlier than the
 queue allows (at most eight samples waiting). Noise samples are taken only
-while the sample stream is locked. After reset, after an unlock of the sample
-stream and after a noise error the block discards noise samples until one with
-``tuser`` set, keeps that one, and uses the queue again from the next beat 0.
+while the sample stream is locked, and in the cycle of the beat that locks it.
+After reset, after an unlock of the sample stream and after a noise error the
+block discards noise samples until one with ``tuser`` set, keeps that one, and
+uses the queue again from the next beat 0, which may be in the cycle of that
+sample.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +251,7 @@ stream and after a noise error the block discards noise samples until one with
    * - Noise sample presented while eight are waiting (noise leading)
      - Noise error; the sample is lost
    * - Noise error
-     - ``STATUS.noise_error`` set, all armed bits cleared, queue emptied, resynchronization as above. Samples continue to be output.
+     - ``STATUS.noise_error`` set, all armed bits cleared, queue emptied, resynchronization as above. A noise sample presented in the cycle of the error is discarded, even with ``tuser`` set. Samples continue to be output.
 
 Noise never changes the output samples. It only decides whether a correlation
 window reaches the coefficient engine.
@@ -258,8 +263,8 @@ The ring carries bytes with a valid bit on ``ring_clk``. Every byte that enters
 the node leaves it one ``ring_clk`` cycle later, changed as below. A packet is
 four bytes on consecutive cycles with ``ring_in_valid`` set. Packets may follow
 each other without a gap. A cycle with ``ring_in_valid`` low ends any packet in
-progress. A packet cut short is passed on as far as it came, and writes
-nothing.
+progress. A packet cut short is passed on as far as it came, with the changes
+of the table, and writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +349,9 @@ All registers are 16 bits wide and live in the ``ring_clk`` domain.
      - Residual delay of path ``p`` (0 to 11), signed, as phase per channel in units of 2^-16 turn
 
 A write of 14 or 15 to ``LOOP.m`` stores 13. The integration length is
-``L = 8 * 2^m`` frames. ``LOOP.hold`` set keeps every tracked coefficient as
-it is, while the applied coefficients still follow the delays.
+``L = F * 2^m`` frames, where the sweep length ``F`` is 8 (6 with 3 lanes).
+``LOOP.hold`` set keeps every tracked coefficient as it is, while the applied
+coefficients still follow the delays.
 
 ``LOOP`` resets with ``hold`` set, so the loop stays held after power-up
 until the control software has written the delays and then a ``LOOP`` value
@@ -354,7 +360,8 @@ resets ``LOOP`` to 0x0002, with ``hold`` clear. Releases 1.1 and 2.0 give the
 values in the table.
 
 The ``STATUS`` bits come from the core clock domain through two-stage
-synchronizers, so they lag the core by up to three ``ring_clk`` cycles.
+synchronizers. An event at the ports shows in ``STATUS`` within 3 ``clk``
+cycles plus 3 ``ring_clk`` cycles.
 ``STATUS.frame_error``, ``noise_error`` and ``queue_overflow`` are sticky until
 cleared through ``COMMAND.clear`` or a core reset. ``queue_overflow`` reports a
 correlation that found the engine's input queue full and was lost. It never
@@ -364,15 +371,16 @@ either (design specification, Coefficient engine).
 When the configuration takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``LOOP`` and ``DELAY`` are copied to the core as one set and applied at a sweep
-boundary, the start of a frame whose frame number is a multiple of 8. A write
-whose byte 3 is received at least 1 us before a sweep boundary is applied at
-that boundary. A write received less than 1 us before one is applied at that
-boundary or at the next; the order is free. ``COMMAND.clear`` acts on the core
-within 1 us, without waiting for a boundary.
+``LOOP`` and ``DELAY`` are copied to the core as one set and applied at a
+sweep boundary, the start of a frame whose frame number is a multiple of
+``F``. A write whose byte 3 is received at least 1 us before a sweep boundary
+is applied at that boundary. A write received less than 1 us before one is
+applied at that boundary or at the next; the order is free. ``COMMAND.clear``
+acts on the core within 1 us, without waiting for a boundary. A clear received
+less than 1 us before a ring reset may be lost.
 
 At the boundary where the delays change, every applied coefficient is
-rewritten as ``T * cis(theta)`` with the new delays during the following 8
+rewritten as ``T * cis(theta)`` with the new delays during the following ``F``
 frames, without a loop update, and the windows then start afresh. A change of
 ``LOOP.m`` clears the armed bits. A change of ``LOOP.mu`` or ``LOOP.hold``
 takes effect for the windows that end at or after the boundary's beat 0.
@@ -433,10 +441,10 @@ synchronizers. ``test_mode`` bypasses the synchronizers.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Core registers to their reset values, outputs low, sticky status cleared, memory test abandoned. After release the initialization pass writes ``T = A = 1.0`` to every entry (512 cycles) and the core fetches the ring registers. Beats are dropped until the pass ends (``STATUS.init_busy``); the block then waits unlocked for a frame start. With the ring registers copied during the pass, the first beat that can be accepted is the one sampled at the 515th rising edge of ``clk`` after the first edge that samples ``rst_n`` high. The core's own copy of ``LOOP`` is the ring's: with ``LOOP.hold`` set in the ring, no tracked coefficient changes after the pass until a ``LOOP`` write with ``hold`` clear has taken effect at a sweep boundary, and with it clear the loop resumes tracking once the phases are armed again after the pass.
+     - Core registers to their reset values, outputs low, sticky status cleared, memory test abandoned. ``STATUS`` reads 0 while ``rst_n`` is low, from at most 3 ``ring_clk`` cycles after it falls. After release the initialization pass writes ``T = A = 1.0`` to every entry (512 cycles) and the core fetches the ring registers. Beats are dropped until the pass ends (``STATUS.init_busy``); the block then waits unlocked for a frame start. With the ring registers copied during the pass, the first beat that can be accepted is the one sampled at the 515th rising edge of ``clk`` after the first edge that samples ``rst_n`` high. The core's own copy of ``LOOP`` is the ring's: with ``LOOP.hold`` set in the ring, no tracked coefficient changes after the pass until a ``LOOP`` write with ``hold`` clear has taken effect at a sweep boundary, and with it clear the loop resumes tracking once the phases are armed again after the pass.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - Ring registers to their reset values and ``ring_out_valid`` low. The core keeps running with its last set. The reset values, ``LOOP.hold`` set among them, are copied as a write received at the release of the reset would be, and take effect at the sweep boundary that such a write reaches. Windows that end before that boundary still update the tracked coefficients.
+     - Ring registers to their reset values and ``ring_out_valid`` low. The first byte that the node acts on after the release is the one sampled at the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` high. The core keeps running with its last set. The reset values, ``LOOP.hold`` set among them, are copied as a write received at the release of the reset would be, and take effect at the sweep boundary that such a write reaches. Windows that end before that boundary still update the tracked coefficients.
    * - Both
      - the longer of the two
      - As each alone. The core's initialization pass ends only once it holds a copy of the ring registers, so the loop is held from the end of the pass until a ``LOOP`` write with ``hold`` clear has taken effect at a sweep boundary.

@@ -1308,9 +1308,13 @@ Three-lane variant
 ------------------
 
 With ``LANES = 3`` the ports keep their widths. The channelizer sends three
-beats in every four cycles, the aligner regroups the 12 samples of a channel
-into four groups of three (paths ``3g + k``, ``g = 0`` to 3), and the output
-regroups them into beats of four. A frame takes 512 cycles and uses all 512
-addresses (``c = a / 4``, ``g = a mod 4``). The sweep is 6 frames with the
-phase ``3 * (a mod 2) + k`` and ``R_F = 6 * 256``, so normalization stays a
-shift and the engine still receives one correlation every two cycles.
+beats in every four cycles. The three beats of a channel arrive in consecutive
+cycles, and at least one cycle with ``tvalid`` low follows each channel. The
+aligner regroups the 12 samples of a channel into four groups of three (paths
+``3g + k``, ``g = 0`` to 3), and the output regroups them into beats of four.
+Every beat comes out 8 cycles after it was presented, one more than with 4
+lanes, because a group takes samples from two input beats. A frame takes 512
+cycles and uses all 512 addresses (``c = a / 4``, ``g = a mod 4``). The sweep
+is 6 frames with the phase ``3 * (a mod 2) + k`` and ``R_F = 6 * 256``, so
+normalization stays a shift and the engine still receives one correlation
+every two cycles.
