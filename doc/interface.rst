@@ -161,7 +161,7 @@ are two's complement. In every complex field the real part is in the low half.
      - 1
      - south
      - async
-     - Memory test start, acting on its rising edge
+     - Memory test start, acting on its rising edge, high and low for at least two ``clk`` cycles each
    * - ``bist_done``
      - out
      - 1
@@ -398,13 +398,13 @@ Memory test
    * - Event
      - Outcome
    * - ``bist_mode`` rises
-     - The functional path stops: input beats are dropped, ``m_axis_eq_tvalid`` is low, correlations in flight are discarded. After one idle cycle the macros are under test control.
+     - The functional path stops: input beats are dropped, the output stops and correlations in flight are discarded. Beats presented from the first rising edge of ``clk`` that samples ``bist_mode`` high on never come out, and of those presented in the 7 cycles before that edge the earlier ones may still come out. After one idle cycle the macros are under test control.
    * - ``bist_start`` rises while ``bist_mode`` is high and no test runs, after it was seen low with ``bist_mode`` high
-     - ``bist_done`` and ``bist_fail`` go low and the memory test of all 16 macros starts (March C- through both ports of the two-port macros, then reads through port A during writes through port B, see Design specification of gusty_ceq, Memory test). It ends within 8,224 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 8,202nd rising edge after that one.
+     - ``bist_done`` and ``bist_fail`` go low and the memory test of all 16 macros starts (March C- through both ports of the two-port macros, then reads through port A during writes through port B, see Design specification of gusty_ceq, Memory test). It ends within 8,224 cycles with ``bist_done`` high and ``bist_fail`` high if any macro failed. A ``bist_start`` that rises just after a rising edge of ``clk`` is first sampled at the next edge, and ``bist_done`` rises at the 8,202nd rising edge after that one. A ``bist_start`` first sampled in the three edges after the first edge that samples ``bist_mode`` high is acted on as one first sampled at the fourth edge after it, provided that it is still high there, and ``bist_done`` then rises at the 8,202nd edge after that fourth edge.
    * - ``bist_start`` rises while a test runs, or while ``bist_mode`` is low
      - Ignored
    * - ``bist_mode`` falls
-     - A running test is abandoned. ``bist_done`` and ``bist_fail`` go low. After one idle cycle the macros return to the function, the initialization pass runs, and the block resumes unlocked.
+     - A running test is abandoned. ``bist_done`` and ``bist_fail`` go low. After one idle cycle the macros return to the function, the initialization pass runs, and the block resumes unlocked. The first beat that can be accepted is the one sampled at the 519th rising edge of ``clk`` after the first edge that samples ``bist_mode`` low, provided that the core holds a copy of the ring registers by then.
    * - ``bist_mode`` falls during a core reset
      - Never seen, because the reset holds its synchronizer cleared. If ``bist_mode`` is sampled low at the third rising edge of ``clk``, counting the first edge that samples ``rst_n`` high as the first, and stays low, the block leaves the reset as it does with ``bist_mode`` low: the memory test is not entered, ``bist_done`` and ``bist_fail`` stay low, the initialization pass runs once, and the first beat that can be accepted is the one sampled at the 515th rising edge after that first edge. A level still sampled high at the third edge is seen: the block enters the memory test mode as on a rise of ``bist_mode`` and leaves it as on a fall.
 
@@ -477,4 +477,4 @@ Requests that meet
    * - Ring reset during a configuration copy to the core
      - The core keeps either the old set or the reset values, never a mix
    * - ``bist_mode`` rises during traffic
-     - As in Memory test; in-flight output beats up to 7 cycles old may still appear
+     - As in Memory test. No beat presented from the first edge that samples ``bist_mode`` high on comes out, and of those presented in the 7 cycles before it the earlier ones may still come out.

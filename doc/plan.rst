@@ -344,9 +344,11 @@ Initialization pass
 After the core reset and after the memory test, the engine writes
 ``T = A = 1.0`` (``0x00004000``) to all 512 addresses of the four tracked and
 four applied tables, one address per cycle in all eight at once. The pass
-also waits until the core holds a copy of the ring registers. Beats are
-dropped until it ends. It leaves the block unlocked, all phases unarmed, and a
-rephase due.
+also waits until the core holds a copy of the ring registers. The core keeps its
+copy through the memory test, so the pass after the test takes 512 cycles
+whatever the ring does, even with the ring in reset, unless the core has taken
+no copy since its own reset. Beats are dropped until it ends. It leaves the
+block unlocked, all phases unarmed, and a rephase due.
 
 Configuration crossing
 ----------------------
@@ -945,9 +947,11 @@ the test runs 16 times 512 cycles (8,192) without an idle cycle between
 elements. With the controller's ten cycles of start and drain, ``bist_done``
 rises at the 8,202nd rising edge of ``clk`` after the edge that first samples
 ``bist_start`` high, and the test ends within 8,224 cycles of the rising edge
-of ``bist_start``. A collar at each port that reads (16 on port A, 12 on port
-B) compares the read data with the expected word, and ``bist_fail`` is high
-if any collar found a mismatch.
+of ``bist_start``. A start first sampled during the mode entry counts from the
+fourth edge after the first edge that samples ``bist_mode`` high (Interface of
+gusty_ceq, Memory test). A collar at each port that reads (16 on port A, 12 on
+port B) compares the read data with the expected word, and ``bist_fail`` is
+high if any collar found a mismatch.
 
 Every test command net is driven by a register of the controller, and port
 B's test data by one gate after its register. The nets drive these pins.
