@@ -1225,25 +1225,26 @@ it does not understand, and when the deck does not run to its end. It also
 measures every layer's global and window density itself and prints both
 figures. The TopMetal2 rules are left to the chip.
 
-Fill goes into the GDS alone, so the routed database that the timing runs
-read has none. ``make fill-timing`` inserts the same fill squares into a copy
-of the routed layout, extracts it, and times every mode at the slow and fast
+Fill goes into the GDS alone, so the routed database that the timing runs read
+has none. ``make fill-timing`` inserts the same fill squares into a copy of
+the routed layout, extracts it, and times every mode at the slow and fast
 corners with the fill held at ground, which is the upper bound of its
-coupling. It fails when the worst setup slack at slow falls under +0.270 ns
-or the worst hold slack at fast under +0.086 ns with the fill. The run
-records give the slacks before and after.
+coupling. It reads the 133 MHz grade's constraints and fails when the worst
+setup slack at slow falls under +0.000 ns or the worst hold slack at fast
+under +0.086 ns with the fill. The run records give the slacks before and
+after.
 
-The fill is kept away from the wires of the nets with little setup margin,
-by 2.6 um on each wire's own layer and by 1.0 um around its outline on the
-metal layers directly above and below. A net is kept clear when its worst
-setup path at slow in functional mode has less than 1.0 ns of slack on the
-final layout's parasitics, before fill. Grounded fill took up to 0.57 ns
-from a path through the long lane-to-engine hand-over nets, so a path above
-the bound still keeps more than +0.270 ns with the fill. On a wire's own
-layer the distance lies beyond the widest spacing of the extraction rules'
-patterns (2.52 um), where a neighbour no longer adds capacitance. The list
-of nets is written after the final layout stage, and the GDS is drawn again
-whenever the list changes.
+The fill is kept away from the wires of the nets with little setup margin, by
+2.6 um on each wire's own layer and by 1.0 um around its outline on the metal
+layers directly above and below. A net is kept clear when its worst setup path
+at slow in functional mode has less than 0.75 ns of slack at 7.5 ns on the
+final layout's parasitics, before fill. Grounded fill took up to 0.57 ns from
+a path through the long lane-to-engine hand-over nets, so a path that is not
+kept clear still has more than +0.18 ns of setup slack with the fill. On a
+wire's own layer the distance lies beyond the widest spacing of the extraction
+rules' patterns (2.52 um), where a neighbour no longer adds capacitance. The
+list of nets is written after the final layout stage, and the GDS is drawn
+again whenever the list changes.
 
 Size
 ----
