@@ -285,10 +285,12 @@ For an update job with ``LOOP.hold`` clear:
    Qr  = Pr*Tr - Pi*Ti                      Q = P * T
    Qi  = Pr*Ti + Pi*Tr
    E   = the least even number, 20 or more, with Tr^2 + Ti^2 <= 2^E
-   s   = E + mu - 16
+   G   = the least number from 14 to 27 with wr^2 + wi^2 <= 2^G
+         (27 when wr or wi lies outside -8192 to 8191)
+   s   = max(E + mu - 16, G - 10)
    T'r = sat(Tr + round(Qr, s), 16)
    T'i = sat(Ti + round(Qi, s), 16)
-   if T'r^2 + T'i^2 < 2^20:  T' = 0 + 0.5j  (T'r = 0, T'i = 0x2000)
+   if T'r^2 + T'i^2 < 2^20:  T' = j * T  (T'r = sat(-Ti, 16), T'i = Tr)
 
 ``R_F`` is the target level 256 per sample, scaled by the sweep length
 ``F = 8`` so that the normalization by ``L`` stays the shift by ``m``.
@@ -309,34 +311,49 @@ Loop behaviour
 
 The correlation de-rotated by the entry's own phase is ``w = kappa * T`` for
 an unknown cable factor ``kappa``. Since ``conj(w) * T = conj(kappa) * |T|^2``,
-the update moves ``w`` to ``w + e * |w|^2 / 2^(E + mu - 6)``, so the error
-shrinks by the real factor ``1 - |w|^2 / 2^(E + mu - 6)`` at every update, from
-any starting phase (``P`` saturates only far from lock). Near lock
-``|w| = R_F = 2^11`` and the factor is ``1 - 2^(28 - E - mu)``.
+the update moves ``w`` to ``w + e * |w|^2 / 2^(s + 10)``, so the error shrinks
+by the real factor ``1 - |w|^2 / 2^(s + 10)`` at every update, from any
+starting phase. ``P`` saturates only far from lock, which shortens the step.
 
-``E`` rounds ``log2 |T|^2`` up to an even number, so the step is never larger
-than with an exact division by ``|T|^2`` and at most four times smaller.
-Rounding down instead would multiply the loop gain by up to four and, for
-``|T|`` just below a power of two, make the loop oscillate.
+The first bound of ``s`` sets the gain near lock. ``E`` rounds ``log2 |T|^2``
+up to an even number, so that step is never larger than with an exact
+division by ``|T|^2`` and at most four times smaller. Rounding down instead
+would multiply the loop gain by up to four and, for ``|T|`` just below a power
+of two, make the loop oscillate. The second bound limits the step by the
+correlation's own magnitude. Since ``|w|^2 <= 2^G``, the factor never falls
+below 0, so the loop never overshoots, from the pass's ``T = 1.0`` or from any
+other state. Without it, ``E`` taken from a ``T`` far from lock can push the
+factor below -1, and because ``E`` moves in steps of 2 the loop can then cycle
+for ever across a step of ``E``.
 
-The loop settles without overshoot when ``mu >= 28 - E`` and is stable when
-``mu >= 27 - E``, with ``E`` taken at the locked ``T``. For ``|T|`` at or above
-1.0 every ``mu`` from 0 is stable. The smallest magnitude that a coefficient
-keeps is 1/16 (``|T|^2 >= 2^20``), where ``mu >= 8`` is required, and
-``mu = 2``, the reset value, is stable for every locked ``|T|`` above 0.25.
+Near lock ``|w| = R_F`` and ``G = 22`` with either lane count. Where
+``E + mu >= 28`` the factor is ``1 - R_F^2 / 2^(E + mu - 6)``, which is
+``1 - 2^(28 - E - mu)`` with 4 lanes. For smaller ``mu`` the second bound
+holds the factor at ``1 - R_F^2 / 2^22``, which is 0 (deadbeat) with 4 lanes
+and 0.4375 with 3 lanes. The loop therefore settles without overshoot for
+every ``mu`` and every locked ``|T|`` from 1/16 to the Q2.14 limit. A large
+``mu`` is slow and stops short of lock, because the step rounds to zero once
+``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that leaves an error below
+``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F`` for ``|T| = 0.315`` at
+``mu = 8``.
 
-An update that would bring ``|T|`` below 1/16 writes ``0.5j`` instead. Without
-that floor a coefficient can land on zero, after which ``w = 0``, every
-correction is zero and the channel stays muted. ``0.5j`` lies at 90 degrees to
-the initial value, so the next update has a non-zero ``w`` to work with. At
-``|T| = 1/16`` a full-scale sample still gives 32 LSB at the output.
+An update that would bring ``|T|`` below 1/16 writes ``j * T``, the old
+coefficient turned by 90 degrees, instead. Without that floor a coefficient
+can land on zero, after which ``w = 0``, every correction is zero and the
+channel stays muted. The path that reached the floor ran from ``w`` through
+zero towards ``R_F``, and turned by 90 degrees ``w`` lies off that line, so
+the next path cannot return to the floor. A fixed value can lie where the
+path to lock crosses the floor again, and the loop would then return to it
+for ever. At ``|T| = 1/16`` a full-scale sample still gives 32 LSB at the
+output.
 
 A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
-first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28``. With
-``mu = 0`` the next ``T`` is ``-1.0`` (deadbeat). With ``mu = 1`` the update
-lands exactly on zero and the floor writes ``0.5j``, from which the loop turns
-to ``-1.0``. With ``mu = 2`` the error falls by a quarter at the first update
-and ``T`` moves along the real axis through zero towards ``-1.0``.
+first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28`` and
+``G = 22``. With ``mu = 0`` the next ``T`` is ``-1.0`` (deadbeat). With
+``mu = 1`` the update lands exactly on zero and the floor writes ``1.0j``,
+from which the loop turns to ``-1.0``. With ``mu = 2`` the error falls by a
+quarter at the first update and ``T`` moves along the real axis through zero
+towards ``-1.0``.
 
 Initialization pass
 -------------------

@@ -527,6 +527,7 @@ module ceq_engine #(
     // rounding shift E + mu - 16 is applied as one less and a final halving
     logic [5:0] s4_below;
     logic [4:0] s4_exponent_shift;
+    logic [4:0] s4_gain_shift;
 
     for (genvar j = 0; j < 6; j++) begin : g_below
         assign s4_below[j] = s4_magnitude <= (32'd1 << (20 + 2 * j));
@@ -550,6 +551,30 @@ module ceq_engine #(
         end
     end
 
+    // Away from lock the shift from |T|^2 alone can make the step overshoot past the far side of the target, so
+    // the shift is at least G - 10, with G the least exponent from 14 to 27 with |w|^2 <= 2^G. That keeps the
+    // loop's error factor 1 - |w|^2 / 2^(s + 10) between 0 and 1 from any state.
+    logic [27:0] s4_power;
+    logic [4:0]  s4_power_shift;
+    logic [4:0]  s4_mu_shift;
+
+    assign s4_power = 28'(s4_square_w_re) + 28'(error_square);
+
+    always_comb begin
+        s4_power_shift = 5'd16;
+        for (int k = 26; k >= 14; k--) begin
+            if (s4_power <= (28'd1 << k)) begin
+                s4_power_shift = 5'(k - 11);
+            end
+        end
+        if (s4_large) begin
+            s4_power_shift = 5'd16;
+        end
+    end
+
+    assign s4_mu_shift   = s4_exponent_shift + {1'b0, s4_mu};
+    assign s4_gain_shift = (s4_power_shift > s4_mu_shift) ? s4_power_shift : s4_mu_shift;
+
     // slot 5: loop step Q = P * T, real part first
     logic [1:0]         s5_lane;
     logic [8:0]         s5_addr;
@@ -571,7 +596,7 @@ module ceq_engine #(
         s5_lane     <= s4_lane;
         s5_addr     <= s4_addr;
         s5_update   <= s4_update;
-        s5_shift    <= s4_exponent_shift + {1'b0, s4_mu};
+        s5_shift    <= s4_gain_shift;
         s5_p_re     <= s4_p_re;
         s5_p_im     <= s4_p_im;
         s5_t_re     <= s4_tracked[15:0];
@@ -594,6 +619,7 @@ module ceq_engine #(
     logic [8:0]         s6_addr;
     logic               s6_update;
     logic [4:0]         s6_shift;
+    logic signed [15:0] s6_t_re;
     logic signed [15:0] s6_t_im;
     logic signed [15:0] s6_cosine;
     logic signed [15:0] s6_sine;
@@ -628,6 +654,7 @@ module ceq_engine #(
         s6_addr    <= s5_addr;
         s6_update  <= s5_update;
         s6_shift   <= s5_shift;
+        s6_t_re    <= s5_t_re;
         s6_t_im    <= s5_t_im;
         s6_cosine  <= s5_cosine;
         s6_sine    <= s5_sine;
@@ -639,9 +666,13 @@ module ceq_engine #(
         s6_next_im <= step_result;
     end
 
-    // magnitude floor
+    // The magnitude floor turns the old coefficient by 90 degrees. A fixed floor value can lie where the
+    // cable's path to lock passes the floor again, and the loop would return to it for ever.
     logic signed [22:0] floor_square;
     logic               floor_taken;
+    logic signed [15:0] floor_re;
+
+    assign floor_re = (s6_t_im == -16'sd32768) ? 16'sh7fff : -s6_t_im;
 
     assign floor_square = 23'($signed(s6_next_re[10:0]) * $signed(s6_next_re[10:0]))
                         + 23'($signed(s6_next_im[10:0]) * $signed(s6_next_im[10:0]));
@@ -668,9 +699,9 @@ module ceq_engine #(
     always_ff @(posedge clk_b) begin
         s7_lane        <= s6_lane;
         s7_addr        <= s6_addr;
-        s7_next_re     <= floor_taken ? 16'sh0000 : s6_next_re;
-        s7_next_im     <= floor_taken ? 16'sh2000 : s6_next_im;
-        s7_next_im_neg <= floor_taken ? -17'sh02000 : -17'(s6_next_im);
+        s7_next_re     <= floor_taken ? floor_re : s6_next_re;
+        s7_next_im     <= floor_taken ? s6_t_re : s6_next_im;
+        s7_next_im_neg <= floor_taken ? -17'(s6_t_re) : -17'(s6_next_im);
         s7_cosine      <= s6_cosine;
         s7_sine        <= s6_sine;
     end
