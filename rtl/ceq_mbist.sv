@@ -80,17 +80,18 @@ module ceq_mbist (
     logic        b_expect_bit;
 
     // start and stop
-    // a start needs bist_start seen low while bist_mode is high, to ignore a level raised before the mode
-    // or during a test
+    // A start needs bist_start seen low while bist_mode is high, to ignore a level raised before the mode or
+    // during a test. The edge that enters the mode already counts, so a start sampled low there and high at any
+    // edge of the entry is taken in READY.
     assign start = (state == READY) && bist_start && !start_last;
     assign stop = !bist_mode;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start_last <= 1'b1;
-        end else if (state == IDLE || state == LEAVE) begin
+        end else if ((state == IDLE && !bist_mode) || state == LEAVE) begin
             start_last <= 1'b1;
-        end else if (state == ENTER) begin
+        end else if (state == IDLE || state == ENTER) begin
             start_last <= start_last && bist_start;
         end else begin
             start_last <= bist_start;
