@@ -6,7 +6,8 @@ module ceq_config_cdc (
     input  logic [3:0]     loop_m,
     input  logic           loop_hold,
     input  logic [191:0]   delay,
-    input  logic           clear_toggle,
+    input  logic           clear_request,
+    output logic           clear_taken,
     output logic [5:0]     status_ring,
     input  logic           clk,
     input  logic           rst_n,
@@ -27,18 +28,14 @@ module ceq_config_cdc (
     logic           acknowledge_settled;
     logic           load;
     logic           capture;
-    logic           fresh;
     logic [1:0]     settle_count;
     logic           settled;
-    logic           cfg_toggle;
-    logic           clear_change;
 
     logic [3:0]     transfer_mu;
     logic [3:0]     transfer_m;
     logic           transfer_hold;
     logic [191:0]   transfer_delay;
-    logic           transfer_toggle;
-    logic           transfer_fresh;
+    logic           transfer_clear;
 
     // ring side
     ceq_sync u_sync_request (
@@ -49,16 +46,13 @@ module ceq_config_cdc (
     );
 
     assign load = request_seen && !acknowledge;
+    assign clear_taken = load;
 
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             acknowledge <= 1'b0;
-            fresh <= 1'b1;
         end else begin
             acknowledge <= request_seen;
-            if (load) begin
-                fresh <= 1'b0;
-            end
         end
     end
 
@@ -78,8 +72,7 @@ module ceq_config_cdc (
         transfer_m <= loop_m;
         transfer_hold <= loop_hold;
         transfer_delay <= delay;
-        transfer_toggle <= clear_toggle;
-        transfer_fresh <= fresh;
+        transfer_clear <= clear_request;
     end
 
     // core side
@@ -120,11 +113,6 @@ module ceq_config_cdc (
         end
     end
 
-    // clear toggle
-    // compare the first copy after a ring reset with the toggle's reset value. The reset itself then clears
-    // nothing, and a clear written just after it is not lost.
-    assign clear_change = transfer_fresh ? transfer_toggle : (transfer_toggle != cfg_toggle);
-
     // configuration copy
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -132,7 +120,7 @@ module ceq_config_cdc (
             clear_pulse <= 1'b0;
         end else begin
             cfg_new <= capture;
-            clear_pulse <= capture && cfg_valid && clear_change;
+            clear_pulse <= capture && cfg_valid && transfer_clear;
         end
     end
 
@@ -153,14 +141,12 @@ module ceq_config_cdc (
             cfg_m <= 4'd0;
             cfg_hold <= 1'b0;
             cfg_delay <= '0;
-            cfg_toggle <= 1'b0;
         end else begin
             cfg_valid <= 1'b1;
             cfg_mu <= transfer_mu;
             cfg_m <= transfer_m;
             cfg_hold <= transfer_hold;
             cfg_delay <= transfer_delay;
-            cfg_toggle <= transfer_toggle;
         end
     end
 

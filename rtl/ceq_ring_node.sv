@@ -12,7 +12,8 @@ module ceq_ring_node #(
     output logic [3:0]          loop_m,
     output logic                loop_hold,
     output logic [12*16-1:0]    delay,
-    output logic                clear_toggle,
+    output logic                clear_request,
+    input  logic                clear_taken,
     input  logic [5:0]          status
 );
 
@@ -209,11 +210,19 @@ module ceq_ring_node #(
         end
     end
 
+    // clear request, held until the transfer register has taken it
+    // A write in the cycle of a transfer load is kept for the next copy, as the load takes the old value.
+    logic clear_write;
+
+    assign clear_write = write_strobe && (address == ADDR_COMMAND) && write_value[0];
+
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            clear_toggle <= 1'b0;
-        end else if (write_strobe && (address == ADDR_COMMAND) && write_value[0]) begin
-            clear_toggle <= !clear_toggle;
+            clear_request <= 1'b0;
+        end else if (clear_write) begin
+            clear_request <= 1'b1;
+        end else if (clear_taken) begin
+            clear_request <= 1'b0;
         end
     end
 

@@ -136,7 +136,8 @@ module gusty_ceq #(
     logic [3:0]   loop_m;
     logic         loop_hold;
     logic [191:0] loop_delay;
-    logic         clear_toggle;
+    logic         clear_request;
+    logic         clear_taken;
     logic [5:0]   status_ring;
     logic [5:0]   status_core;
 
@@ -154,7 +155,8 @@ module gusty_ceq #(
         .loop_m         (loop_m),
         .loop_hold      (loop_hold),
         .delay          (loop_delay),
-        .clear_toggle   (clear_toggle),
+        .clear_request  (clear_request),
+        .clear_taken    (clear_taken),
         .status         (status_ring)
     );
 
@@ -167,25 +169,26 @@ module gusty_ceq #(
     logic         clear_pulse;
 
     ceq_config_cdc u_config_cdc (
-        .ring_clk     (ring_clk),
-        .ring_rst_n   (ring_core_rst_n),
-        .test_mode    (test_mode),
-        .loop_mu      (loop_mu),
-        .loop_m       (loop_m),
-        .loop_hold    (loop_hold),
-        .delay        (loop_delay),
-        .clear_toggle (clear_toggle),
-        .status_ring  (status_ring),
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .cfg_valid    (cfg_valid),
-        .cfg_new      (cfg_new),
-        .cfg_mu       (cfg_mu),
-        .cfg_m        (cfg_m),
-        .cfg_hold     (cfg_hold),
-        .cfg_delay    (cfg_delay),
-        .clear_pulse  (clear_pulse),
-        .status_core  (status_core)
+        .ring_clk      (ring_clk),
+        .ring_rst_n    (ring_core_rst_n),
+        .test_mode     (test_mode),
+        .loop_mu       (loop_mu),
+        .loop_m        (loop_m),
+        .loop_hold     (loop_hold),
+        .delay         (loop_delay),
+        .clear_request (clear_request),
+        .clear_taken   (clear_taken),
+        .status_ring   (status_ring),
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .cfg_valid     (cfg_valid),
+        .cfg_new       (cfg_new),
+        .cfg_mu        (cfg_mu),
+        .cfg_m         (cfg_m),
+        .cfg_hold      (cfg_hold),
+        .cfg_delay     (cfg_delay),
+        .clear_pulse   (clear_pulse),
+        .status_core   (status_core)
     );
 
     // input aligner
