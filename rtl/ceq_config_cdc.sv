@@ -83,8 +83,9 @@ module ceq_config_cdc (
         .q     (acknowledge_seen)
     );
 
-    // take the copy one cycle later than the synchronizer allows (25 ns after the first stage sees the
-    // acknowledge), because paths between the clocks are bounded only to 20 ns
+    // take the copy one cycle later than the synchronizer allows, three clk periods after the first stage sees
+    // the acknowledge (25 ns at 8.333 ns, 22.5 ns at 7.5 ns), because paths between the clocks are bounded only
+    // to 20 ns
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acknowledge_settled <= 1'b0;
