@@ -708,6 +708,8 @@ module ceq_aligner #(
         assign group_b_valid = accepted && (beat_group == 2'd2);
 
         // group queue, issued one group a cycle
+        // A queued group carries armed bits sampled before the error clear of its own beat, which the lane's
+        // cancel no longer reaches, so the issue drops them while the cancel is set.
         group_t     queue_q [QUEUE_DEPTH];
         logic [1:0] queue_count_q;
         group_t     issue;
@@ -717,6 +719,9 @@ module ceq_aligner #(
             if (queue_count_q != '0) begin
                 issue = queue_q[0];
                 issue_valid = 1'b1;
+                if (cancel) begin
+                    issue.armed = '0;
+                end
             end else begin
                 issue = group_a;
                 issue_valid = accepted;
