@@ -123,6 +123,8 @@ equivalence: $(BUILD)/placed.v
 
 # the RTL against release 3.0's, in function
 # Release 3.0's RTL is the files that the design description of a0654fc lists, written into the build folder.
+# Release 4.1 changes the function, so this proof and the random comparison of scripts/compare.mk hold release 4.0's
+# RTL (1cac56b) to release 3.0's and run outside the release and CI.
 RELEASE30_COMMIT := a0654fc
 RELEASE30 := $(BUILD)/release30
 RELEASE30_FILES = $(addprefix $(RELEASE30)/,$(shell cat $(RELEASE30)/files.txt 2>/dev/null))
@@ -187,8 +189,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 ci: model-test sources-signoff sources-signoff-133 check-design-grade check-design-grade-bad check-observe \
-	check-observe-bad rtl-equivalence rtl-equivalence-bad rtl-compare route check-floorplan check-floorplan-bad \
-	equivalence early early-133
+	check-observe-bad route check-floorplan check-floorplan-bad equivalence early early-133
 
 # The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off of the one
 # layout at 120 MHz and at 133.33 MHz, and the own checks beside them. A failing check stops nothing else, so one
@@ -201,8 +202,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
 	check-bist check-bist-bad check-observe check-observe-bad mode-power mode-power-bad power-breakdown power-breakdown-bad \
 	scan-description-bad check-scan-order check-scan-order-bad check-cones check-cones-bad check-scan-capture \
-	check-scan-capture-bad rtl-equivalence rtl-equivalence-bad rtl-compare rtl-compare-bad check-design-grade \
-	check-design-grade-bad check-macro-clock check-macro-clock-bad
+	check-scan-capture-bad check-design-grade check-design-grade-bad check-macro-clock check-macro-clock-bad
 REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad check-final-timing \
 	check-final-timing-bad
 PENDING_OWN := $(shell awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)

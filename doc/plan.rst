@@ -372,7 +372,7 @@ Configuration crossing
 
 The ring registers stay in the ``ring_clk`` domain. The core copies them with
 a four-phase handshake: the core raises a request, the ring side copies
-``LOOP``, the delays and a clear toggle into a transfer register and raises
+``LOOP``, the delays and the clear request into a transfer register and raises
 the acknowledge, the core takes the transfer register once it sees the
 acknowledge through its synchronizer and drops the request, and the ring side
 drops the acknowledge. The transfer register changes only while the
@@ -382,9 +382,12 @@ register, and the ring side reloads the transfer register no sooner than the
 release of its reset synchronizer, 2 ``ring_clk`` cycles (80 ns) after which
 the core has long taken a copy it saw acknowledged. The core repeats the
 handshake without pause, so a copy is at most about 300 ns old, and applies
-the newest one at each sweep boundary. A changed clear toggle clears the
-sticky status bits at once. A ring reset clears no status bit: the first copy
-after it is compared with the toggle's reset value.
+the newest one at each sweep boundary. A ``COMMAND.clear`` write sets the
+clear request in the ring node, which holds it until a load of the transfer
+register has taken it, and every copy that carries it clears the sticky status
+bits at once, so two writes close together both clear. A write in the
+``ring_clk`` cycle of a load is kept for the next copy. A ring reset clears
+the request and no status bit.
 
 From release 1.1 on, ``LOOP.hold`` resets set in the ring node, and nowhere
 else. After a core reset the pass ends only once the core holds a copy, no
@@ -485,14 +488,14 @@ falling edge on the reset and applies it only on a clock edge.
      - ``read_q``, a read in the cycle before
      - 1 cycle in 8
    * - ``ceq_config_cdc``
-     - ``transfer_mu``, ``transfer_m``, ``transfer_hold``, ``transfer_delay``, ``transfer_toggle``, ``transfer_fresh``
-     - 203
+     - ``transfer_mu``, ``transfer_m``, ``transfer_hold``, ``transfer_delay``, ``transfer_clear``
+     - 202
      - ``ring_clk``
      - ``load``
      - 1 cycle in 6
    * - ``ceq_config_cdc``
-     - ``cfg_valid``, ``cfg_mu``, ``cfg_m``, ``cfg_hold``, ``cfg_delay``, ``cfg_toggle``
-     - 203
+     - ``cfg_valid``, ``cfg_mu``, ``cfg_m``, ``cfg_hold``, ``cfg_delay``
+     - 202
      - ``clk``
      - ``capture``, or reset
      - 1 cycle in 29

@@ -61,7 +61,7 @@ reason = "ring reset, asserted asynchronously and released through its synchroni
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_cdc.transfer_mu", "u_config_cdc.transfer_m", "u_config_cdc.transfer_hold", "u_config_cdc.transfer_delay", "u_config_cdc.transfer_toggle", "u_config_cdc.transfer_fresh"]
+from = ["u_config_cdc.transfer_mu", "u_config_cdc.transfer_m", "u_config_cdc.transfer_hold", "u_config_cdc.transfer_delay", "u_config_cdc.transfer_clear"]
 reason = "the transfer register changes only while the acknowledge is low, and the core takes it once the acknowledge has passed its synchronizer and one more stage"
 
 [[extra_bench]]
