@@ -527,7 +527,6 @@ module ceq_engine #(
     // rounding shift E + mu - 16 is applied as one less and a final halving
     logic [5:0] s4_below;
     logic [4:0] s4_exponent_shift;
-    logic [4:0] s4_gain_shift;
 
     for (genvar j = 0; j < 6; j++) begin : g_below
         assign s4_below[j] = s4_magnitude <= (32'd1 << (20 + 2 * j));
@@ -572,13 +571,14 @@ module ceq_engine #(
         end
     end
 
-    assign s4_mu_shift   = s4_exponent_shift + {1'b0, s4_mu};
-    assign s4_gain_shift = (s4_power_shift > s4_mu_shift) ? s4_power_shift : s4_mu_shift;
+    assign s4_mu_shift = s4_exponent_shift + {1'b0, s4_mu};
 
     // slot 5: loop step Q = P * T, real part first
     logic [1:0]         s5_lane;
     logic [8:0]         s5_addr;
     logic               s5_update;
+    logic [4:0]         s5_mu_shift;
+    logic [4:0]         s5_power_shift;
     logic [4:0]         s5_shift;
     logic signed [15:0] s5_p_re;
     logic signed [15:0] s5_p_im;
@@ -596,7 +596,8 @@ module ceq_engine #(
         s5_lane     <= s4_lane;
         s5_addr     <= s4_addr;
         s5_update   <= s4_update;
-        s5_shift    <= s4_gain_shift;
+        s5_mu_shift    <= s4_mu_shift;
+        s5_power_shift <= s4_power_shift;
         s5_p_re     <= s4_p_re;
         s5_p_im     <= s4_p_im;
         s5_t_re     <= s4_tracked[15:0];
@@ -610,8 +611,10 @@ module ceq_engine #(
     assign s5_m2 = phase_product ? 17'(s5_t_re) : s5_t_im_neg;
     assign s5_q  = 33'(s5_p_re * s5_m1) + 33'(s5_p_im * s5_m2);
 
+    // the step takes the shift only in the second cycle of the slot, so the larger bound is chosen in the first
     always_ff @(posedge clk_a) begin
-        s5_q_re <= s5_q;
+        s5_q_re  <= s5_q;
+        s5_shift <= (s5_power_shift > s5_mu_shift) ? s5_power_shift : s5_mu_shift;
     end
 
     // rounding shift and step, real part in slot 5 and imaginary part in slot 6
