@@ -326,12 +326,16 @@ other state. Without it, ``E`` taken from a ``T`` far from lock can push the
 factor below -1, and because ``E`` moves in steps of 2 the loop can then cycle
 for ever across a step of ``E``.
 
-Near lock ``|w| = R_F`` and ``G = 22`` with either lane count. Where
-``E + mu >= 28`` the factor is ``1 - R_F^2 / 2^(E + mu - 6)``, which is
-``1 - 2^(28 - E - mu)`` with 4 lanes. For smaller ``mu`` the second bound
-holds the factor at ``1 - R_F^2 / 2^22``, which is 0 (deadbeat) with 4 lanes
-and 0.4375 with 3 lanes. The loop therefore settles without overshoot for
-every ``mu`` and every locked ``|T|`` from 1/16 to the Q2.14 limit. A large
+At lock ``|w| = R_F`` and ``G = 22`` with either lane count. Where
+``E + mu >= 28`` the first bound is the larger there, and the factor at lock
+is ``1 - R_F^2 / 2^(E + mu - 6)``, which is ``1 - 2^(28 - E - mu)`` with
+4 lanes. For smaller ``mu`` the second bound holds the factor at
+``1 - R_F^2 / 2^22``, which is 0 (deadbeat) with 4 lanes and 0.4375 with
+3 lanes. With 4 lanes ``R_F^2`` is exactly ``2^22``, so any ``|w|`` above
+``R_F`` gives ``G = 23``. From that side, with ``mu <= 28 - E``, the error
+about halves at each update instead of falling to zero. The loop settles
+without overshoot for every ``mu`` and every locked ``|T|`` from 1/16 to the
+Q2.14 limit. A large
 ``mu`` is slow and stops short of lock, because the step rounds to zero once
 ``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that leaves an error below
 ``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F`` for ``|T| = 0.315`` at
@@ -342,9 +346,10 @@ coefficient turned by 90 degrees, instead. Without that floor a coefficient
 can land on zero, after which ``w = 0``, every correction is zero and the
 channel stays muted. The path that reached the floor ran from ``w`` through
 zero towards ``R_F``, and turned by 90 degrees ``w`` lies off that line, so
-the next path cannot return to the floor. A fixed value can lie where the
-path to lock crosses the floor again, and the loop would then return to it
-for ever. At ``|T| = 1/16`` a full-scale sample still gives 32 LSB at the
+the next path does not run through zero again. A fixed value can lie where
+the path to lock crosses the floor again, and the loop would then return to
+it for ever. With the turn a coefficient can still meet the floor a second
+time after a large step, but it is not held there. At ``|T| = 1/16`` a full-scale sample still gives 32 LSB at the
 output.
 
 A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
