@@ -43,7 +43,7 @@
       "+test=reset_both +seed=7",
       "+test=integration",
       "+test=ring,bist",
-      "+test=loop_gain",
+      "+test=loop_gain,loop_settle",
       "+test=hold"
     ]
   },
