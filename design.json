@@ -38,7 +38,7 @@
       "+test=delay",
       "+test=framing +seed=3",
       "+test=noise",
-      "+test=reset_core +seed=5",
+      "+test=reset_core,bist_entry +seed=5",
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=integration",
