@@ -36,7 +36,7 @@
       "+test=workload",
       "+test=converge",
       "+test=delay",
-      "+test=framing +seed=3",
+      "+test=framing,clear_twice +seed=3",
       "+test=noise",
       "+test=reset_core,bist_entry +seed=5",
       "+test=reset_ring",
