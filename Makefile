@@ -22,6 +22,7 @@ include scripts/fill_timing.mk
 include scripts/power.mk
 include scripts/capture.mk
 include scripts/compare.mk
+include scripts/lanes3.mk
 include scripts/macro_clock.mk
 
 .PHONY: packages synth synth-lanes3 floorplan scan pdn place stitch route images check-floorplan check-floorplan-bad \

@@ -157,6 +157,7 @@ for each of them first and stops with a plain message naming what is missing.
 | `make signoff` | The release from the sources: the layout to the filled GDS with every hand-off view, the sign-off of the one layout at 120 MHz (`signoff/gusty_ceq.toml`) and then at 133.33 MHz (`signoff/gusty_ceq_133.toml`), each with `--record` and its own output folder, every own check with its bad case beside them, then the read-back of the views and the final and port timing against each sign-off. It fails unless both verdicts are SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
 | `make rtl-equivalence` | The proof that the RTL equals release 3.0's (commit a0654fc) at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
 | `make rtl-compare` | The RTL against release 3.0's RTL in one simulation with random stimulus (peak workload, gaps, framing and noise errors, ring writes, resets, memory tests), every output port compared at every falling edge of `clk` and `ring_clk`. Each seed fails on a mismatch and on an event that it never exercised. `make rtl-compare-bad` runs it on two deliberately wrong copies of the RTL. |
+| `make bench-lanes3` | The testbench's three-lane tests (`lanes3_cut`, `lanes3_noise`) on the RTL built with `LANES = 3`, which the configuration `gusty_ceq_lanes3` in `tb/gusty_ceq_lanes3.sv` sets, one simulation a test. They check framing, the 8-cycle latency of every accepted beat, and the output data where every coefficient is known. |
 | `make fill-timing`, `make fill-nets` | Timing with the metal fill held at ground against its bounds, and the capacitance of the worst paths' nets with and without the fill. |
 | `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
 | `make check-cones` | The nets and cells that reach nothing but functional macro inputs, by macro kind and pin class, on the netlists after the clock tree, after routing and at the end. Any but the ties fails it. |
