@@ -36,14 +36,14 @@
       "+test=workload",
       "+test=converge",
       "+test=delay",
-      "+test=framing +seed=3",
+      "+test=framing,clear_twice +seed=3",
       "+test=noise",
-      "+test=reset_core +seed=5",
+      "+test=reset_core,bist_entry +seed=5",
       "+test=reset_ring",
       "+test=reset_both +seed=7",
       "+test=integration",
       "+test=ring,bist",
-      "+test=loop_gain",
+      "+test=loop_gain,loop_settle",
       "+test=hold"
     ]
   },
