@@ -285,7 +285,7 @@ For an update job with ``LOOP.hold`` clear:
    Qr  = Pr*Tr - Pi*Ti                      Q = P * T
    Qi  = Pr*Ti + Pi*Tr
    E   = the least even number, 20 or more, with Tr^2 + Ti^2 <= 2^E
-   G   = the least number from 14 to 27 with wr^2 + wi^2 <= 2^G
+   G   = the least number from 14 to 27 with wr^2 + wi^2 <= 3 * 2^(G - 1)
          (27 when wr or wi lies outside -8192 to 8191)
    s   = max(E + mu - 16, G - 10)
    T'r = sat(Tr + round(Qr, s), 16)
@@ -318,28 +318,30 @@ starting phase. ``P`` saturates only far from lock, which shortens the step.
 The first bound of ``s`` sets the gain near lock. ``E`` rounds ``log2 |T|^2``
 up to an even number, so that step is never larger than with an exact
 division by ``|T|^2`` and at most four times smaller. Rounding down instead
-would multiply the loop gain by up to four and, for ``|T|`` just below a power
-of two, make the loop oscillate. The second bound limits the step by the
-correlation's own magnitude. Since ``|w|^2 <= 2^G``, the factor never falls
-below 0, so the loop never overshoots, from the pass's ``T = 1.0`` or from any
-other state. Without it, ``E`` taken from a ``T`` far from lock can push the
-factor below -1, and because ``E`` moves in steps of 2 the loop can then cycle
-for ever across a step of ``E``.
+would multiply the gain near lock by up to four, and with the first bound
+alone the loop would then oscillate for ``|T|`` just below a power of two.
+The second bound limits the step by the correlation's own magnitude. Since
+``|w|^2 <= 1.5 * 2^G``, the factor never falls below -1/2, so the error
+shrinks at every update, from the pass's ``T = 1.0`` or from any other state,
+and a step passes the target by at most half the error. Without it, ``E``
+taken from a ``T`` far from lock can push the factor below -1, and because
+``E`` moves in steps of 2 the loop can then cycle for ever across a step of
+``E``.
 
-At lock ``|w| = R_F`` and ``G = 22`` with either lane count. Where
-``E + mu >= 28`` the first bound is the larger there, and the factor at lock
-is ``1 - R_F^2 / 2^(E + mu - 6)``, which is ``1 - 2^(28 - E - mu)`` with
-4 lanes. For smaller ``mu`` the second bound holds the factor at
-``1 - R_F^2 / 2^22``, which is 0 (deadbeat) with 4 lanes and 0.4375 with
-3 lanes. With 4 lanes ``R_F^2`` is exactly ``2^22``, so any ``|w|`` above
-``R_F`` gives ``G = 23``. From that side, with ``mu <= 28 - E``, the error
-about halves at each update instead of falling to zero. The loop settles
-without overshoot for every ``mu`` and every locked ``|T|`` from 1/16 to the
-Q2.14 limit. A large
-``mu`` is slow and stops short of lock, because the step rounds to zero once
-``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that leaves an error below
-``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F`` for ``|T| = 0.315`` at
-``mu = 8``.
+At lock ``|w| = R_F``. With 4 lanes ``G`` is 22 there and stays 22 up to
+``|w| = 1.22 R_F``, and with 3 lanes it is 21 up to ``|w| = 1.15 R_F``. Where
+``E + mu >= 28`` the first bound is the larger in that range, so near lock the
+rule is the first bound alone and the factor is
+``1 - |w|^2 / 2^(E + mu - 6)``, which is ``1 - 2^(28 - E - mu)`` at lock with
+4 lanes. The loop settles without overshoot when ``mu >= 28 - E`` and is
+stable when ``mu >= 27 - E``, with ``E`` taken at the locked ``T``. For
+smaller ``mu`` the second bound holds the factor at ``1 - |w|^2 / 2^G``,
+which at lock is 0 (deadbeat) with 4 lanes and -0.125 with 3 lanes. The loop
+therefore settles for every ``mu`` and every locked ``|T|`` from 1/16 to the
+Q2.14 limit. A large ``mu`` is slow and stops short of lock, because the step
+rounds to zero once ``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that
+leaves an error below ``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F``
+for ``|T| = 0.315`` at ``mu = 8``.
 
 An update that would bring ``|T|`` below 1/16 writes ``j * T``, the old
 coefficient turned by 90 degrees, instead. Without that floor a coefficient
@@ -349,8 +351,8 @@ zero towards ``R_F``, and turned by 90 degrees ``w`` lies off that line, so
 the next path does not run through zero again. A fixed value can lie where
 the path to lock crosses the floor again, and the loop would then return to
 it for ever. With the turn a coefficient can still meet the floor a second
-time after a large step, but it is not held there. At ``|T| = 1/16`` a full-scale sample still gives 32 LSB at the
-output.
+time after a large step, but it is not held there. At ``|T| = 1/16`` a
+full-scale sample still gives 32 LSB at the output.
 
 A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
 first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28`` and

@@ -551,8 +551,8 @@ module ceq_engine #(
     end
 
     // Away from lock the shift from |T|^2 alone can make the step overshoot past the far side of the target, so
-    // the shift is at least G - 10, with G the least exponent from 14 to 27 with |w|^2 <= 2^G. That keeps the
-    // loop's error factor 1 - |w|^2 / 2^(s + 10) between 0 and 1 from any state.
+    // the shift is at least G - 10, with G the least exponent from 14 to 27 with |w|^2 <= 3 * 2^(G - 1). That
+    // keeps the loop's error factor 1 - |w|^2 / 2^(s + 10) between -1/2 and 1 from any state.
     logic [27:0] s4_power;
     logic [4:0]  s4_power_shift;
     logic [4:0]  s4_mu_shift;
@@ -562,7 +562,7 @@ module ceq_engine #(
     always_comb begin
         s4_power_shift = 5'd16;
         for (int k = 26; k >= 14; k--) begin
-            if (s4_power <= (28'd1 << k)) begin
+            if (s4_power <= (28'd3 << (k - 1))) begin
                 s4_power_shift = 5'(k - 11);
             end
         end
