@@ -644,6 +644,7 @@ module ceq_aligner #(
             logic [2:0]        frame_in_sweep;
             logic              tag;
             logic [1:0]        sign;
+            logic [LANES-1:0]  lanes;
         } group_t;
 
         localparam int QUEUE_DEPTH = 2;
@@ -651,10 +652,18 @@ module ceq_aligner #(
         logic [6:0]  channel_q;
         logic [6:0]  channel;
         logic [15:0] carry_q [3];
+        logic        leftover_issued_q;
         group_t      common;
         group_t      group_a;
         group_t      group_b;
+        group_t      leftover;
         logic        group_b_valid;
+        logic        leftover_valid;
+        group_t      queue_q [QUEUE_DEPTH];
+        logic [1:0]  queue_count_q;
+        group_t      issue;
+        logic        issue_valid;
+        logic        restart;
 
         assign channel = sample_tuser ? '0 : ((beat_group == '0) ? channel_q + 1'b1 : channel_q);
 
@@ -689,8 +698,10 @@ module ceq_aligner #(
             group_a = common;
             group_b = common;
             group_a.addr = {channel, beat_group};
+            group_a.lanes = '1;
             group_b.addr = {channel, 2'd3};
             group_b.x = sample_tdata[63:16];
+            group_b.lanes = '1;
             case (beat_group)
                 2'd0: begin
                     group_a.x = sample_tdata[47:0];
@@ -698,33 +709,67 @@ module ceq_aligner #(
                 end
                 2'd1: begin
                     group_a.x = {sample_tdata[31:0], carry_q[0]};
+                    if (leftover_issued_q) begin
+                        group_a.lanes = 3'b110;
+                    end
                 end
                 default: begin
                     group_a.x = {sample_tdata[15:0], carry_q[2], carry_q[1]};
+                    if (leftover_issued_q) begin
+                        group_a.lanes = 3'b100;
+                    end
                 end
             endcase
+
+            // samples of an unfinished channel, lanes 0 to beat_group_q - 1
+            leftover = common;
+            leftover.addr = {channel_q, beat_group_q};
+            if (beat_group_q == 2'd1) begin
+                leftover.x = {32'd0, carry_q[0]};
+                leftover.lanes = 3'b001;
+            end else begin
+                leftover.x = {16'd0, carry_q[2], carry_q[1]};
+                leftover.lanes = 3'b011;
+            end
         end
 
         assign group_b_valid = accepted && (beat_group == 2'd2);
 
+        // A channel cut by an early frame start leaves its last samples in carry_q, since their group never
+        // completes. They are issued in the first cycle without a beat, and a later beat of the same channel then
+        // issues only the lanes not yet issued.
+        assign leftover_valid = !sample_tvalid && (beat_group_q != '0) && !leftover_issued_q && (queue_count_q == '0);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                leftover_issued_q <= 1'b0;
+            end else if (!active || accepted) begin
+                leftover_issued_q <= 1'b0;
+            end else if (leftover_valid) begin
+                leftover_issued_q <= 1'b1;
+            end
+        end
+
         // group queue, issued one group a cycle
         // A queued group carries armed bits sampled before the error clear of its own beat, which the lane's
         // cancel no longer reaches, so the issue drops them while the cancel is set.
-        group_t     queue_q [QUEUE_DEPTH];
-        logic [1:0] queue_count_q;
-        group_t     issue;
-        logic       issue_valid;
+        // An early frame start issues its group at once and drops the queued groups of the cut frame, so that
+        // the new frame keeps its latency when no idle cycle came before it.
+        assign restart = frame_start && locked_q && !expect_start;
 
         always_comb begin
-            if (queue_count_q != '0) begin
+            if ((queue_count_q != '0) && !restart) begin
                 issue = queue_q[0];
                 issue_valid = 1'b1;
                 if (cancel) begin
                     issue.armed = '0;
                 end
-            end else begin
+            end else if (sample_tvalid) begin
                 issue = group_a;
                 issue_valid = accepted;
+            end else begin
+                issue = leftover;
+                issue_valid = leftover_valid;
             end
         end
 
@@ -734,7 +779,9 @@ module ceq_aligner #(
         always_comb begin
             next_queue = queue_q;
             next_count = queue_count_q;
-            if (queue_count_q != '0) begin
+            if (restart) begin
+                next_count = '0;
+            end else if (queue_count_q != '0) begin
                 next_queue[0] = queue_q[1];
                 next_count = queue_count_q - 1'b1;
                 if (accepted && next_count < 2'(QUEUE_DEPTH)) begin
@@ -793,7 +840,7 @@ module ceq_aligner #(
                     copy_sr <= 1'b0;
                     copy_si <= 1'b0;
                 end else begin
-                    copy_valid <= issue_valid && active;
+                    copy_valid <= issue_valid && issue.lanes[k] && active;
                     copy_tuser <= issue.tuser;
                     copy_addr <= issue.addr;
                     copy_x <= issue.x[16*k +: 16];

@@ -395,32 +395,46 @@ module gusty_ceq #(
         assign beat_data = out_y;
     end else begin : g_output_regroup
         // three-sample groups 0 to 3 of a channel become four-sample beats.
-        // groups 1, 2 and 3 each complete one beat with samples held from the group before.
-        logic [71:0] held_q;
-        logic        held_tuser_q;
-        logic [1:0]  group;
+        // a beat ends in lane 0 of group 1, lane 1 of group 2 or lane 2 of group 3.
+        // its earlier samples come from lanes of the same group or from each lane's last sample.
+        logic [71:0]      held;
+        logic             held_tuser_q;
+        logic [LANES-1:0] beat_end;
 
-        assign group = out_group[1:0];
+        for (genvar k = 0; k < LANES; k++) begin : g_hold
+            logic [23:0] held_q;
+
+            always_ff @(posedge clk or negedge core_rst_n) begin
+                if (!core_rst_n) begin
+                    held_q <= '0;
+                end else if (out_valid[k]) begin
+                    held_q <= out_y[24*k +: 24];
+                end
+            end
+
+            assign held[24*k +: 24] = held_q;
+            assign beat_end[k] = out_valid[k] && (out_group[2*k +: 2] == 2'(k + 1));
+        end
 
         always_ff @(posedge clk or negedge core_rst_n) begin
             if (!core_rst_n) begin
-                held_q <= '0;
                 held_tuser_q <= 1'b0;
             end else if (out_valid[0]) begin
-                held_q <= out_y;
                 held_tuser_q <= out_tuser[0];
             end
         end
 
-        assign beat_out = out_valid[0] && (group != 2'd0);
-        assign beat_tuser = (group == 2'd1) && held_tuser_q;
+        assign beat_out = |beat_end;
+        assign beat_tuser = beat_end[0] && held_tuser_q;
 
         always_comb begin
-            case (group)
-                2'd1: beat_data = {out_y[23:0], held_q};
-                2'd2: beat_data = {out_y[47:0], held_q[71:24]};
-                default: beat_data = {out_y, held_q[71:48]};
-            endcase
+            if (beat_end[0]) begin
+                beat_data = {out_y[23:0], held};
+            end else if (beat_end[1]) begin
+                beat_data = {out_y[47:0], held[71:24]};
+            end else begin
+                beat_data = {out_y, held[71:48]};
+            end
         end
     end
 
