@@ -215,7 +215,7 @@ locked.
    * - ``tuser`` on beat 0 (the beat after beat 383)
      - Normal frame start
    * - ``tuser`` on any other beat (early frame start)
-     - Framing error. The beat is output and is beat 0 of a new frame.
+     - Framing error. The beat is output and is beat 0 of a new frame. With 3 lanes, a beat that left its channel incomplete and is directly followed by this one is not output (Design specification of gusty_ceq, Three-lane variant).
    * - Beat after beat 383 without ``tuser`` (late or missing frame start)
      - Framing error. The beat is dropped and the block is unlocked.
 

@@ -1350,3 +1350,12 @@ cycles and uses all 512 addresses (``c = a / 4``, ``g = a mod 4``). The sweep
 is 6 frames with the phase ``3 * (a mod 2) + k`` and ``R_F = 6 * 256``, so
 normalization stays a shift and the engine still receives one correlation
 every two cycles.
+
+An early frame start inside a channel ends that channel. With at least one
+idle cycle between the cut beat and the frame start, the samples that the
+cut channel left over go to their lanes as a partial group in the first idle
+cycle, and every beat of the channel comes out 8 cycles after it was
+presented. A beat that is followed directly, in the next cycle, by the early
+frame start is not output, because no lane has a free cycle for its remaining
+samples at that rate. The earlier beats of the channel and every beat of the
+new frame still come out after 8 cycles.
