@@ -189,8 +189,8 @@ early-133: $(BUILD)/placed.def
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
-ci: model-test sources-signoff sources-signoff-133 check-design-grade check-design-grade-bad check-observe \
-	check-observe-bad route check-floorplan check-floorplan-bad equivalence early early-133
+ci: model-test sources-signoff sources-signoff-133 bench-lanes3 check-design-grade check-design-grade-bad \
+	check-observe check-observe-bad route check-floorplan check-floorplan-bad equivalence early early-133
 
 # The release from the sources: the layout to the filled GDS and every hand-off view, the sign-off of the one
 # layout at 120 MHz and at 133.33 MHz, and the own checks beside them. A failing check stops nothing else, so one
@@ -203,7 +203,8 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 	backend-checks backend-checks-fail check-density check-density-bad fill-timing check-fill-timing-bad \
 	check-bist check-bist-bad check-observe check-observe-bad mode-power mode-power-bad power-breakdown power-breakdown-bad \
 	scan-description-bad check-scan-order check-scan-order-bad check-cones check-cones-bad check-scan-capture \
-	check-scan-capture-bad check-design-grade check-design-grade-bad check-macro-clock check-macro-clock-bad
+	check-scan-capture-bad check-design-grade check-design-grade-bad check-macro-clock check-macro-clock-bad \
+	bench-lanes3
 REPORT_CHECKS := check-views check-views-bad check-stage-timing check-stage-timing-bad check-final-timing \
 	check-final-timing-bad
 PENDING_OWN := $(shell awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending 2>/dev/null)
