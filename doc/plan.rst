@@ -1357,5 +1357,6 @@ cut channel left over go to their lanes as a partial group in the first idle
 cycle, and every beat of the channel comes out 8 cycles after it was
 presented. A beat that is followed directly, in the next cycle, by the early
 frame start is not output, because no lane has a free cycle for its remaining
-samples at that rate. The earlier beats of the channel and every beat of the
-new frame still come out after 8 cycles.
+samples at that rate. Nor is a channel's third beat that a frame start
+follows directly, since the channel lacks its idle cycle. The earlier beats of
+the channel and every beat of the new frame still come out after 8 cycles.
