@@ -285,10 +285,12 @@ For an update job with ``LOOP.hold`` clear:
    Qr  = Pr*Tr - Pi*Ti                      Q = P * T
    Qi  = Pr*Ti + Pi*Tr
    E   = the least even number, 20 or more, with Tr^2 + Ti^2 <= 2^E
-   s   = E + mu - 16
+   G   = the least number from 14 to 27 with wr^2 + wi^2 <= 3 * 2^(G - 1)
+         (27 when wr or wi lies outside -8192 to 8191)
+   s   = max(E + mu - 16, G - 10)
    T'r = sat(Tr + round(Qr, s), 16)
    T'i = sat(Ti + round(Qi, s), 16)
-   if T'r^2 + T'i^2 < 2^20:  T' = 0 + 0.5j  (T'r = 0, T'i = 0x2000)
+   if T'r^2 + T'i^2 < 2^20:  T' = j * T  (T'r = sat(-Ti, 16), T'i = Tr)
 
 ``R_F`` is the target level 256 per sample, scaled by the sweep length
 ``F = 8`` so that the normalization by ``L`` stays the shift by ``m``.
@@ -309,34 +311,56 @@ Loop behaviour
 
 The correlation de-rotated by the entry's own phase is ``w = kappa * T`` for
 an unknown cable factor ``kappa``. Since ``conj(w) * T = conj(kappa) * |T|^2``,
-the update moves ``w`` to ``w + e * |w|^2 / 2^(E + mu - 6)``, so the error
-shrinks by the real factor ``1 - |w|^2 / 2^(E + mu - 6)`` at every update, from
-any starting phase (``P`` saturates only far from lock). Near lock
-``|w| = R_F = 2^11`` and the factor is ``1 - 2^(28 - E - mu)``.
+the update moves ``w`` to ``w + e * |w|^2 / 2^(s + 10)``, so the error shrinks
+by the real factor ``1 - |w|^2 / 2^(s + 10)`` at every update, from any
+starting phase. ``P`` saturates only far from lock, which shortens the step.
 
-``E`` rounds ``log2 |T|^2`` up to an even number, so the step is never larger
-than with an exact division by ``|T|^2`` and at most four times smaller.
-Rounding down instead would multiply the loop gain by up to four and, for
-``|T|`` just below a power of two, make the loop oscillate.
+The first bound of ``s`` sets the gain near lock. ``E`` rounds ``log2 |T|^2``
+up to an even number, so that step is never larger than with an exact
+division by ``|T|^2`` and at most four times smaller. Rounding down instead
+would multiply the gain near lock by up to four, and with the first bound
+alone the loop would then oscillate for ``|T|`` just below a power of two.
+The second bound limits the step by the correlation's own magnitude. Since
+``|w|^2 <= 1.5 * 2^G``, the factor never falls below -1/2, so the error
+shrinks at every update, from the pass's ``T = 1.0`` or from any other state,
+and a step passes the target by at most half the error. Without it, ``E``
+taken from a ``T`` far from lock can push the factor below -1, and because
+``E`` moves in steps of 2 the loop can then cycle for ever across a step of
+``E``.
 
-The loop settles without overshoot when ``mu >= 28 - E`` and is stable when
-``mu >= 27 - E``, with ``E`` taken at the locked ``T``. For ``|T|`` at or above
-1.0 every ``mu`` from 0 is stable. The smallest magnitude that a coefficient
-keeps is 1/16 (``|T|^2 >= 2^20``), where ``mu >= 8`` is required, and
-``mu = 2``, the reset value, is stable for every locked ``|T|`` above 0.25.
+At lock ``|w| = R_F``. With 4 lanes ``G`` is 22 there and stays 22 up to
+``|w| = 1.22 R_F``, and with 3 lanes it is 21 up to ``|w| = 1.15 R_F``. Where
+``E + mu >= 28`` the first bound is the larger in that range, so near lock the
+rule is the first bound alone and the factor is
+``1 - |w|^2 / 2^(E + mu - 6)``, which is ``1 - 2^(28 - E - mu)`` at lock with
+4 lanes. The loop settles without overshoot when ``mu >= 28 - E`` and is
+stable when ``mu >= 27 - E``, with ``E`` taken at the locked ``T``. For
+smaller ``mu`` the second bound holds the factor at ``1 - |w|^2 / 2^G``,
+which at lock is 0 (deadbeat) with 4 lanes and -0.125 with 3 lanes. The loop
+therefore settles for every ``mu`` and every locked ``|T|`` from 1/16 to the
+Q2.14 limit. A large ``mu`` is slow and stops short of lock, because the step
+rounds to zero once ``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that
+leaves an error below ``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F``
+for ``|T| = 0.315`` at ``mu = 8``.
 
-An update that would bring ``|T|`` below 1/16 writes ``0.5j`` instead. Without
-that floor a coefficient can land on zero, after which ``w = 0``, every
-correction is zero and the channel stays muted. ``0.5j`` lies at 90 degrees to
-the initial value, so the next update has a non-zero ``w`` to work with. At
-``|T| = 1/16`` a full-scale sample still gives 32 LSB at the output.
+An update that would bring ``|T|`` below 1/16 writes ``j * T``, the old
+coefficient turned by 90 degrees, instead. Without that floor a coefficient
+can land on zero, after which ``w = 0``, every correction is zero and the
+channel stays muted. The path that reached the floor ran from ``w`` through
+zero towards ``R_F``, and turned by 90 degrees ``w`` lies off that line, so
+the next path does not run through zero again. A fixed value can lie where
+the path to lock crosses the floor again, and the loop would then return to
+it for ever. With the turn a coefficient can still meet the floor a second
+time after a large step, but it is not held there. At ``|T| = 1/16`` a
+full-scale sample still gives 32 LSB at the output.
 
 A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
-first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28``. With
-``mu = 0`` the next ``T`` is ``-1.0`` (deadbeat). With ``mu = 1`` the update
-lands exactly on zero and the floor writes ``0.5j``, from which the loop turns
-to ``-1.0``. With ``mu = 2`` the error falls by a quarter at the first update
-and ``T`` moves along the real axis through zero towards ``-1.0``.
+first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28`` and
+``G = 22``. With ``mu = 0`` the next ``T`` is ``-1.0`` (deadbeat). With
+``mu = 1`` the update lands exactly on zero and the floor writes ``1.0j``,
+from which the loop turns to ``-1.0``. With ``mu = 2`` the error falls by a
+quarter at the first update and ``T`` moves along the real axis through zero
+towards ``-1.0``.
 
 Initialization pass
 -------------------
@@ -344,16 +368,18 @@ Initialization pass
 After the core reset and after the memory test, the engine writes
 ``T = A = 1.0`` (``0x00004000``) to all 512 addresses of the four tracked and
 four applied tables, one address per cycle in all eight at once. The pass
-also waits until the core holds a copy of the ring registers. Beats are
-dropped until it ends. It leaves the block unlocked, all phases unarmed, and a
-rephase due.
+also waits until the core holds a copy of the ring registers. The core keeps its
+copy through the memory test, so the pass after the test takes 512 cycles
+whatever the ring does, even with the ring in reset, unless the core has taken
+no copy since its own reset. Beats are dropped until it ends. It leaves the
+block unlocked, all phases unarmed, and a rephase due.
 
 Configuration crossing
 ----------------------
 
 The ring registers stay in the ``ring_clk`` domain. The core copies them with
 a four-phase handshake: the core raises a request, the ring side copies
-``LOOP``, the delays and a clear toggle into a transfer register and raises
+``LOOP``, the delays and the clear request into a transfer register and raises
 the acknowledge, the core takes the transfer register once it sees the
 acknowledge through its synchronizer and drops the request, and the ring side
 drops the acknowledge. The transfer register changes only while the
@@ -363,9 +389,12 @@ register, and the ring side reloads the transfer register no sooner than the
 release of its reset synchronizer, 2 ``ring_clk`` cycles (80 ns) after which
 the core has long taken a copy it saw acknowledged. The core repeats the
 handshake without pause, so a copy is at most about 300 ns old, and applies
-the newest one at each sweep boundary. A changed clear toggle clears the
-sticky status bits at once. A ring reset clears no status bit: the first copy
-after it is compared with the toggle's reset value.
+the newest one at each sweep boundary. A ``COMMAND.clear`` write sets the
+clear request in the ring node, which holds it until a load of the transfer
+register has taken it, and every copy that carries it clears the sticky status
+bits at once, so two writes close together both clear. A write in the
+``ring_clk`` cycle of a load is kept for the next copy. A ring reset clears
+the request and no status bit.
 
 From release 1.1 on, ``LOOP.hold`` resets set in the ring node, and nowhere
 else. After a core reset the pass ends only once the core holds a copy, no
@@ -466,14 +495,14 @@ falling edge on the reset and applies it only on a clock edge.
      - ``read_q``, a read in the cycle before
      - 1 cycle in 8
    * - ``ceq_config_cdc``
-     - ``transfer_mu``, ``transfer_m``, ``transfer_hold``, ``transfer_delay``, ``transfer_toggle``, ``transfer_fresh``
-     - 203
+     - ``transfer_mu``, ``transfer_m``, ``transfer_hold``, ``transfer_delay``, ``transfer_clear``
+     - 202
      - ``ring_clk``
      - ``load``
      - 1 cycle in 6
    * - ``ceq_config_cdc``
-     - ``cfg_valid``, ``cfg_mu``, ``cfg_m``, ``cfg_hold``, ``cfg_delay``, ``cfg_toggle``
-     - 203
+     - ``cfg_valid``, ``cfg_mu``, ``cfg_m``, ``cfg_hold``, ``cfg_delay``
+     - 202
      - ``clk``
      - ``capture``, or reset
      - 1 cycle in 29
@@ -945,9 +974,11 @@ the test runs 16 times 512 cycles (8,192) without an idle cycle between
 elements. With the controller's ten cycles of start and drain, ``bist_done``
 rises at the 8,202nd rising edge of ``clk`` after the edge that first samples
 ``bist_start`` high, and the test ends within 8,224 cycles of the rising edge
-of ``bist_start``. A collar at each port that reads (16 on port A, 12 on port
-B) compares the read data with the expected word, and ``bist_fail`` is high
-if any collar found a mismatch.
+of ``bist_start``. A start first sampled during the mode entry counts from the
+fourth edge after the first edge that samples ``bist_mode`` high (Interface of
+gusty_ceq, Memory test). A collar at each port that reads (16 on port A, 12 on
+port B) compares the read data with the expected word, and ``bist_fail`` is
+high if any collar found a mismatch.
 
 Every test command net is driven by a register of the controller, and port
 B's test data by one gate after its register. The nets drive these pins.
@@ -1221,25 +1252,26 @@ it does not understand, and when the deck does not run to its end. It also
 measures every layer's global and window density itself and prints both
 figures. The TopMetal2 rules are left to the chip.
 
-Fill goes into the GDS alone, so the routed database that the timing runs
-read has none. ``make fill-timing`` inserts the same fill squares into a copy
-of the routed layout, extracts it, and times every mode at the slow and fast
+Fill goes into the GDS alone, so the routed database that the timing runs read
+has none. ``make fill-timing`` inserts the same fill squares into a copy of
+the routed layout, extracts it, and times every mode at the slow and fast
 corners with the fill held at ground, which is the upper bound of its
-coupling. It fails when the worst setup slack at slow falls under +0.270 ns
-or the worst hold slack at fast under +0.086 ns with the fill. The run
-records give the slacks before and after.
+coupling. It reads the 133 MHz grade's constraints and fails when the worst
+setup slack at slow falls under +0.000 ns or the worst hold slack at fast
+under +0.086 ns with the fill. The run records give the slacks before and
+after.
 
-The fill is kept away from the wires of the nets with little setup margin,
-by 2.6 um on each wire's own layer and by 1.0 um around its outline on the
-metal layers directly above and below. A net is kept clear when its worst
-setup path at slow in functional mode has less than 1.0 ns of slack on the
-final layout's parasitics, before fill. Grounded fill took up to 0.57 ns
-from a path through the long lane-to-engine hand-over nets, so a path above
-the bound still keeps more than +0.270 ns with the fill. On a wire's own
-layer the distance lies beyond the widest spacing of the extraction rules'
-patterns (2.52 um), where a neighbour no longer adds capacitance. The list
-of nets is written after the final layout stage, and the GDS is drawn again
-whenever the list changes.
+The fill is kept away from the wires of the nets with little setup margin, by
+2.6 um on each wire's own layer and by 1.0 um around its outline on the metal
+layers directly above and below. A net is kept clear when its worst setup path
+at slow in functional mode has less than 0.75 ns of slack at 7.5 ns on the
+final layout's parasitics, before fill. Grounded fill took up to 0.57 ns from
+a path through the long lane-to-engine hand-over nets, so a path that is not
+kept clear still has more than +0.18 ns of setup slack with the fill. On a
+wire's own layer the distance lies beyond the widest spacing of the extraction
+rules' patterns (2.52 um), where a neighbour no longer adds capacitance. The
+list of nets is written after the final layout stage, and the GDS is drawn
+again whenever the list changes.
 
 Size
 ----
@@ -1308,9 +1340,23 @@ Three-lane variant
 ------------------
 
 With ``LANES = 3`` the ports keep their widths. The channelizer sends three
-beats in every four cycles, the aligner regroups the 12 samples of a channel
-into four groups of three (paths ``3g + k``, ``g = 0`` to 3), and the output
-regroups them into beats of four. A frame takes 512 cycles and uses all 512
-addresses (``c = a / 4``, ``g = a mod 4``). The sweep is 6 frames with the
-phase ``3 * (a mod 2) + k`` and ``R_F = 6 * 256``, so normalization stays a
-shift and the engine still receives one correlation every two cycles.
+beats in every four cycles. The three beats of a channel arrive in consecutive
+cycles, and at least one cycle with ``tvalid`` low follows each channel. The
+aligner regroups the 12 samples of a channel into four groups of three (paths
+``3g + k``, ``g = 0`` to 3), and the output regroups them into beats of four.
+Every beat comes out 8 cycles after it was presented, one more than with 4
+lanes, because a group takes samples from two input beats. A frame takes 512
+cycles and uses all 512 addresses (``c = a / 4``, ``g = a mod 4``). The sweep
+is 6 frames with the phase ``3 * (a mod 2) + k`` and ``R_F = 6 * 256``, so
+normalization stays a shift and the engine still receives one correlation
+every two cycles.
+
+An early frame start inside a channel ends that channel. With at least one
+idle cycle between the cut beat and the frame start, the samples that the
+cut channel left over go to their lanes as a partial group in the first idle
+cycle, and every beat of the channel comes out 8 cycles after it was
+presented. A beat that is followed directly, in the next cycle, by the early
+frame start is not output, because no lane has a free cycle for its remaining
+samples at that rate. Nor is a channel's third beat that a frame start
+follows directly, since the channel lacks its idle cycle. The earlier beats of
+the channel and every beat of the new frame still come out after 8 cycles.
