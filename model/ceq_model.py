@@ -228,12 +228,12 @@ class CeqModel:
         if not (-8192 <= wr < 8192 and -8192 <= wi < 8192):
             return 27
         exponent = 14
-        while wr * wr + wi * wi > 1 << exponent:
+        while wr * wr + wi * wi > 3 << (exponent - 1):
             exponent += 1
         return exponent
 
-    # The second bound keeps |w|^2 / 2^(s + 10) at or below 1, so that far from lock the error factor of an update
-    # cannot fall below zero.
+    # The second bound keeps |w|^2 / 2^(s + 10) at or below 1.5, so the error factor of an update stays between
+    # -1/2 and 1 from any state.
     def step_shift(self, tracked, w, mu):
         tr, ti = tracked
         return max(self.exponent(tr * tr + ti * ti) + mu - 16, self.correlation_exponent(*w) - 10)
