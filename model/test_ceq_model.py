@@ -95,6 +95,20 @@ class SingleEntryQueue(CeqModel):
     queue_depth = 1
 
 
+class FirstBoundAlone(CeqModel):
+    def step_shift(self, tracked, w, mu):
+        tr, ti = tracked
+        return self.exponent(tr * tr + ti * ti) + mu - 16
+
+
+class ExponentRoundedDown(FirstBoundAlone):
+    def exponent(self, power):
+        exponent = 20
+        while 1 << (exponent + 2) <= power:
+            exponent += 2
+        return exponent
+
+
 # arithmetic
 
 def test_lane_product_rounds_and_saturates():
@@ -535,6 +549,20 @@ def test_error_shrinks_monotonically(mu):
     model, errors = error_history(CeqModel, mu)
     assert len(errors) == 11
     assert oscillation_faults(model, errors) == []
+
+
+# the first bound alone, as in release 4.0, settles with E rounded up and oscillates with E rounded down
+
+@pytest.mark.parametrize("mu", [2, 3])
+def test_first_bound_alone_settles(mu):
+    model, errors = error_history(FirstBoundAlone, mu)
+    assert oscillation_faults(model, errors) == []
+
+
+@pytest.mark.parametrize("mu", [2, 3])
+def test_exponent_rounded_down_oscillates(mu):
+    model, errors = error_history(ExponentRoundedDown, mu)
+    assert oscillation_faults(model, errors) != []
 
 
 # sweep schedule

@@ -1,4 +1,5 @@
 import cmath
+import functools
 import math
 import os
 
@@ -8,10 +9,11 @@ import pytest
 from ceq_model import ONE, UPDATE, CeqModel, Config, correlate, lane_product, saturate
 from stimulus import ConstantCase, Driver
 
-# A case settles when the error |R_F - w| never grows by more than SLACK LSB from one update to the next, except
-# at an update that takes the floor, and T then either stops moving outside the floor (in the dead band, where
-# round(Q, s) is zero) or repeats a cycle with |e| within 1% of R_F. The rounding of w and of the step can hold T
-# in a cycle of a few LSB around the lock.
+# A case settles when the error e = R_F - w never grows by more than SLACK LSB from one update to the next and no
+# step passes the target by more than half the error (the part of the new e against the old one is at least -1/2
+# of |e|, less SLACK), except at an update that takes the floor. T must then either stop moving outside the floor
+# (in the dead band, where round(Q, s) is zero) or repeat a cycle with |e| within 1% of R_F. The rounding of w and
+# of the step can hold T in a cycle of a few LSB around the lock.
 SLACK = 4
 NEAR = 0.01
 
@@ -66,7 +68,8 @@ def loop_update(tr, ti, wr, wi, target, mu, bounded=True, turned=True):
     shift = np.maximum(20, (ceil_log2(tr * tr + ti * ti) + 1) & ~1) + mu - 16
     if bounded:
         inside = (wr >= -8192) & (wr < 8192) & (wi >= -8192) & (wi < 8192)
-        exponent = np.where(inside, np.clip(ceil_log2(wr * wr + wi * wi), 14, 27), 27)
+        # G is the least with |w|^2 <= 3 * 2^(G - 1), that is 2^(G - 1) >= ceil(|w|^2 / 3)
+        exponent = np.where(inside, np.clip(ceil_log2((wr * wr + wi * wi + 2) // 3) + 1, 14, 27), 27)
         shift = np.maximum(shift, exponent - 10)
     half = np.left_shift(1, shift - 1)
     ur = limit(tr + ((qr + half) >> shift))
@@ -95,6 +98,7 @@ class Settling:
         self.settled = np.zeros(count, bool)
         self.finished = np.zeros(count, bool)
         self.grew = np.zeros(count, bool)
+        self.overshot = np.zeros(count, bool)
         self.floors = np.zeros(count, np.int64)
         self.error = np.zeros(count)
         self.coefficient = np.zeros((count, 2), np.int64)
@@ -108,6 +112,7 @@ class Settling:
         wr, wi = correlation(kr, ki, tr, ti)
         error = np.hypot(target - wr, wi)
         grew = np.zeros(count, bool)
+        overshot = np.zeros(count, bool)
         floors = np.zeros(count, np.int64)
         saved_r, saved_i = tr.copy(), ti.copy()
 
@@ -117,9 +122,12 @@ class Settling:
             step += 1
             ur, ui, small = loop_update(tr, ti, wr, wi, target, mu, **rule)
             still = (ur == tr) & (ui == ti) & ~small
+            old_r, old_i = target - wr, -wi
             wr, wi = correlation(kr, ki, ur, ui)
             new_error = np.hypot(target - wr, wi)
             grew |= (new_error > error + SLACK) & ~small
+            along = ((target - wr) * old_r - wi * old_i) / np.maximum(error, 1)
+            overshot |= (along < -0.5 * error - SLACK) & ~small
             floors += small
             error = new_error
             repeated = still | ((ur == saved_r) & (ui == saved_i))
@@ -131,19 +139,22 @@ class Settling:
             if done.any():
                 case = index[done]
                 self.finished[case] = repeated[done]
-                self.settled[case] = repeated[done] & ~grew[done] & (still[done] | (error[done] <= NEAR * target[done]))
+                self.settled[case] = (repeated[done] & ~grew[done] & ~overshot[done]
+                                      & (still[done] | (error[done] <= NEAR * target[done])))
                 self.grew[case] = grew[done]
+                self.overshot[case] = overshot[done]
                 self.floors[case] = floors[done]
                 self.error[case] = error[done]
                 self.coefficient[case] = np.stack([tr[done], ti[done]], axis=1)
                 keep = ~done
                 index, kr, ki, target, mu, updates = index[keep], kr[keep], ki[keep], target[keep], mu[keep], updates[keep]
                 tr, ti, wr, wi, error = tr[keep], ti[keep], wr[keep], wi[keep], error[keep]
-                grew, floors, saved_r, saved_i = grew[keep], floors[keep], saved_r[keep], saved_i[keep]
+                grew, overshot, floors = grew[keep], overshot[keep], floors[keep]
+                saved_r, saved_i = saved_r[keep], saved_i[keep]
 
     @property
     def failed(self):
-        return (self.finished & ~self.settled) | self.grew
+        return (self.finished & ~self.settled) | self.grew | self.overshot
 
 
 def locked_exponent(magnitude):
@@ -210,10 +221,15 @@ def test_pr_saturates_outside_the_window():
 def test_correlation_exponent():
     model = CeqModel()
     assert model.correlation_exponent(0, 0) == 14
-    assert model.correlation_exponent(128, 0) == 14
-    assert model.correlation_exponent(129, 0) == 15
+    assert model.correlation_exponent(156, 0) == 14
+    assert model.correlation_exponent(157, 0) == 15
+    assert model.correlation_exponent(1536, 0) == 21
+    assert model.correlation_exponent(1773, 0) == 21
+    assert model.correlation_exponent(1774, 0) == 22
     assert model.correlation_exponent(2048, 0) == 22
-    assert model.correlation_exponent(2048, 1) == 23
+    assert model.correlation_exponent(2048, 1) == 22
+    assert model.correlation_exponent(2508, 0) == 22
+    assert model.correlation_exponent(2509, 0) == 23
     assert model.correlation_exponent(-8192, -8192) == 27
     assert model.correlation_exponent(8192, 0) == 27
     assert model.correlation_exponent(0, 8192) == 27
@@ -286,18 +302,55 @@ def test_sweep_from_reset_settles(lanes):
     assert failures(result, *case) == []
 
 
-@pytest.mark.xfail(strict=True, reason="below |T| = sqrt(2)/16 the floor's quarter turns can hold T in a cycle on the floor's edge")
+# Cables that lock just above the floor, at phases near 180 degrees and with mu 7 and up, never settle: the path
+# to lock first runs towards zero, the step from the floor's edge lands inside the floor, and the quarter turns
+# then repeat a cycle of four coefficients for ever. These are the cases of the sweep below, as (mu, |T|, phase in
+# degrees), that do so when every case runs to its end.
+MISSES = {
+    4: [(8, 0.075, 180.0),
+        (9, 0.065, 157.5), (9, 0.065, 202.5), (9, 0.07, 180.0),
+        *((mu, magnitude, phase) for mu in (10, 11, 13, 14) for magnitude in (0.065, 0.07) for phase in (157.5, 202.5)),
+        *((12, magnitude, phase) for magnitude in (0.065, 0.07, 0.075) for phase in (157.5, 202.5)),
+        *((15, magnitude, phase) for magnitude in (0.065, 0.07, 0.075, 0.08, 0.085) for phase in (157.5, 202.5))],
+    3: [(7, 0.065, 180.0), (8, 0.065, 180.0), (8, 0.075, 180.0),
+        *((mu, 0.065, phase) for mu in (9, 10, 11, 12, 14) for phase in (135.0, 225.0)),
+        *((13, 0.065, phase) for phase in (135.0, 157.5, 202.5, 225.0))],
+}
+
+
 @pytest.mark.parametrize("lanes", [4, 3])
-def test_sweep_below_full_scale_settles(lanes):
+def test_sweep_below_full_scale_settles_but_for_the_listed_misses(lanes):
     target = 256 * (8 if lanes == 4 else 6)
     result, *case = sweep(target, 0.065, REACHABLE)
-    assert failures(result, *case) == []
+    found = failures(result, *case)
+    if FULL_SWEEP:
+        assert sorted(found) == sorted(MISSES[lanes])
+    else:
+        assert set(found) <= set(MISSES[lanes])
+
+
+@pytest.mark.parametrize("lanes, mu, magnitude, phase", [
+    pytest.param(lanes, *miss, marks=pytest.mark.xfail(strict=True, reason="cycles through the floor's quarter turns"))
+    for lanes in (4, 3) for miss in MISSES[lanes]])
+def test_listed_miss_settles(lanes, mu, magnitude, phase):
+    assert not listed_misses(lanes)[MISSES[lanes].index((mu, magnitude, phase))]
+
+
+@functools.cache
+def listed_misses(lanes):
+    # every listed case of a build to its end in one run
+    target = 256 * (8 if lanes == 4 else 6)
+    mu, magnitude, phase = (np.array(column) for column in zip(*MISSES[lanes]))
+    kr, ki = cables(target, magnitude, PHASES[np.round(phase / 22.5).astype(int)])
+    start = np.full(len(mu), ONE)
+    return Settling(kr, ki, target, mu, start, 0 * start, 1 << 30).failed
 
 
 @pytest.mark.parametrize("mu, low, high", [(2, 0.255, 0.30), (2, 0.30, 0.35), (1, 0.255, 0.50), (0, 0.50, 0.65)])
 def test_release40_sweep_fails(mu, low, high):
     result, *case = sweep(2048, low, high, mus=[mu], bounded=False, turned=False)
     assert failures(result, *case)
+    assert result.overshot.any()
 
 
 # from reachable states
