@@ -528,7 +528,6 @@ module ceq_aligner #(
     end
 
     assign locked = locked_q;
-    assign cancel_beat = cancel;
 
     logic unused_noise;
 
@@ -540,6 +539,7 @@ module ceq_aligner #(
         logic [8:0] beat_addr;
 
         assign beat_addr = sample_case[sample_index].addr;
+        assign cancel_beat = cancel;
 
         for (genvar k = 0; k < LANES; k++) begin : g_lane
             logic [SAMPLE_CASES-1:0] first_case;
@@ -663,6 +663,8 @@ module ceq_aligner #(
         logic [1:0]  queue_count_q;
         group_t      issue;
         logic        issue_valid;
+        logic        issue_deferred;
+        logic        deferred_q;
         logic        restart;
 
         assign channel = sample_tuser ? '0 : ((beat_group == '0) ? channel_q + 1'b1 : channel_q);
@@ -751,27 +753,42 @@ module ceq_aligner #(
         end
 
         // group queue, issued one group a cycle
-        // A queued group carries armed bits sampled before the error clear of its own beat, which the lane's
-        // cancel no longer reaches, so the issue drops them while the cancel is set.
         // An early frame start issues its group at once and drops the queued groups of the cut frame, so that
         // the new frame keeps its latency when no idle cycle came before it.
         assign restart = frame_start && locked_q && !expect_start;
 
+        // a group issued after its beat's cycle, from the queue or as a partial group, takes that beat's error
+        // clear at the issue and is kept from the lane's cancel, so an error in the issuing cycle acts only on
+        // later beats, as with 4 lanes. a partial group's armed bits come from the issuing cycle and already
+        // carry the clear.
         always_comb begin
             if ((queue_count_q != '0) && !restart) begin
                 issue = queue_q[0];
                 issue_valid = 1'b1;
+                issue_deferred = 1'b1;
                 if (cancel) begin
                     issue.armed = '0;
                 end
             end else if (sample_tvalid) begin
                 issue = group_a;
                 issue_valid = accepted;
+                issue_deferred = 1'b0;
             end else begin
                 issue = leftover;
                 issue_valid = leftover_valid;
+                issue_deferred = leftover_valid;
             end
         end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                deferred_q <= 1'b0;
+            end else begin
+                deferred_q <= issue_deferred;
+            end
+        end
+
+        assign cancel_beat = cancel && !deferred_q;
 
         group_t     next_queue [QUEUE_DEPTH];
         logic [1:0] next_count;
