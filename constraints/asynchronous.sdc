@@ -17,8 +17,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # bist_done and bist_fail are read only after the test has ended and hold still from then on, so their delay is bounded and not timed against a clock.
 set_max_delay 20.0 -ignore_clock_latency -to $status_outputs
-# Static outputs have no hold relation to an outside clock.
-set_false_path -hold -to $status_outputs
+# A static output has no hold relation to an outside clock.
+set_false_path -hold -to [get_ports bist_fail]
+# bist_done rises on the edge that sets bist_fail, and a reader may take bist_fail as soon as it sees bist_done, so bist_fail must have settled at its pin when bist_done rises at its pin. The check compares bist_done launched one clk edge after bist_fail, so a margin of one period compares the two on the same edge.
+set_data_check -from [get_ports bist_fail] -rise_to [get_ports bist_done] -hold $clk_period
 
 # scan ports outside shift
 # scan_in drives only scan data pins, which the registers ignore while scan_en is held low, so its setup is not timed here. Hold stays timed.
