@@ -343,6 +343,8 @@ clock-to-output and the channel's wires do not shrink with the clock.
 ``bist_mode``, ``bist_start``, ``rst_n`` and ``ring_rst_n`` are asynchronous
 inputs with a 20 ns bound to their synchronizers. ``bist_done`` and
 ``bist_fail`` are static once the memory test ends and are bounded by 20 ns.
+In scan shift ``scan_en`` is bounded by 20 ns from its pin to every scan
+enable and memory enable, after the chip's 20 ns (Scan description).
 
 Power
 -----
@@ -480,6 +482,13 @@ edge of ``clk`` after the edge that first samples ``bist_start`` high
 if any macro failed. The Design specification, Memory test, gives the
 elements and the faults each finds.
 
+Both status outputs are set on the same ``clk`` edge, and the constraints of
+func, bist and capture hold the rise of ``bist_done`` at its pin behind
+``bist_fail`` at its pin, at every corner and with the sign-off's on-chip
+variation and hold uncertainty. The chip may therefore read ``bist_fail`` in
+the same sample that first shows ``bist_done`` high. Sign-off reports the
+relation as the output hold of ``bist_done``.
+
 Scan description
 ~~~~~~~~~~~~~~~~
 
@@ -498,9 +507,9 @@ are tied. The file is plain text with one record a line and comments after
    * - Record
      - Contents
    * - ``mode``
-     - values of ``test_mode`` and ``scan_en`` in shift and in capture
+     - levels of ``test_mode`` and ``scan_en`` in shift and in capture
    * - ``clock``
-     - shift and capture period of each clock port, in ns
+     - shift period, capture period and enable spacing of each clock port, in ns
    * - ``sequence``
      - load, capture and unload steps, with the rising edges of each
    * - ``chain``
@@ -515,13 +524,55 @@ an odd number of inverters is marked ``inverted``, and release 2.0 has none.
 
 Shift holds ``test_mode`` and ``scan_en`` high, with both clocks at 40 ns
 (25 MHz). Capture holds ``test_mode`` high and ``scan_en`` low and takes one
-rising edge of each chain's clock, no sooner than 8.333 ns after the last
-shift edge on ``clk`` and 40 ns on ``ring_clk``. The description takes the
-120 MHz capture constraints, which serve both grades; the 133 MHz grade's
-capture constraints time the capture edge 7.5 ns after the last shift edge. The values and periods are
-read from the shift and capture constraints. Neither mode times a change of
-``scan_en``, so it must settle between two clock edges. ``rst_n`` and
-``ring_rst_n`` are held high throughout.
+rising edge of each chain's clock. ``rst_n`` and ``ring_rst_n`` are held high
+throughout. The levels and periods are read from the shift and capture
+constraints, and the capture periods from the 120 MHz capture constraints,
+which serve both grades.
+
+``scan_en`` may change at its pin no sooner than a clock edge and must be
+stable within its 20 ns budget after it. Its tree then takes several
+nanoseconds to reach the 5,938 scan enables, the 56 memory enables of the 16
+wrappers, the 384 ``B_BIST_DIN`` pins that the controller holds low in shift
+and 44 register data inputs. The capture edge of a clock must therefore
+follow the last shift edge by no less than the larger of its capture period
+and its enable spacing, and the first shift edge of the next load must
+follow the capture edge by no less than the enable spacing. A clock's enable spacing is its shift period less the worst setup
+slack of the paths from ``scan_en`` to the scan enables and memory enables
+that it clocks, with ``scan_en`` at its 20 ns budget against that clock.
+``make scan-description`` times them on the final layout in scan shift at
+slow and at fast (``flow/scan_enable.tcl``) and writes the larger figure of
+each clock into the ``clock`` record. It fails when a spacing is longer than
+the shift period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Capture period
+     - Enable spacing, slow
+     - Enable spacing, fast
+     - Capture edge after the last shift edge
+   * - ``clk``
+     - 8.333 ns
+     - 29.844 ns
+     - 23.936 ns
+     - 29.844 ns
+   * - ``ring_clk``
+     - 40 ns
+     - 27.939 ns
+     - 23.162 ns
+     - 40 ns
+
+The figures are those of release 4.0's layout. Each layout has its own, and
+the chip's test program must take them from the description of the netlist
+that it tests. On ``clk`` the spacing, not the capture period, sets the
+interval, so capture on ``clk`` is not at speed.
+
+Sign-off times the same paths in scan shift, where ``scan_en`` is free, with
+a 20 ns bound from its pin (``set_max_delay``) in place of a clock relation,
+because ``scan_en`` drives the registers of both clocks. Its hold is timed
+against the last shift edge of each clock. The bound keeps every spacing
+within the shift period.
 
 ``make check-scan-order`` loads a maximal-length sequence of degree 13 into
 every chain through the scan-in ports in a shift-mode simulation of the final
@@ -531,12 +582,13 @@ position predicts, and each scan-out port with the chain's last position. Any
 two positions of such a sequence differ within 14 consecutive shifts, so two
 swapped flip-flops always fail, which a shift through the chain cannot show.
 ``make check-scan-order-bad`` swaps flip-flops 100 and 101 of chain 3 in a
-copy of the description, and ``make scan-description-bad`` ties the scan
-input of that chain's 100th flip-flop low in a copy of the netlist. Both must
-fail. On release 4.0 the description lists the chains of the table above and
-the check passes. ``make check-scan-capture``
-simulates one capture through the test points for each planted fault (Test
-access).
+copy of the description. ``make scan-description-bad`` ties the scan input
+of that chain's 100th flip-flop low in a copy of the netlist, and gives
+``clk`` an enable spacing 0.5 ns longer than the shift period in a copy of
+the slow timing. All three must fail. On release 4.0 the description lists
+the chains of the table above and the check passes. ``make
+check-scan-capture`` simulates one capture through the test points for each
+planted fault (Test access).
 
 Spare cells
 -----------

@@ -173,7 +173,7 @@ are two's complement. In every complex field the real part is in the low half.
      - 1
      - south
      - static
-     - Memory test found a fault, valid while ``bist_done`` is set
+     - Memory test found a fault, settled at its pin when ``bist_done`` rises and valid while it is set
 
 The sample and noise inputs have no ``tready``. The block never stalls them.
 The output has no ``tready`` either, and the beamformer must take every beat.
@@ -418,6 +418,10 @@ description among the views.
      - Every register takes its functional next state. Each memory wrapper's ``observe`` bank takes the exclusive-or of its groups of functional macro input pins (Design specification of gusty_ceq, Test points), so the captured bits show the nets that drive the macros.
    * - ``test_mode`` low
      - The ``observe`` banks hold, with their clock stopped, except while the memory test controls the macros (``bist_mode`` high), when they load on every edge and their value is of no use.
+
+The capture edge must follow the last shift edge, and the next shift edge the
+capture edge, by no less than the enable spacing that the scan description
+gives for each clock (Integration notes, Scan description).
 
 Resets
 ------

@@ -410,7 +410,8 @@ and 50 ps for hold, with 5% on-chip variation. Both grades keep the port
 budgets in nanoseconds, since the neighbours' clock-to-output and the wires
 of the channel do not shrink with the clock, and each grade has its own SDC
 for func, bist and capture. The layout's stages read the 133 MHz grade's. Each mode has its own SDC, with
-``test_mode`` and ``scan_en`` fixed by case analysis. The only signals that
+``test_mode`` fixed by case analysis, and ``scan_en`` too except in shift,
+where its change is bounded from its pin. The only signals that
 cross between the clocks are the configuration handshake and transfer
 register and the status bits, each bounded to 20 ns.
 

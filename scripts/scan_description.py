@@ -30,11 +30,14 @@ HEADER = """\
 PROTOCOL = """\
 # A pattern is loaded in shift mode with one rising edge of every clock for each bit, as many edges as the longest
 # chain has flip-flops. After the load, position n holds the bit that entered at the n-th edge before the end, so
-# position 1 holds the last bit. Capture mode then takes one rising edge of each chain's clock, no sooner than the
-# capture period after the last shift edge. The next load shifts the captured values out while it shifts the next
-# pattern in, and each scan-out port shows its last flip-flop before the first shift edge. The ports of the mode
-# lines are constant in each mode's constraints, so a change between modes is not timed and must settle between
-# two clock edges.
+# position 1 holds the last bit. The scan enable falls no sooner than the last shift edge, and capture mode then
+# takes one rising edge of each chain's clock, no sooner after the last shift edge than the larger of the clock's
+# capture period and its enable spacing. The enable spacing is the time that the change of the scan enable needs,
+# from the last shift edge through the port's budget and the block's tree, to settle at every scan enable and
+# memory enable of the clock, at the worst corner of the final layout's timing. The scan enable rises no sooner than
+# the capture edge, and the next load starts no sooner than the enable spacing after it. That load shifts the
+# captured values out while it shifts the next pattern in, and each scan-out port shows its last flip-flop before
+# the first shift edge.
 """
 
 
@@ -342,6 +345,25 @@ source $mode_sdc
     return modes
 
 
+def read_enable_timing(paths):
+    """The scan enable's spacing of each clock at each corner, from the final layout's timing tables."""
+    spacings = defaultdict(dict)
+    for path in paths:
+        corner = None
+        for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
+            fields = line.split()
+            try:
+                if fields and fields[0] == "corner":
+                    corner = fields[1]
+                elif fields and fields[0] == "spacing":
+                    spacings[fields[1]][corner] = (float(fields[2]), float(fields[4]))
+            except (IndexError, ValueError):
+                raise Failure(f"{path} line {number} unreadable")
+        if corner is None:
+            raise Failure(f"{path} names no corner")
+    return spacings
+
+
 # chains
 
 def trace_chains(netlist, tracer, scan_enable, scan_in, scan_out):
@@ -458,7 +480,7 @@ def trace_chains(netlist, tracer, scan_enable, scan_in, scan_out):
 
 # description file
 
-def write_description(path, design, netlist_path, digest, chains, spares, modes, scan_enable):
+def write_description(path, design, netlist_path, digest, chains, spares, modes, scan_enable, spacings):
     shift_clocks, shift_cases = modes["shift"]
     capture_clocks, capture_cases = modes["capture"]
     longest = max(len(chain["flops"]) for chain in chains)
@@ -470,16 +492,18 @@ def write_description(path, design, netlist_path, digest, chains, spares, modes,
     lines.append(f"scan_flip_flops {sum(len(chain['flops']) for chain in chains)}")
     lines.append(f"spare_flip_flops_on_no_chain {spares}")
     lines.append("")
-    lines.append("# mode, then each constant port and its value")
+    lines.append("# mode, then the level of each test port")
     lines.append("mode shift " + " ".join(f"{port} {value}" for port, value in sorted(shift_cases.items())))
     lines.append("mode capture " + " ".join(f"{port} {value}" for port, value in sorted(capture_cases.items())))
     lines.append(f"scan_enable {scan_enable}")
     lines.append("")
-    lines.append("# clock port, shift period and capture period (ns)")
+    lines.append("# clock port, shift period, capture period and enable spacing (ns)")
     for clock in sorted({chain["clock"] for chain in chains}):
         period = shift_clocks[clock]
-        lines.append(f"clock {clock} shift_period {period:.3f} capture_period {capture_clocks[clock]:.3f}"
-                     f"  # shift at {1000.0 / period:.1f} MHz")
+        worst = max(spacings[clock].values())[0]
+        corners = ", ".join(f"{value:.3f} at {corner}" for corner, (value, _) in sorted(spacings[clock].items()))
+        lines.append(f"clock {clock} shift_period {period:.3f} capture_period {capture_clocks[clock]:.3f} "
+                     f"enable_spacing {worst:.3f}  # shift at {1000.0 / period:.1f} MHz, enable {corners}")
     lines.append("")
     lines.append(PROTOCOL)
     lines.append("# step, mode and rising edges of each clock")
@@ -516,7 +540,8 @@ def read_description(path):
             elif key == "mode":
                 description["modes"][fields[1]] = dict(zip(fields[2::2], fields[3::2]))
             elif key == "clock":
-                description["clocks"][fields[1]] = {"shift": float(fields[3]), "capture": float(fields[5])}
+                description["clocks"][fields[1]] = {"shift": float(fields[3]), "capture": float(fields[5]),
+                                                    "enable_spacing": float(fields[7])}
             elif key == "sequence":
                 description["sequence"].append((fields[1], fields[2], int(fields[3])))
             elif key == "chain":
@@ -555,6 +580,8 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="the cells' simulation models")
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--capture-sdc", required=True)
+    parser.add_argument("--enable-timing", nargs="+", required=True,
+                        help="the scan enable's timing table of each corner of the final layout")
     parser.add_argument("--out", required=True)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
@@ -569,6 +596,7 @@ def main():
         cells = read_cells(arguments.models)
         netlist = Netlist(arguments.netlist, arguments.top, cells)
         modes = read_modes(arguments.shift_sdc, arguments.capture_sdc)
+        spacings = read_enable_timing(arguments.enable_timing)
     except (OSError, Failure) as error:
         return fail([str(error)])
     digest = hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest()
@@ -577,18 +605,37 @@ def main():
                                             arguments.scan_in, arguments.scan_out)
 
     # protocol
+    # Shift leaves the scan enable free, so that its change is timed, and capture holds it low.
+    shift_cases = modes["shift"][1]
+    capture_cases = modes["capture"][1]
+    if arguments.scan_enable in shift_cases:
+        failures.append(f"the shift constraints hold {arguments.scan_enable} by case analysis, so its change is "
+                        f"not timed")
+    if capture_cases.get(arguments.scan_enable) != "0":
+        failures.append(f"the capture constraints do not hold {arguments.scan_enable} low")
+    shift_cases[arguments.scan_enable] = "1"
     for mode, (clocks, cases) in modes.items():
-        if arguments.scan_enable not in cases:
-            failures.append(f"the {mode} constraints give {arguments.scan_enable} no case value")
         for clock in sorted({chain["clock"] for chain in chains} - set(clocks)):
             failures.append(f"the {mode} constraints define no clock on {clock}")
-    if modes["shift"][1].get(arguments.scan_enable) == modes["capture"][1].get(arguments.scan_enable):
-        failures.append(f"{arguments.scan_enable} has the same value in shift and capture")
+    corners = {corner for by_corner in spacings.values() for corner in by_corner}
+    for clock in sorted({chain["clock"] for chain in chains}):
+        for corner in sorted(corners - set(spacings.get(clock, {}))):
+            failures.append(f"the {corner} timing gives {clock} no enable spacing")
+        for corner, (value, period) in sorted(spacings.get(clock, {}).items()):
+            if value > period:
+                failures.append(f"{arguments.scan_enable} settles {value:.3f} ns after the last shift edge on "
+                                f"{clock} at {corner}, later than the shift period of {period:.3f} ns")
+    if not corners:
+        failures.append("the timing tables give no enable spacing")
     if failures:
         return fail(failures)
 
     out.parent.mkdir(parents=True, exist_ok=True)
-    write_description(out, arguments.top, arguments.netlist, digest, chains, spares, modes, arguments.scan_enable)
+    write_description(out, arguments.top, arguments.netlist, digest, chains, spares, modes, arguments.scan_enable,
+                      spacings)
+    for clock, by_corner in sorted(spacings.items()):
+        print(f"enable spacing {clock}: " + ", ".join(f"{value:.3f} ns at {corner}"
+                                                       for corner, (value, _) in sorted(by_corner.items())))
     for chain in chains:
         print(f"chain {chain['index']}: {chain['scan_in']} to {chain['scan_out']}, {chain['clock']}, "
               f"{len(chain['flops'])} flip-flops" + (", inverted" if chain["inverted"] else ""))

@@ -158,7 +158,7 @@ for each of them first and stops with a plain message naming what is missing.
 | `make rtl-equivalence` | The proof that the RTL equals release 3.0's (commit a0654fc) at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
 | `make rtl-compare` | The RTL against release 3.0's RTL in one simulation with random stimulus (peak workload, gaps, framing and noise errors, ring writes, resets, memory tests), every output port compared at every falling edge of `clk` and `ring_clk`. Each seed fails on a mismatch and on an event that it never exercised. `make rtl-compare-bad` runs it on two deliberately wrong copies of the RTL. |
 | `make fill-timing`, `make fill-nets` | Timing with the metal fill held at ground against its bounds, and the capacitance of the worst paths' nets with and without the fill. |
-| `make scan-description`, `make check-scan-order` | The scan description of a final netlist, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
+| `make scan-description`, `make check-scan-order` | The scan description of a final netlist, with each clock's enable spacing from the final layout's timing in scan shift, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
 | `make check-cones` | The nets and cells that reach nothing but functional macro inputs, by macro kind and pin class, on the netlists after the clock tree, after routing and at the end. Any but the ties fails it. |
 | `make check-scan-capture` | Stuck-at faults on the nets from the source registers to the macro pins of the final netlist, planted one at a time in simulation. Each must change a scan output after one capture through the test points. |
 | `make handoff` | Every hand-off view into `build/gusty_ceq/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF at three corners, SDC of each mode at 120 MHz and of func, bist and capture at 133.33 MHz (`gusty_ceq_func_133.sdc` and so on), spare-cell map. `make scan-description` adds the scan description. |
