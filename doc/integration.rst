@@ -537,8 +537,8 @@ and 44 register data inputs. The capture edge of a clock must therefore
 follow the last shift edge by no less than the larger of its capture period
 and its enable spacing, and the first shift edge of the next load must
 follow the capture edge by no less than the enable spacing. A clock's enable spacing is its shift period less the worst setup
-slack of the paths from ``scan_en`` to the scan enables and memory enables
-that it clocks, with ``scan_en`` at its 20 ns budget against that clock.
+slack of the paths from ``scan_en`` to the pins of that clock, with
+``scan_en`` at its 20 ns budget against that clock.
 ``make scan-description`` times them on the final layout in scan shift at
 slow and at fast (``flow/scan_enable.tcl``) and writes the larger figure of
 each clock into the ``clock`` record. It fails when a spacing is longer than

@@ -50,7 +50,7 @@ puts $table [format "hold_slack %.3f endpoint %s" [get_property $path slack] [ge
 
 # spacing of the capture edge
 # The spacing is read with the port's test budget against each clock, in place of the bound. A clock's spacing is
-# its shift period less the worst setup slack of the registers and macros that it clocks.
+# its shift period less the worst setup slack of the register and macro pins of that clock.
 set budget $::test_budget
 puts $table [format "budget %.3f" $budget]
 unset_path_exceptions -from [get_ports scan_en]

@@ -230,3 +230,13 @@ scan swap, macros excluded.
      - clean
      - 806,520
      - Release 4.0
+   * - Test port constraints, trial layout of release 4.0's RTL
+     - d0d19ca
+     - final timing, sign-off slack at 133.33 MHz
+     - +0.139 (7.5 ns)
+     - 0.00
+     - +0.114
+     - not counted
+     - not run
+     - not measured
+     - Timing of scan_en and of the memory test status

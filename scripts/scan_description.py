@@ -33,8 +33,8 @@ PROTOCOL = """\
 # position 1 holds the last bit. The scan enable falls no sooner than the last shift edge, and capture mode then
 # takes one rising edge of each chain's clock, no sooner after the last shift edge than the larger of the clock's
 # capture period and its enable spacing. The enable spacing is the time that the change of the scan enable needs,
-# from the last shift edge through the port's budget and the block's tree, to settle at every scan enable and
-# memory enable of the clock, at the worst corner of the final layout's timing. The scan enable rises no sooner than
+# from the last shift edge through the port's budget and the block's tree, to settle at every pin of the clock that
+# it reaches, at the worst corner of the final layout's timing. The scan enable rises no sooner than
 # the capture edge, and the next load starts no sooner than the enable spacing after it. That load shifts the
 # captured values out while it shifts the next pattern in, and each scan-out port shows its last flip-flop before
 # the first shift edge.
