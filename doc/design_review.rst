@@ -527,3 +527,77 @@ G13 are the hazards of the change and what the work found.
      - serious
      - A stage after the last repairs extracts the routed layout, buffers every net over the limit with 10% in hand and routes again.
      - Sign-off electrical at both grades; runs, Release 4.0.
+
+Function mends of release 4.1
+-----------------------------
+
+Five function defects of release 4.0 and two test-port relations that it left
+untimed were mended in one new layout. The proposed mends were read against
+the requirements, the plan, the specification, the interface and release
+4.0's RTL before the layout, with the loop update worked through numerically
+over the specification's ranges. Rows H1 to H9 are what that read found and
+how the release answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - H1
+     - With the second bound taken from ``|w|^2 <= 2^G``, any ``|w|`` just above ``R_F = 2^11`` gives ``G = 23``, so at ``mu = 28 - E`` the error halves from above lock instead of falling to zero (the cable at ``|T|`` 0.315: ``|w| / R_F`` 1.0508, 1.0234, 1.0117 where the first bound alone gives 1.0508, 0.9961, 1.0).
+     - minor
+     - ``G`` is the least exponent with ``|w|^2 <= 3 * 2^(G - 1)``. The factor stays between -1/2 and 1, and up to ``|w| = 1.22 R_F`` the rule is release 4.0's.
+     - Bench run ``loop_gain`` (from ``T = 1.0`` to ``|T|`` 0.45 at ``mu = 2``, one step past the target and no swing back); model tests of the update near lock.
+   * - H2
+     - For ``mu`` of about 8 and more the step rounds to zero short of lock with either rule, so a sweep that demands ``R_F`` at every ``mu`` cannot pass with a 16-bit ``T`` (at ``mu = 12`` the loop stops 9.9% to 46.6% off ``R_F``).
+     - moderate
+     - The specification gives the dead band; the model's sweep accepts a coefficient that has stopped inside it and sizes its length by ``mu``.
+     - ``make model-test`` (sweeps from ``T = 1.0`` over the stated ranges, both lane counts).
+   * - H3
+     - After the floor turns a coefficient by 90 degrees it can still meet the floor again (a cable locking at ``|T|`` 1.646, start ``(-865, 814)``, ``mu = 2``: two floors, then settled).
+     - minor
+     - The specification says that a coefficient can meet the floor twice but is not held there.
+     - Model tests from random coefficients and after a delay write of half a turn.
+   * - H4
+     - The second bound's compare and the maximum in slot 4 chain behind the error product's squarer, on a path with about +0.40 ns at 7.5 ns.
+     - moderate
+     - Slot 4 registers both bounds, and the maximum is taken in the first cycle of slot 5, since the step reads the shift only in the second.
+     - Sign-off setup at slow at both grades.
+   * - H5
+     - With 3 lanes, a cut channel's remaining samples have no lane cycle when the early frame start follows the cut beat directly (16 samples in five cycles against 15 lane slots), so every beat cannot come out at latency 8.
+     - serious
+     - With an idle cycle after the cut beat, the remainder goes to its lanes as a partial group in that cycle; a beat followed directly by the frame start is not output, and the new frame keeps latency 8 (Design specification, Three-lane variant).
+     - ``make bench-lanes3``, run ``lanes3_cut`` (cuts after 1, 2, 4 and 5 beats with and without an idle cycle, and after a third beat).
+   * - H6
+     - With 3 lanes, a noise error in the idle cycle after a channel's third beat reached group 3 of that beat through the lane's cancel, which stops only later beats in the 4-lane build.
+     - moderate
+     - Groups issued after their beat's cycle (from the group queue or as a partial group) take the cancel of their own beat at issue and are kept from the lane's cancel.
+     - ``make bench-lanes3``, run ``lanes3_noise`` (second round).
+   * - H7
+     - A ``COMMAND.clear`` write in the ``ring_clk`` cycle of a transfer load would be lost if the load's clear of the request won.
+     - minor
+     - The write wins and the request waits for the next load.
+     - Bench run ``clear_twice`` (write spacings and clock phases stepped).
+   * - H8
+     - The scan description let the capture edge follow the last shift edge by 8.333 ns, less than the 20 ns that ``scan_en`` may take to arrive.
+     - serious
+     - Scan shift times ``scan_en`` from the port to every scan enable, memory enable and ``B_BIST_DIN`` gate within the 20 ns budget, and the scan description takes each clock's spacing from the final layout's timing in that mode.
+     - Sign-off slack in shift; ``make scan-description`` and its bad case.
+   * - H9
+     - A data check between ``bist_fail`` and ``bist_done`` is dropped where the 20 ns ``set_max_delay`` to both outputs covers the checked pin.
+     - moderate
+     - The relation is a hold data check at ``bist_done`` against ``bist_fail``, which keeps its bound and loses only its own hold check.
+     - Sign-off slack in func, bist and capture at both grades.
+
+Found sound in the same read: the loop model against the project's (20,000
+random updates); the release 4.0 cycle of the cable at ``|T|`` 0.315; the
+mended rule from ``T = 1.0`` over the stated ranges and from 20,000 random
+states per ``mu``; the memory-test start mend, which changes only a start
+sampled low at the first mode edge and high at the next, the latest
+``bist_done`` at the 8,205th edge; the clear request, in which every copy
+follows its own load, so that nothing is cleared twice and a ring reset clears
+nothing.
