@@ -49,7 +49,9 @@ report_parasitic_annotation
 # the clock edge here, less the register's arrival on the path's side. Input budgets keep the register.
 set signoff_out $::env(FLOW_SIGNOFF)
 set signoff_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set delay_line {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+# scan_en in shift has one delay for both sides on clk and a hold delay of each edge on ring_clk, which sign-off
+# writes without -min and -max, and with -rise and -fall.
+set delay_line {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\](?: -(rise|fall))?(?: -(min|max))? -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
 foreach mode $modes {
     foreach corner $corners {
         set scene ${mode}_$corner
@@ -62,15 +64,28 @@ foreach mode $modes {
         close $channel
         set count 0
         set references {}
+        set port_clocks {}
         foreach line $lines {
             if {![string match {set_*put_delay *-reference_pin *} $line]} {
                 continue
             }
-            if {![regexp $delay_line $line -> direction budget clock side pin port]} {
+            if {![regexp $delay_line $line -> direction budget clock edge side pin port]} {
                 error "unread port delay in $sdc: $line"
             }
             if {$direction eq "input"} {
-                set_input_delay $budget -clock $clock -$side -reference_pin [get_pins $pin] [get_ports $port]
+                set options {}
+                foreach option [list $edge $side] {
+                    if {$option ne ""} {
+                        lappend options -$option
+                    }
+                }
+                # Once a port has a delay of another clock, each further delay is added, so that it does not
+                # replace that clock's.
+                if {[dict exists $port_clocks $port] && [lsearch -exact -not [dict get $port_clocks $port] $clock] >= 0} {
+                    lappend options -add_delay
+                }
+                dict lappend port_clocks $port $clock
+                set_input_delay $budget -clock $clock {*}$options -reference_pin [get_pins $pin] [get_ports $port]
             } else {
                 if {![dict exists $references $clock $pin]} {
                     with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $pin]}
@@ -79,6 +94,9 @@ foreach mode $modes {
                     }
                     dict set references $clock $pin [dict create min $early max $late]
                     puts "$scene: $clock reference $pin, arrival $early:$late ns"
+                }
+                if {$side eq "" || $edge ne ""} {
+                    error "output delay without one side for both edges in $sdc: $line"
                 }
                 set arrival [dict get $references $clock $pin $side]
                 set_output_delay [expr {$budget - $arrival}] -clock $clock -$side [get_ports $port]
