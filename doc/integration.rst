@@ -707,7 +707,10 @@ over the outline, and nothing may lie on TopMetal2. ``clk`` and ``ring_clk``
 must be clock pins with their arcs in the slow and the fast model. Each
 constraint view must create ``clk`` at its grade's period (8.333 ns at
 120 MHz, 7.5 ns at 133.33 MHz, 40 ns in scan shift), and each 133.33 MHz
-view must equal its 120 MHz view line for line apart from that period.
+view must equal its 120 MHz view line for line apart from that period and
+the margin of the status outputs' data check, which is one period in each
+view. ``make check-views-bad`` also hands off a 133.33 MHz functional view
+whose data check keeps the 120 MHz margin, which must fail.
 
 The timing models are compared with the sign-off timing of the same ports in
 a parent session that holds only the model: the slow model on setup, the

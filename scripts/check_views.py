@@ -682,6 +682,9 @@ def check_timing(report, arguments, corner, top, ports, timed, signoff):
                   f"{high[0] * 1000:+.0f} ps ({high[1]})")
 
 
+DATA_CHECK = re.compile(r"^(set_data_check .* -(?:setup|hold) )(\S+)$")
+
+
 def check_constraints(report, views, pairs):
     """Each constraint view's clk period, and a grade's view against the main one's, line by line."""
     texts = {}
@@ -689,13 +692,20 @@ def check_constraints(report, views, pairs):
         if not os.path.isfile(path):
             report.fail(f"{path} is missing")
             continue
-        texts[path] = open(path).read().splitlines()
-        periods = [float(found) for line in texts[path]
+        lines = open(path).read().splitlines()
+        periods = [float(found) for line in lines
                    for found in re.findall(r"^create_clock -name clk -period (\S+) ", line)]
         if len(periods) != 1:
             report.fail(f"{path} creates clk {len(periods)} times, once expected")
         elif abs(periods[0] - period) > 0.0005:
             report.fail(f"{path}: clk period {periods[0]:g} ns, {period:g} expected")
+        # The status outputs' data check takes one clk period as its margin, so that margin follows the grade.
+        if len(periods) == 1:
+            for index, line in enumerate(lines):
+                found = DATA_CHECK.match(line)
+                if found and abs(float(found.group(2)) - periods[0]) <= 0.0005:
+                    lines[index] = found.group(1) + "(clk period)"
+        texts[path] = lines
     for grade, main in pairs:
         if grade not in texts or main not in texts:
             report.fail(f"{grade} and {main} can't be compared, one is not a checked view")

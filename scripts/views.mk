@@ -24,6 +24,9 @@ BAD_LEF_EDIT = /^  SIZE / { width = $$2 } \
 	moved && $$1 == "RECT" { printf "        RECT  %s %s %s %s ;\n", width - ($$4 - $$2), $$3, width, $$5; moved = 0; next } \
 	{ print }
 
+BAD_SDC_VIEW_ARGS = $(subst $(BUILD)/$(TOP)_func_133.sdc,$(VIEWS_OUT)/bad/$(TOP)_func_133.sdc,$(subst \
+	$(BUILD)/$(TOP)_capture_133.sdc,$(VIEWS_OUT)/bad/$(TOP)_capture_133.sdc,$(SDC_VIEW_ARGS)))
+
 .PHONY: check-views check-views-bad
 
 # The views and the sign-off's output are no prerequisites, because a missing one must fail the check.
@@ -31,17 +34,20 @@ check-views:
 	mkdir -p $(VIEWS_OUT)
 	$(CHECK_VIEWS) --lef $(BUILD)/$(TOP).lef --fast-liberty $(BUILD)/$(TOP)_fast.lib $(SDC_VIEW_ARGS) --out $(VIEWS_OUT)
 
-# The bad case also hands off the 120 MHz capture view as the 133 MHz one.
+# The bad case also hands off the 120 MHz capture view as the 133 MHz one, and a 133 MHz functional view whose
+# status data check keeps the 120 MHz period as its margin.
 check-views-bad:
 	mkdir -p $(VIEWS_OUT)/bad
 	awk '$(BAD_LEF_EDIT)' $(BUILD)/$(TOP).lef > $(VIEWS_OUT)/bad/$(TOP).lef
 	cp $(BUILD)/$(TOP)_capture.sdc $(VIEWS_OUT)/bad/$(TOP)_capture_133.sdc
+	sed '/^set_data_check /s/ -hold [0-9.]*$$/ -hold 8.3330/' $(BUILD)/$(TOP)_func_133.sdc > $(VIEWS_OUT)/bad/$(TOP)_func_133.sdc
 	$(CHECK_VIEWS) --lef $(VIEWS_OUT)/bad/$(TOP).lef --fast-liberty $(BUILD)/$(TOP)_slow.lib --out $(VIEWS_OUT)/bad \
-		$(subst $(BUILD)/$(TOP)_capture_133.sdc,$(VIEWS_OUT)/bad/$(TOP)_capture_133.sdc,$(SDC_VIEW_ARGS)) \
-		> $(VIEWS_OUT)/bad/check.log; \
+		$(BAD_SDC_VIEW_ARGS) > $(VIEWS_OUT)/bad/check.log; \
 		status=$$?; cat $(VIEWS_OUT)/bad/check.log; test $$status -ne 0
 	grep -q '^FAIL views: s_axis_sample_tdata\[0\] is on the east edge, the floorplan gives west$$' $(VIEWS_OUT)/bad/check.log
 	grep -q '^FAIL views: VSS has 2 pins on the south edge, 3 expected$$' $(VIEWS_OUT)/bad/check.log
 	grep -q '^FAIL views: m_axis_eq_tdata\[0\]: the fast model.s hold slack is .* optimistic, 5 ps allowed$$' \
 		$(VIEWS_OUT)/bad/check.log
 	grep -q '^FAIL views: .*/$(TOP)_capture_133.sdc: clk period 8.333 ns, $(GRADE_PERIOD) expected$$' $(VIEWS_OUT)/bad/check.log
+	grep -q '^FAIL views: .*/bad/$(TOP)_func_133.sdc differs from .*/$(TOP)_func.sdc in more than the clk period' \
+		$(VIEWS_OUT)/bad/check.log
