@@ -100,5 +100,15 @@ The figures are the sign-off's at 133.33 MHz (``--only slack,sdc,constrained,
 exceptions`` on release 4.0's layout, ``--only slack`` on the trial layout),
 unless the router's timer is named, which agreed with the sign-off within
 4 ps on release 4.0's layout. The synthesized netlist is the same as before.
-The trial layout was not filled, and its decks, power, views and own checks
-other than the scan description were not run.
+On the trial layout the scan description and its bad case, the scan order
+check, the views check and its bad case, and the stage timing check of the
+port timing against the sign-off pass. The port timing first stopped on
+sign-off's delays of ``scan_en`` ("unread port delay in
+.../shift/slow_1p08V_125C/effective.sdc"), and the views check on the data
+check's margin, which follows the period ("func_133.sdc differs from
+func.sdc in more than the clk period, first at line 590"). Both were mended
+(commits e1cd50d and e180050). The final timing's shift setup at slow,
++7.8443 ns, lies 7 ps from the sign-off's, inside the 10 ps that the final
+timing check allows. The trial layout was not filled, and its decks, power,
+bench and the rest of the own checks were not run. Shift power was read on
+release 4.0's layout only.
