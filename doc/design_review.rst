@@ -70,7 +70,7 @@ missed, and moderate where only an estimate is wrong.
    * - 11
      - With ``mu * R^2 = 1/2`` and a 180-degree cable the first update gives ``T' = 0``; then ``w = 0`` and every later correction is zero, so the channel stays muted.
      - serious
-     - An update that leaves ``|T|`` below 1/16 writes ``0.5j``.
+     - An update that leaves ``|T|`` below 1/16 writes the old coefficient turned by 90 degrees (row H3).
      - Model test of the floor; bench run ``loop_gain`` at ``mu = 1`` with a 180-degree cable.
    * - 12
      - The armed bit and the configuration were read when a correlation reached the engine, about eight cycles after its last beat. A window cut by a framing error, or summed under an old ``L``, could then pass as whole.

@@ -337,8 +337,14 @@ rule is the first bound alone and the factor is
 stable when ``mu >= 27 - E``, with ``E`` taken at the locked ``T``. For
 smaller ``mu`` the second bound holds the factor at ``1 - |w|^2 / 2^G``,
 which at lock is 0 (deadbeat) with 4 lanes and -0.125 with 3 lanes. The loop
-therefore settles for every ``mu`` and every locked ``|T|`` from 1/16 to the
-Q2.14 limit. A large ``mu`` is slow and stops short of lock, because the step
+therefore settles for every ``mu`` and every locked ``|T|`` from 0.09 to the
+Q2.14 limit. Below that, just outside the floor, a path to lock that heads
+towards zero can end in a cycle of four floors: with ``mu`` of 8 or more
+(7 or more with 3 lanes) and the cable 135 to 225 degrees from ``T = 1.0``,
+53 of the model's swept cables at ``|T|`` 0.065 to 0.085 never settle. No
+input reaches that band, because with 8-bit samples a lane's correlation is
+at most ``F * 1016 * |T|`` (``|w| <= 8128 |T|`` with 4 lanes), so ``R_F`` is
+reached only for ``|T|`` of 0.252 or more. A large ``mu`` is slow and stops short of lock, because the step
 rounds to zero once ``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that
 leaves an error below ``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F``
 for ``|T| = 0.315`` at ``mu = 8``.
@@ -351,7 +357,8 @@ zero towards ``R_F``, and turned by 90 degrees ``w`` lies off that line, so
 the next path does not run through zero again. A fixed value can lie where
 the path to lock crosses the floor again, and the loop would then return to
 it for ever. With the turn a coefficient can still meet the floor a second
-time after a large step, but it is not held there. At ``|T| = 1/16`` a
+time after a large step, and it is held there only in the band below
+``|T| = 0.09`` given above. At ``|T| = 1/16`` a
 full-scale sample still gives 32 LSB at the output.
 
 A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
