@@ -6,13 +6,13 @@ between the channelizer on its west edge and the beamformer on its east edge,
 with the register ring on its north edge and the test ports on its south
 edge. Eight copies serve a 48-antenna, dual-polarization station. One
 layout serves two speed grades, with ``clk`` at 133.33 MHz (7.5 ns) or at
-120 MHz (8.333 ns). The figures below come from the release 4.0 run (README,
+120 MHz (8.333 ns). The figures below come from the release 4.1 run (README,
 Targets and results) unless a paragraph names another run.
 
 Hand-off views
 --------------
 
-The chip takes release 4.0. ``make handoff`` builds its views from a clean
+The chip takes release 4.1. ``make handoff`` builds its views from a clean
 checkout into ``build/gusty_ceq/``, and ``make scan-description`` adds the
 scan description; ``make signoff`` builds both. None of them is committed.
 Releases, below, names the commits of the earlier layouts.
@@ -478,7 +478,9 @@ single-port macros run March C- on their one port beside the first six
 elements. The test takes 16 times 512 cycles. With ``bist_mode`` high, a
 rising ``bist_start`` starts it, and ``bist_done`` rises at the 8,202nd rising
 edge of ``clk`` after the edge that first samples ``bist_start`` high
-(release 2.1: the 7,178th), within 8,224 cycles. ``bist_fail`` is then high
+(release 2.1: the 7,178th), within 8,224 cycles. A start first sampled during
+the mode entry counts from the entry's fourth edge (Interface of gusty_ceq,
+Memory test). ``bist_fail`` is then high
 if any macro failed. The Design specification, Memory test, gives the
 elements and the faults each finds.
 
@@ -658,9 +660,13 @@ Releases
      - new layout from synthesis on the same outline, pins and grid, with test points on every functional macro input
      - as release 2.1, with the memory test's elements M8 and M9
    * - 4.0
-     - this release
+     - 1cac56b
      - new layout from synthesis on the same outline, pins and grid, closed at 7.5 ns, with each macro and its read data bank on one clock branch; signed off at 133.33 MHz and at 120 MHz
      - as release 3.0
+   * - 4.1
+     - this release
+     - new layout from synthesis on release 4.0's outline, pins, grid and clock structure, closed at 7.5 ns; signed off at 133.33 MHz and at 120 MHz
+     - as release 4.0, with the loop update, the memory test start, ``COMMAND.clear`` and the three-lane framing mended, ``scan_en`` and the memory test status timed
 
 Release 2.0 has release 1.1's function at every port and register, so
 software written for release 1.1 needs no change and cannot tell the two
@@ -689,6 +695,16 @@ rtl-compare`` compares both in one simulation at every output port. Its
 abstract keeps release 3.0's outline, pins and supply shapes, and its scan
 chains were stitched afresh (Test access). Release 3.0 is built and signed off
 at 120 MHz from a clean checkout of commit a0654fc by ``make signoff``.
+
+Release 4.1 differs from release 4.0 at the ports only where release 4.0
+was at fault (Design specification, Loop update and Loop behaviour; Interface
+of gusty_ceq, Memory test and Registers; the three-lane rules). With 4 lanes
+the coefficients differ from release 4.0's only where the new bound of the
+loop's step acts, away from lock or at ``mu`` below ``28 - E``, and after the
+floor. Software written for release 4.0 needs no change. Its abstract keeps
+release 4.0's outline, pins and supply shapes, and its scan chains were
+stitched afresh. Release 4.0 is built and signed off from a clean checkout of
+commit 1cac56b by ``make signoff``.
 
 Release 1.1 is built from a clean checkout of commit 4bd0ccc by ``make
 eco1-handoff`` (views in ``build/gusty_ceq/eco1/``) and signed off by ``make
