@@ -240,3 +240,13 @@ scan swap, macros excluded.
      - not run
      - not measured
      - Timing of scan_en and of the memory test status
+   * - Loop rule, first form, trial layout of the engine alone
+     - 60dd2ba
+     - final timing
+     - +0.144 (7.5 ns), +0.977 (8.333 ns)
+     - 0.00
+     - +0.113
+     - not counted
+     - not run
+     - not measured
+     - Release 4.1

@@ -1,0 +1,102 @@
+Release 4.1
+===========
+
+Release 4.1 mends five function defects of release 4.0 and times two test
+port relations that it left untimed, in one new layout from synthesis at
+release 4.0's outline, pins, floorplan, grid and clock tree. Everything else
+is release 4.0's, cycle for cycle at every port. This record covers each
+defect, the trials of the loop rule, the new tests and the release run. The
+timing of ``scan_en`` and of the memory test status has its own record (runs,
+Timing of scan_en and of the memory test status).
+
+Defects and mends
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Defect
+     - Release 4.0
+     - Release 4.1
+   * - Loop update away from lock
+     - The shift ``E + mu - 16`` took ``E`` from the current ``T``. After the pass's ``T = 1.0``, a cable locking at ``|T|`` 0.315 with ``mu = 2`` saw the error factor at -0.76 and -1.32 in turn, and every coefficient alternated between about (6799, 773) and (3739, 1232), 24 to 26% off ``R_F``, for ever.
+     - The shift is also at least ``G - 10``, with ``G`` from ``|w|^2 <= 3 * 2^(G - 1)``, so the factor stays between -1/2 and 1 and the error shrinks at every update. The floor turns the old coefficient by 90 degrees instead of writing 0.5j.
+   * - Memory test start one edge after the mode
+     - A start first sampled one edge after the edge that entered the mode was lost, and ``bist_done`` never rose.
+     - The entry edge takes ``start_last && bist_start``, so the start is acted on at the fourth edge of the entry and ``bist_done`` rises 8,202 edges later.
+   * - Two ``COMMAND.clear`` writes close together
+     - The ring node flipped a toggle on each write and the core cleared when its copy changed, so two writes inside one copy period cancelled (5 of 40 tries at 160 to 320 ns).
+     - The node holds a clear request until a transfer load has taken it, and every copy that carries it clears.
+   * - Three lanes, early frame start inside a channel
+     - The cut channel's partial groups were never issued, and a frame start straight after a third beat delayed the new frame to latency 9.
+     - With an idle cycle after the cut beat, its remainder goes out as a partial group in that cycle. A beat directly followed by the frame start has no lane cycle left and is not output, and the new frame keeps latency 8.
+   * - Three lanes, noise error and the queued group
+     - A noise error in the cycle of a channel's third beat did not stop the window end of group 3, which waits a cycle in the group queue; one in the idle cycle after it stopped that group through the lane's cancel.
+     - A group issued after its beat's cycle takes its own beat's cancel at issue and is kept from the lane's cancel.
+
+The loop rule
+-------------
+
+The first form of the second bound took ``G`` from ``|w|^2 <= 2^G``. It
+kept the factor between 0 and 1, but with 4 lanes ``R_F`` is exactly
+``2^11``, so any ``|w|`` above ``R_F`` gave ``G = 23`` and the error only
+halved at each update from above lock where release 4.0 lands deadbeat. The
+bench's ``loop_gain`` run, from ``T = 1.0`` to ``|T|`` 0.45 at ``mu = 2``,
+failed on it:
+
+::
+
+    BENCH ERROR at 192313.140 ns: loop_gain: |T| swung back above the target after update 2
+    BENCH ERROR at 269110.068 ns: loop_gain: |T| still 267.7 LSB from the target
+
+With the threshold at ``3 * 2^(G - 1)`` the rule near lock is release 4.0's
+up to ``|w| = 1.22 R_F``, and the same coefficient goes 16384, 5308, 6381,
+7129, 7367, 7383 against the target 7384: one step past the target, then no
+swing back, as the run requires. Every bench run then passes, the loop runs
+included, with the reference and the expected data regenerated from the
+model.
+
+A trial layout of the first form at 7.5 ns gave the final timing of release
+4.0 within 0.2 ps, and the shift register ``s5_shift`` at +0.22 ns before
+derates. The maximum of the two bounds therefore moved from the error
+product's cycle into the first cycle of the step slot, from registered
+bounds.
+
+A floor value of 0.5j traps a coefficient whose path to lock crosses the
+floor again from there. After a delay write of half a turn on a locked
+coefficient, 148 to 2,491 of 21,760 to 24,192 cables (64 phases, ``mu`` 1 to
+6) stayed more than 1% off ``R_F`` with the 0.5j floor and none with the
+turned coefficient (``mu`` up to 5; at 6 the dead band).
+
+Tests
+-----
+
+Each defect has a run that fails on release 4.0's RTL and passes on release
+4.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Run
+     - On release 4.0
+   * - Loop update
+     - ``loop_settle`` (in ``loop_gain,loop_settle``), 40 sweeps of the cable at ``|T|`` 0.315
+     - "1536 of 1536 coefficients outside ``|T|`` 0.310 to 0.320 ... at T (6793,768)"
+   * - Memory test start
+     - ``bist_entry`` (in ``reset_core,bist_entry +seed=5``), starts first sampled at M + 1 to M + 5
+     - "start first sampled at M + 1, no bist_done within 8244 cycles"
+   * - Two clears
+     - ``clear_twice`` (in ``framing,clear_twice +seed=3``), 80 tries over spacings and clock phases
+     - "writes 160 ns apart ... STATUS 0x0022"; 10 of 80 tries at 8.333 ns, 6 at 7.5 ns
+   * - Three lanes, cut channel
+     - ``lanes3_cut`` (``make bench-lanes3``)
+     - 519 errors: the cut beat missing with an idle cycle, the new frame a cycle late after a third beat
+   * - Three lanes, queued group
+     - ``lanes3_noise`` (``make bench-lanes3``), the error in the beat's cycle and in the idle cycle after it
+     - 6 errors, paths 9 to 11
+
+The model's tests sweep the loop from ``T = 1.0`` over the stated ranges of
+``mu`` and locked ``|T|`` at 16 cable phases and every step of 0.005, with 4
+and 3 lanes, and from random coefficients and half-turn delay writes.
