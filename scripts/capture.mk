@@ -43,7 +43,7 @@ SCAN_CAPTURE_BAD = $(SCAN_CAPTURE) --sample 4 --captures 1
 check-scan-capture-bad:
 	mkdir -p $(CHECKS)/scan_capture_cut $(CHECKS)/scan_capture_twin
 	$(CUT_TEST_POINTS) --netlist $(BUILD)/$(TOP).v --out $(CHECKS)/scan_capture_cut/$(TOP).v
-	$(SCAN_DESCRIPTION) --netlist $(CHECKS)/scan_capture_cut/$(TOP).v \
+	$(SCAN_DESCRIPTION) --enable-timing $(SCAN_ENABLE_TABLES) --netlist $(CHECKS)/scan_capture_cut/$(TOP).v \
 		--out $(CHECKS)/scan_capture_cut/$(TOP)_scan.txt > /dev/null
 	$(SCAN_CAPTURE_BAD) --netlist $(CHECKS)/scan_capture_cut/$(TOP).v \
 		--description $(CHECKS)/scan_capture_cut/$(TOP)_scan.txt --out $(CHECKS)/scan_capture_cut \
@@ -53,7 +53,7 @@ check-scan-capture-bad:
 	grep -q '^FAIL scan capture: .* [1-9][0-9]* missed' $(CHECKS)/scan_capture_cut/check.log
 	$(CUT_TEST_POINTS) --twin --netlist $(BUILD)/$(TOP).v --out $(CHECKS)/scan_capture_twin/$(TOP).v \
 		| tee $(CHECKS)/scan_capture_twin/edit.log
-	$(SCAN_DESCRIPTION) --netlist $(CHECKS)/scan_capture_twin/$(TOP).v \
+	$(SCAN_DESCRIPTION) --enable-timing $(SCAN_ENABLE_TABLES) --netlist $(CHECKS)/scan_capture_twin/$(TOP).v \
 		--out $(CHECKS)/scan_capture_twin/$(TOP)_scan.txt > /dev/null
 	$(SCAN_CAPTURE_BAD) --netlist $(CHECKS)/scan_capture_twin/$(TOP).v \
 		--description $(CHECKS)/scan_capture_twin/$(TOP)_scan.txt --out $(CHECKS)/scan_capture_twin \

@@ -12,45 +12,43 @@ serves two speed grades: 133.33 MHz (7.5 ns) and 120 MHz (8.333 ns).
 
 ![final routed layout](runs/final_layout.png)
 
-The routed layout of release 4.0, drawn by `flow/final_picture.tcl` from the
+The routed layout of release 4.1, drawn by `flow/final_picture.tcl` from the
 release run's final DEF, with the supply straps shown and the fill and decap
 cells hidden, reduced to 64 colours for the page.
 
-## Release 4.0
+## Release 4.1
 
-Release 4.0 is a new layout at release 3.0's function, outline and pins,
-closed with `clk` at 7.5 ns and signed off on the same GDS under the
-133 MHz grade's configuration (`signoff/gusty_ceq_133.toml`) and the
-120 MHz one (`signoff/gusty_ceq.toml`). Its RTL is release 3.0's. Each
-macro's clock pins and its read data bank hang on one branch of the clock
-tree, so that the 5% derates no longer fall on a long clock path that the
-macro and its bank do not share, and the bank is clocked a leaf after its
-macro (Design specification, Read data banks and Timing budget of the
-133 MHz grade; runs, Release 4.0).
+Release 4.1 mends five function defects of release 4.0 and times two test
+port relations that release 4.0 left untimed, in one new layout from
+synthesis on release 4.0's outline, pins, floorplan and grid, closed at
+7.5 ns and signed off at 133.33 MHz (`signoff/gusty_ceq_133.toml`) and at
+120 MHz (`signoff/gusty_ceq.toml`). Everything else is release 4.0's, cycle
+for cycle at every port (runs, Release 4.1):
 
-One `make signoff THREADS=4 SIGNOFF_THREADS=6` from a fresh clone of commit
-9c105b0 beside the project's parent folder, in a new, empty build folder,
-built the layout to the filled GDS with every view, ran both sign-offs and
-every own check with its bad case, and ended in 112 minutes:
+- The loop update's shift is also bounded by the correlation's own
+  magnitude, so the error shrinks at every update from any state, and the
+  magnitude floor turns the old coefficient by 90 degrees (Design
+  specification, Loop update and Loop behaviour). Release 4.0's loop never
+  settled for some cables that the specification calls stable.
+- A memory test start first sampled during the mode entry is acted on at the
+  entry's fourth edge; release 4.0 lost one first sampled at the edge after the one that entered the mode.
+- Every `COMMAND.clear` write clears; two writes close together cancelled in
+  release 4.0.
+- With 3 lanes, an early frame start inside a channel no longer loses the
+  channel's beats when an idle cycle precedes it, and a noise or framing error
+  stops exactly the groups of the beat in whose cycle it falls.
+- Scan shift times `scan_en` from the port to every scan enable and memory
+  enable within its 20 ns budget, and the scan description gives the spacing
+  of the capture edge from that timing; `bist_fail` is checked settled at its
+  pin when `bist_done` rises at its pin.
 
-    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
-    SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
-    own checks missed: power-breakdown power-breakdown-bad
-    FAIL make signoff: see the failures above
-
-Both sign-offs compared the lock (3 of 3). The own power breakdown stopped on
-the name prefix of the new branch buffers at the macros, a fault of the
-breakdown script rather than of the layout; with the script fixed (commits
-6af3a10 and 98845cc) both targets were run again on the same release build
-and pass, at 148.33 mW, 0.63% under sign-off. No single run of the release
-has yet ended in PASS make signoff.
-`runs/signoff.csv` holds both runs' figures from their `--record`. The
-commits after 9c105b0 change that script, its make rule and documents only.
+RELEASE_RUN_PARAGRAPH
 
 ## Earlier releases
 
 | Release | Commit | Layout | Rebuilt and signed off by |
 | --- | --- | --- | --- |
+| 4.0 | 1cac56b | new layout from synthesis at release 3.0's function, closed at 7.5 ns and signed off at 133.33 MHz and at 120 MHz | `make signoff` in a clean checkout of 1cac56b; there `make rtl-equivalence` and `make rtl-compare` hold its RTL to release 3.0's |
 | 3.0 | a0654fc | new layout from synthesis at 120 MHz with test points on every functional macro input | `make signoff` in a clean checkout of a0654fc |
 | 2.1 | eaef493 | release 2.0's with ECO 2, the memory test through port B | `make signoff` in a clean checkout of eaef493, which rebuilds release 2.0 and applies ECO 2 on its routed database |
 | 2.0 | 744eb63 | new layout from synthesis with clock gating and quiet spare flip-flops | `make signoff` in a clean checkout of 744eb63 |
@@ -153,10 +151,10 @@ for each of them first and stops with a plain message naming what is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the testbench at the 133 MHz grade's 7.5 ns (`--only lock,design,bench` of its configuration), the check that the grade's design description differs from the main one only in the clock, the test point check on the RTL, the RTL proof against release 3.0, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` of both configurations on the placed design. `.ci/run` installs the packages it needs and calls it. |
+| `make ci` | The test command: the model's tests, `signoff run --only lock,design,bench,coverage,mutants` (the extra clock-gating bench counts in coverage and mutants), the testbench at the 133 MHz grade's 7.5 ns (`--only lock,design,bench` of its configuration), the testbench's three-lane runs (`make bench-lanes3`), the check that the grade's design description differs from the main one only in the clock, the test point check on the RTL, the layout flow through global route with its constraint checks, the floorplan and scan check and its failing case, equivalence of the placed netlist with the RTL, and `signoff run --early` of both configurations on the placed design. `.ci/run` installs the packages it needs and calls it. |
 | `make signoff` | The release from the sources: the layout to the filled GDS with every hand-off view, the sign-off of the one layout at 120 MHz (`signoff/gusty_ceq.toml`) and then at 133.33 MHz (`signoff/gusty_ceq_133.toml`), each with `--record` and its own output folder, every own check with its bad case beside them, then the read-back of the views and the final and port timing against each sign-off. It fails unless both verdicts are SIGNOFF PASS and every check passes or stands in `signoff/pending`. |
-| `make rtl-equivalence` | The proof that the RTL equals release 3.0's (commit a0654fc) at every output port with `test_mode`, `scan_en` and `bist_mode` low. |
-| `make rtl-compare` | The RTL against release 3.0's RTL in one simulation with random stimulus (peak workload, gaps, framing and noise errors, ring writes, resets, memory tests), every output port compared at every falling edge of `clk` and `ring_clk`. Each seed fails on a mismatch and on an event that it never exercised. `make rtl-compare-bad` runs it on two deliberately wrong copies of the RTL. |
+| `make rtl-equivalence` | The proof that the RTL equals release 3.0's (commit a0654fc) at every output port with `test_mode`, `scan_en` and `bist_mode` low. It held release 4.0's RTL and runs in a checkout of 1cac56b; release 4.1 changes the function, so it is outside the release and CI. |
+| `make rtl-compare` | The RTL against release 3.0's RTL in one simulation with random stimulus (peak workload, gaps, framing and noise errors, ring writes, resets, memory tests), every output port compared at every falling edge of `clk` and `ring_clk`. Each seed fails on a mismatch and on an event that it never exercised. `make rtl-compare-bad` runs it on two deliberately wrong copies of the RTL. Like the proof, it runs in a checkout of 1cac56b and is outside the release and CI. |
 | `make bench-lanes3` | The testbench's three-lane tests (`lanes3_cut`, `lanes3_noise`) on the RTL built with `LANES = 3`, which the configuration `gusty_ceq_lanes3` in `tb/gusty_ceq_lanes3.sv` sets, one simulation a test. They check framing, the 8-cycle latency of every accepted beat, and the output data where every coefficient is known. |
 | `make fill-timing`, `make fill-nets` | Timing with the metal fill held at ground against its bounds, and the capacitance of the worst paths' nets with and without the fill. |
 | `make scan-description`, `make check-scan-order` | The scan description of a final netlist, with each clock's enable spacing from the final layout's timing in scan shift, and the check that loads a pattern and reads every listed flip-flop by name in simulation. |
