@@ -359,27 +359,27 @@ Power
      - Source
    * - Functional, peak workload, 133.33 MHz
      - bench ``workload`` run at 7.5 ns from its first to its last output beat at full rate with the engine sweeping (10,192 to 102,345 ns)
-     - 165.82
-     - 97.66
+     - 163.73
+     - 97.65
      - sign-off power check, 133 MHz configuration
    * - Functional, peak workload, 120 MHz
      - the same run at 8.333 ns (10,791 to 113,179 ns)
-     - 149.27
-     - 87.90
+     - 147.40
+     - 87.89
      - sign-off power check, 120 MHz configuration
    * - Memory test, 133.33 MHz
      - the memory test of all 16 macros on the final netlist, ``clk`` at 7.5 ns
-     - 74.85
+     - 73.37
      -
      - ``make mode-power``
    * - Memory test, 120 MHz
      - the same at 8.333 ns
-     - 67.39
+     - 66.06
      -
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - 21.60
+     - 21.03
      -
      - ``make mode-power``
 
@@ -390,11 +390,12 @@ estimate. The memory test and scan shift draw less than the workload, so the
 workload sizes the grid. The sign-off's drop analysis takes the workload's
 currents at the same corner, against its 1.2 V supply.
 
-The grade costs power at both clocks. At 120 MHz release 4.0 draws 149.27 mW
+The grade costs power at both clocks. At 120 MHz release 4.1 draws 147.40 mW
 against release 3.0's 146.69 mW: the repairs aimed at 7.5 ns, the larger
-cells and the hold cells around the later banks (2,410 hold buffers against
-release 3.0's 1,507), and the branch buffers at the macros. Scan shift rose
-from 20.96 to 21.60 mW for the same reason. The test points' observe logic
+cells and the hold cells around the later banks (2,130 hold buffers against
+release 3.0's 1,507), and the branch buffers at the macros. Release 4.0's
+layout of the same outline drew 149.27 mW with 2,410 hold buffers. Scan shift
+draws 21.03 mW against release 3.0's 20.96 mW. The test points' observe logic
 draws 0.57 mW at the window by the project's own breakdown, none of it clock
 power. The macros are idle in scan shift, since their memory enables are held
 low while ``scan_en`` is high, and the port-B test data is held low then too.
@@ -453,7 +454,7 @@ simulation.
 
 In capture every gated bank is clocked, so a bank whose gate was its only
 load condition takes its next-state value in every capture cycle. Scan
-patterns must be generated for release 4.0's netlist from its scan
+patterns must be generated for release 4.1's netlist from its scan
 description, and those of earlier releases do not apply, since the new layout
 stitched its chains afresh.
 
@@ -556,16 +557,16 @@ the shift period.
      - Capture edge after the last shift edge
    * - ``clk``
      - 8.333 ns
-     - 29.844 ns
-     - 23.936 ns
-     - 29.844 ns
+     - 28.471 ns
+     - 23.687 ns
+     - 28.471 ns
    * - ``ring_clk``
      - 40 ns
-     - 27.939 ns
-     - 23.162 ns
+     - 25.125 ns
+     - 22.460 ns
      - 40 ns
 
-The figures are those of release 4.0's layout. Each layout has its own, and
+The figures are those of release 4.1's layout. Each layout has its own, and
 the chip's test program must take them from the description of the netlist
 that it tests. On ``clk`` the spacing, not the capture period, sets the
 interval, so capture on ``clk`` is not at speed.
@@ -587,7 +588,7 @@ swapped flip-flops always fail, which a shift through the chain cannot show.
 copy of the description. ``make scan-description-bad`` ties the scan input
 of that chain's 100th flip-flop low in a copy of the netlist, and gives
 ``clk`` an enable spacing 0.5 ns longer than the shift period in a copy of
-the slow timing. All three must fail. On release 4.0 the description lists
+the slow timing. All three must fail. On release 4.1 the description lists
 the chains of the table above and the check passes. ``make
 check-scan-capture`` simulates one capture through the test points for each
 planted fault (Test access).
@@ -689,9 +690,10 @@ clean checkout of commit eaef493 by ``make signoff``, which rebuilds release
 2.0 first and then applies ECO 2 on its routed database.
 
 Release 4.0 has release 3.0's RTL, so its function at every port and
-register is release 3.0's in every mode, at either grade; ``make
-rtl-equivalence`` proves the RTL against release 3.0's, and ``make
-rtl-compare`` compares both in one simulation at every output port. Its
+register is release 3.0's in every mode, at either grade; in a checkout of
+commit 1cac56b ``make rtl-equivalence`` proves the RTL against release
+3.0's, and ``make rtl-compare`` compares both in one simulation at every
+output port. Its
 abstract keeps release 3.0's outline, pins and supply shapes, and its scan
 chains were stitched afresh (Test access). Release 3.0 is built and signed off
 at 120 MHz from a clean checkout of commit a0654fc by ``make signoff``.
@@ -774,9 +776,10 @@ all four. With the slow model in its place, the outputs' hold slack reads
 Open items
 ----------
 
-These are the limits of what was measured for release 4.0. Every own check
-passes on the release build; the power breakdown passed only when run again
-after a fix of its own script (runs, Release 4.0).
+These are the limits of what was measured for release 4.1. Every own check
+passes on the release build but the views check, which stands in the pending
+list; the scan capture check's bad cases passed only when run again after a
+fix of their own make rule (runs, Release 4.1).
 
 .. list-table::
    :header-rows: 1
@@ -784,22 +787,28 @@ after a fix of its own script (runs, Release 4.0).
    * - Item
      - What stands
    * - Power margins
-     - The peak window draws 165.82 mW at 133.33 MHz against 166.2 mW and 149.27 mW at 120 MHz against 149.6 mW; scan shift draws 21.60 mW against 22.0 mW. The hold cells of the last repairs and the deeper clock tree take most of the grade's 2.6 mW.
+     - The peak window draws 163.73 mW at 133.33 MHz against 166.2 mW and 147.40 mW at 120 MHz against 149.6 mW; scan shift draws 21.03 mW against 22.0 mW. The hold cells of the last repairs and the deeper clock tree take most of the grade's cost.
    * - Metal fill and timing
-     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 0.75 ns of setup slack at 7.5 ns, and 1.0 um on the layers above and below them. Timed with the fill held at ground, the worst setup slack at slow at 7.5 ns stays at +0.145 ns and the worst hold slack at fast at +0.113 ns, against bounds of +0.000 and +0.086 ns. Floating fill and the typical corner were not timed.
+     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 0.75 ns of setup slack at 7.5 ns, and 1.0 um on the layers above and below them. Timed with the fill held at ground, the worst setup slack at slow at 7.5 ns stays at +0.141 ns and the worst hold slack at fast at +0.113 ns, against bounds of +0.000 and +0.086 ns. Floating fill and the typical corner were not timed.
    * - RTL at the grade
-     - The RTL is release 3.0's. The layout closes every path class at 7.5 ns, the read data banks nearest at +0.14 ns. A split of the lane multiplier was tried and not kept (Design review, G6).
+     - The RTL keeps release 3.0's datapath. The layout closes every path class at 7.5 ns, the nearest at +0.14 ns. A split of the lane multiplier was tried and not kept (Design review, G6).
    * - Test points
      - Every functional macro input that is not tied is observed in capture, and the scan capture check catches every one of the 166 faults that it plants on 83 of the 2,690 nets between the source registers and the pins. It does not plant on every net, and nets that the random patterns never set both ways are not drawn. No pattern set was generated.
    * - TopMetal2 density
      - The block draws nothing on TopMetal2, so the kit's global minimum (TM2.c) fails on the block alone. The chip's grid must meet TM2.c and TM2.d over the whole die.
    * - Equivalence
-     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and some compare points rest on random cycles rather than a full proof. Scan is checked by the shift, order and capture simulations. The proof against release 3.0's RTL is a chain of four runs around an idle model of each memory test controller, and ``make rtl-compare`` compares both RTLs at every port in a random-cycle simulation.
+     - The sign-off proof compares the layout's netlist with the RTL with ``scan_en`` low, and some compare points rest on random cycles rather than a full proof. Scan is checked by the shift, order and capture simulations.
+   * - Loop near the floor
+     - In the model's sweep, 36 cables with 4 lanes and 17 with 3 lanes that lock at ``|T|`` 0.065 to 0.085 with ``mu`` of 7 or more cycle through the floor for ever (Design specification, Loop behaviour). No 8-bit input locks a coefficient below ``|T|`` 0.252.
+   * - Three-lane framing
+     - With 3 lanes, a beat directly followed by an early frame start is not output (Design specification, Three-lane variant). The three-lane tests run on the RTL only, since the layout has 4 lanes.
+   * - Capture on ``clk``
+     - The ``scan_en`` tree that the repairs left is a string of small buffers, so the capture edge on ``clk`` follows the last shift edge by at least 28.5 ns and capture is not at speed.
    * - Views read-back
-     - The slow model is compared on setup and the fast model on hold. The typical model is not compared. The sign-off records a path for only some of the noise and ring inputs, so the others are not compared at that check.
+     - The slow model is compared on setup and the fast model on hold. The fast model's hold slack at ``s_axis_noise_tvalid`` is 5.2 ps optimistic against the 5.0 ps allowed, which stands in the pending list. The typical model is not compared. The sign-off records a path for only some of the noise and ring inputs, so the others are not compared at that check.
    * - Power
      - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 0.63% under the sign-off at the peak window at 120 MHz, and is taken at that clock only.
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - The sign-off's draw on the RTL, which is release 3.0's, catches 26 of 30 and 16 of 20 mutants. Runs, Release 3.0, gives the reason why no port shows each of the eight survivors.
+     - The sign-off's draw on the RTL catches 26 of 30 and 16 of 20 mutants, the same eight survivors as releases 3.0 and 4.0. Runs, Release 3.0, gives the reason why no port shows each of them.

@@ -100,3 +100,85 @@ Each defect has a run that fails on release 4.0's RTL and passes on release
 The model's tests sweep the loop from ``T = 1.0`` over the stated ranges of
 ``mu`` and locked ``|T|`` at 16 cable phases and every step of 0.005, with 4
 and 3 lanes, and from random coefficients and half-turn delay writes.
+
+Release run
+-----------
+
+One ``make signoff THREADS=4 SIGNOFF_THREADS=6`` in a fresh clone of commit
+422718e with an empty build folder built the layout to the filled GDS and
+every view, then stopped at the model's tests, two of which still followed
+the first form of the loop rule. The clone was moved to commit 0b4874d,
+whose changes since 422718e touch the model's tests, the documents and two
+messages of the bench's ``loop_gain`` run, and ``make signoff`` ran again in
+the same build folder, where every layout stage was up to date by the
+content of its inputs. The first call took 38 minutes and the second 1 hour
+46 minutes:
+
+::
+
+    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
+    own checks missed: check-scan-capture-bad
+    check-views
+    FAIL make signoff: see the failures above
+
+``check-scan-capture-bad`` stopped before its simulations, because its two
+bad cases wrote their scan descriptions without the final layout's enable
+timing, which the description now needs. With the option given (commit
+0be3d2c) it ran again on the release build: the netlist with the test
+points cut misses 46 of 56 faults, and the netlist with one test point
+moved onto a net that its group already observes misses 10 of 62, so both
+fail as they must.
+``check-views`` finds one port of the hand-off models outside its allowance:
+
+::
+
+    FAIL views: s_axis_noise_tvalid: the fast model's hold slack is 0.158 ns, the sign-off's 0.153 ns, 5 ps optimistic, 5 ps allowed
+
+The difference is 5.2 ps against 5.0 ps. Every other port lies within the
+allowance. The item stands in the pending list with its figure; its cause
+was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 4.1
+   * - Setup at slow, 7.5 ns / 8.333 ns (ns)
+     - +0.1445 / +0.9775
+     - +0.1414 / +0.9744
+   * - Hold at fast / slow (ns)
+     - +0.1132 / +0.2779
+     - +0.1125 / +0.2700
+   * - Setup in scan shift at slow (ns)
+     - +12.166 (``scan_en`` untimed)
+     - +9.867 (the ``scan_en`` bound)
+   * - ``bist_done`` behind ``bist_fail`` at the pins, worst (ns)
+     - not checked
+     - +0.648 (fast)
+   * - Power at the peak window, 133.33 / 120 MHz (mW)
+     - 165.82 / 149.27
+     - 163.73 / 147.40
+   * - Memory test 133.33 / 120 MHz, scan shift (mW)
+     - 74.85 / 67.39, 21.60
+     - 73.37 / 66.06, 21.03
+   * - Hold buffers, clock tree buffers
+     - 2,410, 1,361
+     - 2,130, 1,325
+   * - IR drop, 133.33 / 120 MHz
+     - 1.02% / 0.92%
+     - 1.01% / 0.91%
+   * - Macro clock pin slew, worst (ps)
+     - 46.3
+     - 48.6
+   * - Capture edge after the last shift edge on ``clk``, slow / fast (ns)
+     - 29.844 / 23.936 (measured afterwards)
+     - 28.471 / 23.687
+   * - Cell area (um2), utilization after layout
+     - 806,520, 59.5%
+     - 803,772, 59.4%
+
+The power fell by about 2 mW at both clocks, most of it in the hold buffers
+(2,130 against 2,410), which this layout's repairs needed fewer of. The new
+loop logic adds a compare chain and 26 flip-flops to the engine.

@@ -250,3 +250,13 @@ scan swap, macros excluded.
      - not run
      - not measured
      - Release 4.1
+   * - Release 4.1
+     - 0b4874d
+     - filled GDS, views, every own check but the views check (pending) and the scan capture check's bad cases (script fault, fixed and run again), sign-off PASS at both grades
+     - +0.141 (7.5 ns), +0.974 (8.333 ns)
+     - 0.00
+     - +0.112
+     - not counted
+     - clean
+     - 803,772
+     - Release 4.1
