@@ -31,7 +31,8 @@ for cycle at every port (runs, Release 4.1):
   specification, Loop update and Loop behaviour). Release 4.0's loop never
   settled for some cables that the specification calls stable.
 - A memory test start first sampled during the mode entry is acted on at the
-  entry's fourth edge; release 4.0 lost one first sampled at the edge after the one that entered the mode.
+  entry's fourth edge. Release 4.0 lost one first sampled at the edge after
+  the one that entered the mode.
 - Every `COMMAND.clear` write clears; two writes close together cancelled in
   release 4.0.
 - With 3 lanes, an early frame start inside a channel no longer loses the
