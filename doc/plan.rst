@@ -344,10 +344,11 @@ towards zero can end in a cycle of four floors: with ``mu`` of 8 or more
 53 of the model's swept cables at ``|T|`` 0.065 to 0.085 never settle. No
 input reaches that band, because with 8-bit samples a lane's correlation is
 at most ``F * 1016 * |T|`` (``|w| <= 8128 |T|`` with 4 lanes), so ``R_F`` is
-reached only for ``|T|`` of 0.252 or more. A large ``mu`` is slow and stops short of lock, because the step
-rounds to zero once ``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that
-leaves an error below ``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F``
-for ``|T| = 0.315`` at ``mu = 8``.
+reached only for ``|T|`` of 0.252 or more. A large ``mu`` is slow and stops
+short of lock, because the step rounds to zero once
+``|e| * |w| * |T| < 2^(s + 9)``. With ``|w| = R_F`` that leaves an error
+below ``2^(s - 2) / |T|`` (``T`` in LSB), 0.6% of ``R_F`` for
+``|T| = 0.315`` at ``mu = 8``.
 
 An update that would bring ``|T|`` below 1/16 writes ``j * T``, the old
 coefficient turned by 90 degrees, instead. Without that floor a coefficient
@@ -358,8 +359,8 @@ the next path does not run through zero again. A fixed value can lie where
 the path to lock crosses the floor again, and the loop would then return to
 it for ever. With the turn a coefficient can still meet the floor a second
 time after a large step, and it is held there only in the band below
-``|T| = 0.09`` given above. At ``|T| = 1/16`` a
-full-scale sample still gives 32 LSB at the output.
+``|T| = 0.09`` given above. At ``|T| = 1/16`` a full-scale sample still
+gives 32 LSB at the output.
 
 A 180-degree cable from reset shows the three regimes. With ``T = 1.0`` the
 first window gives ``w = -2048`` and ``e = 4096``, with ``E = 28`` and
