@@ -12,10 +12,14 @@ foreach lib [concat $slow_libs $fast_libs] {
 read_db $results/$previous.odb
 
 # The port buffers stay, since sign-off wants a buffer between every port and the logic. The repairs before
-# detailed routing otherwise take some out with other buffers.
+# detailed routing otherwise take some out with other buffers. They also keep the places that the placement gave
+# them beside their pins. Repair after the tree moved some off the sagging rails, up to 460 um inward, and the
+# timing model gives the parent a lumped load at such a pin, which reads the parent's driver slower than the long
+# wire does and the model's hold slack 5 ps optimistic.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
         set_dont_touch [$inst getName]
+        $inst setPlacementStatus FIRM
     }
 }
 
