@@ -101,8 +101,8 @@ The model's tests sweep the loop from ``T = 1.0`` over the stated ranges of
 ``mu`` and locked ``|T|`` at 16 cable phases and every step of 0.005, with 4
 and 3 lanes, and from random coefficients and half-turn delay writes.
 
-Release run
------------
+First release run
+-----------------
 
 One ``make signoff THREADS=4 SIGNOFF_THREADS=6`` in a fresh clone of commit
 422718e with an empty build folder built the layout to the filled GDS and
@@ -135,50 +135,124 @@ fail as they must.
 
     FAIL views: s_axis_noise_tvalid: the fast model's hold slack is 0.158 ns, the sign-off's 0.153 ns, 5 ps optimistic, 5 ps allowed
 
-The difference is 5.2 ps against 5.0 ps. Every other port lies within the
-allowance. The item stands in the pending list with its figure; its cause
-was not traced.
+The difference is 5.2 ps against 5.0 ps, and every other port lies within
+the allowance. The item stood in the pending list until its cause was found
+(below).
+
+Port buffers and the fast model
+-------------------------------
+
+In the first release run's layout the buffer of ``s_axis_noise_tvalid``
+(``input12424``) stood 456 um from its pin, where the placement had put it
+20 um away. The repair after the clock tree moves cells off the supply rails
+that sag most. It moved 43 cells in that stage, and after it 43 port
+buffers stood over 50 um from their pins, where none had before: those of
+the three noise inputs ``s_axis_noise_tdata[15]``, ``_tuser`` and
+``_tvalid`` 450 to 459 um away, and 40 output buffers 70 to 249 um away. The west edge at mid-height lies farthest from the supply pins on the
+north and south edges. The port's net then carried 38.7 fF of wire, and the
+model gives the parent that as a lumped load at the pin (48.0 fF with the
+buffer's input). The parent's driver of the sign-off (``sg13g2_buf_4``)
+therefore drives the whole load in the model, where the wire's resistance
+shields part of it in the layout, and the model read the input's data later
+and its hold slack better.
+
+The port buffers now keep their placed spots from the clock tree stage on
+(``flow/scenes.tcl`` marks them firm beside ``dont_touch``). In the release
+run below, the repair after the tree moved 62 other cells, the farthest port
+buffer stands 47.4 um from its pin (``scan_in[3]``), and the noise inputs'
+hold slack rose by about 0.3 ns, since their long wires now follow the
+buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fast hold slack (ns), sign-off / model
+     - First release run (0b4874d)
+     - Release run (dc51b3f)
+   * - ``s_axis_noise_tvalid``
+     - +0.1529 / +0.1582, 5.2 ps optimistic
+     - +0.4608 / +0.4606, 0.2 ps pessimistic
+   * - ``s_axis_noise_tdata[15]``
+     - +0.1679 / +0.1702, 2.4 ps optimistic
+     - +0.4640 / +0.4480, 16.0 ps pessimistic
+   * - Every port, model minus sign-off, inputs / outputs
+     - -178.6 to +5.2 ps / -1.0 to +1.7 ps
+     - -154.7 to -0.2 ps / -0.1 to +1.7 ps
+
+Release run
+-----------
+
+One ``make signoff THREADS=4 SIGNOFF_THREADS=6`` in a fresh clone of commit
+dc51b3f, with an empty build folder, built the layout from synthesis to the
+filled GDS and every view, ran both sign-offs and every own check, and
+passed, in 2 hours 50 minutes:
+
+::
+
+    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
+    own checks missed:
+    PASS make signoff: both sign-off runs, and every own check or its pending row
+
+The views check read the fast model within the allowance at every port, and
+the pending list is empty. The scan capture check's bad cases failed as they
+must (cut netlist 46 of 56 faults missed, the moved test point 10 of 62).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 4.0
-     - Release 4.1
+     - First release run (0b4874d)
+     - Release run (dc51b3f)
    * - Setup at slow, 7.5 ns / 8.333 ns (ns)
      - +0.1445 / +0.9775
      - +0.1414 / +0.9744
+     - +0.1399 / +0.9729
    * - Hold at fast / slow (ns)
      - +0.1132 / +0.2779
      - +0.1125 / +0.2700
+     - +0.1113 / +0.2779
    * - Setup in scan shift at slow (ns)
      - +12.166 (``scan_en`` untimed)
      - +9.867 (the ``scan_en`` bound)
+     - +9.850 (the ``scan_en`` bound)
    * - ``bist_done`` behind ``bist_fail`` at the pins, worst (ns)
      - not checked
      - +0.648 (fast)
+     - +0.594 (fast)
    * - Power at the peak window, 133.33 / 120 MHz (mW)
      - 165.82 / 149.27
      - 163.73 / 147.40
+     - 163.86 / 147.52
    * - Memory test 133.33 / 120 MHz, scan shift (mW)
      - 74.85 / 67.39, 21.60
      - 73.37 / 66.06, 21.03
+     - 73.36 / 66.06, 21.09
    * - Hold buffers, clock tree buffers
      - 2,410, 1,361
      - 2,130, 1,325
+     - 2,618, 1,325
    * - IR drop, 133.33 / 120 MHz
      - 1.02% / 0.92%
      - 1.01% / 0.91%
+     - 1.02% / 0.92%
    * - Macro clock pin slew, worst (ps)
      - 46.3
      - 48.6
+     - 49.5
    * - Capture edge after the last shift edge on ``clk``, slow / fast (ns)
      - 29.844 / 23.936 (measured afterwards)
      - 28.471 / 23.687
-   * - Cell area (um2), utilization after layout
+     - 28.451 / 23.524
+   * - Cell area (um2), utilization after the clock tree
      - 806,520, 59.5%
      - 803,772, 59.4%
+     - 811,365, 59.8%
 
-The power fell by about 2 mW at both clocks, most of it in the hold buffers
-(2,130 against 2,410), which this layout's repairs needed fewer of. The new
-loop logic adds a compare chain and 26 flip-flops to the engine.
+The first release run's power fell by about 2 mW at both clocks against
+release 4.0, most of it in the hold buffers, which its repairs needed fewer
+of. The new loop logic adds a compare chain and 26 flip-flops to the engine.
+The release run's layout needed 488 more hold buffers than the first run's
+(1,633 on data nets against 1,243, 0.2 mW), and its worst macro clock pin
+slew came 0.5 ps from the 50 ps bound.

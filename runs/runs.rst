@@ -250,7 +250,7 @@ scan swap, macros excluded.
      - not run
      - not measured
      - Release 4.1
-   * - Release 4.1
+   * - Release 4.1, first release run
      - 0b4874d
      - filled GDS, views, every own check but the views check (pending) and the scan capture check's bad cases (script fault, fixed and run again), sign-off PASS at both grades
      - +0.141 (7.5 ns), +0.974 (8.333 ns)
@@ -259,4 +259,14 @@ scan swap, macros excluded.
      - not counted
      - clean
      - 803,772
+     - Release 4.1
+   * - Release 4.1, release run
+     - dc51b3f
+     - filled GDS, views, every own check, sign-off PASS at both grades, PASS make signoff
+     - +0.140 (7.5 ns), +0.973 (8.333 ns)
+     - 0.00
+     - +0.111
+     - not counted
+     - clean
+     - 811,365
      - Release 4.1

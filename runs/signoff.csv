@@ -4,20 +4,20 @@ gusty_ceq,bench_full_rate_start_ns,10791.2
 gusty_ceq,bench_lane_latency_cycles,7
 gusty_ceq,bench_refresh_cycles,3072
 gusty_ceq,bench_throughput_msps,480.02
-gusty_ceq,cell_area_um2,803772
+gusty_ceq,cell_area_um2,811365
 gusty_ceq,core_area_um2,4.93152e+06
 gusty_ceq,die_area_um2,5.12843e+06
 gusty_ceq,excepted_endpoints,28394
 gusty_ceq,exceptions,18
-gusty_ceq,hold_slack_ns,0.112461
+gusty_ceq,hold_slack_ns,0.111322
 gusty_ceq,lane_latency_spread_cycles,0
 gusty_ceq,max_delays_ns,20
 gusty_ceq,period_ns,8.333
-gusty_ceq,power_mw,147.397
-gusty_ceq,setup_slack_ns,0.974396
+gusty_ceq,power_mw,147.516
+gusty_ceq,setup_slack_ns,0.972896
 gusty_ceq,synth_cells,33439
 gusty_ceq,timed_endpoints,77009
-gusty_ceq,wire_length_um,3.84781e+06
+gusty_ceq,wire_length_um,3.82722e+06
 gusty_ceq-eco1,bench_lane_latency_cycles,7
 gusty_ceq-eco1,bench_refresh_cycles,3072
 gusty_ceq-eco1,bench_throughput_msps,480.02
@@ -59,17 +59,17 @@ gusty_ceq_133,bench_full_rate_start_ns,10192.5
 gusty_ceq_133,bench_lane_latency_cycles,7
 gusty_ceq_133,bench_refresh_cycles,3072
 gusty_ceq_133,bench_throughput_msps,533.33
-gusty_ceq_133,cell_area_um2,803772
+gusty_ceq_133,cell_area_um2,811365
 gusty_ceq_133,core_area_um2,4.93152e+06
 gusty_ceq_133,die_area_um2,5.12843e+06
 gusty_ceq_133,excepted_endpoints,28394
 gusty_ceq_133,exceptions,18
-gusty_ceq_133,hold_slack_ns,0.112461
+gusty_ceq_133,hold_slack_ns,0.111322
 gusty_ceq_133,lane_latency_spread_cycles,0
 gusty_ceq_133,max_delays_ns,20
 gusty_ceq_133,period_ns,7.5
-gusty_ceq_133,power_mw,163.731
-gusty_ceq_133,setup_slack_ns,0.141395
+gusty_ceq_133,power_mw,163.863
+gusty_ceq_133,setup_slack_ns,0.139896
 gusty_ceq_133,synth_cells,33439
 gusty_ceq_133,timed_endpoints,77009
-gusty_ceq_133,wire_length_um,3.84781e+06
+gusty_ceq_133,wire_length_um,3.82722e+06
