@@ -300,26 +300,26 @@ of each grade are handed off (Hand-off views).
    * - Clock
      - Slow (ns)
      - Fast (ns)
-   * - ``clk`` and ``ring_clk``, earliest, mean and latest of the 6,270 register and macro clock pins
-     - 1.25, 2.23, 2.74
-     - 0.56, 0.96, 1.18
+   * - ``clk`` and ``ring_clk``, earliest, mean and latest of the 6,293 register and macro clock pins
+     - 1.30, 2.28, 2.94
+     - 0.59, 1.01, 1.25
 
 The figures are the rising-edge insertion delays from the clock pin on the
 extracted final layout (``make clock-report``), with ``test_mode`` free so
-that the spare flip-flops count too. ``clk`` has 1,239 buffers and 67 gates,
-11 to 14 levels above a sink, and ``ring_clk`` 122 buffers and 17 gates. The
+that the spare flip-flops count too. ``clk`` has 1,210 buffers and 67 gates,
+9 to 14 levels above a sink, and ``ring_clk`` 115 buffers and 17 gates. The
 repairs at 7.5 ns deepened the tree, so every ``clk`` arrival is about 0.1 to
 0.2 ns later at slow than in release 3.0. The SRAM macros and their read data
 banks are on branches of their own (Design specification, Read data banks):
-an applied or accumulator bank is clocked 0.14 to 0.18 ns after its macro at
-slow and a tracked table's gated bank 0.5 to 0.65 ns after it, which the
+an applied or accumulator bank is clocked 0.17 to 0.18 ns after its macro at
+slow and a tracked table's gated bank 0.50 to 0.53 ns after it, which the
 reads' timing inside the block uses and no port sees.
 
 The port budgets count from the mean arrival of the clock at the block's
 port registers, not from the clock pin. The chip's clock tree must therefore
 deliver ``clk`` to the registers of the channelizer and the beamformer at the
 time that it reaches the block's port registers, which is the mean arrival
-above after the clock pin (about 2.2 ns at slow). The timing models include that delay in
+above after the clock pin (about 2.3 ns at slow). The timing models include that delay in
 their arcs, so a top-level timing run with the models sees it directly. The
 budgets are the same in nanoseconds at both grades, since the neighbours'
 clock-to-output and the channel's wires do not shrink with the clock.
@@ -359,17 +359,17 @@ Power
      - Source
    * - Functional, peak workload, 133.33 MHz
      - bench ``workload`` run at 7.5 ns from its first to its last output beat at full rate with the engine sweeping (10,192 to 102,345 ns)
-     - 163.73
+     - 163.86
      - 97.65
      - sign-off power check, 133 MHz configuration
    * - Functional, peak workload, 120 MHz
      - the same run at 8.333 ns (10,791 to 113,179 ns)
-     - 147.40
+     - 147.52
      - 87.89
      - sign-off power check, 120 MHz configuration
    * - Memory test, 133.33 MHz
      - the memory test of all 16 macros on the final netlist, ``clk`` at 7.5 ns
-     - 73.37
+     - 73.36
      -
      - ``make mode-power``
    * - Memory test, 120 MHz
@@ -379,7 +379,7 @@ Power
      - ``make mode-power``
    * - Scan shift
      - 256 bits through every chain at 25 MHz
-     - 21.03
+     - 21.09
      -
      - ``make mode-power``
 
@@ -390,12 +390,12 @@ estimate. The memory test and scan shift draw less than the workload, so the
 workload sizes the grid. The sign-off's drop analysis takes the workload's
 currents at the same corner, against its 1.2 V supply.
 
-The grade costs power at both clocks. At 120 MHz release 4.1 draws 147.40 mW
+The grade costs power at both clocks. At 120 MHz release 4.1 draws 147.52 mW
 against release 3.0's 146.69 mW: the repairs aimed at 7.5 ns, the larger
-cells and the hold cells around the later banks (2,130 hold buffers against
+cells and the hold cells around the later banks (2,618 hold buffers against
 release 3.0's 1,507), and the branch buffers at the macros. Release 4.0's
 layout of the same outline drew 149.27 mW with 2,410 hold buffers. Scan shift
-draws 21.03 mW against release 3.0's 20.96 mW. The test points' observe logic
+draws 21.09 mW against release 3.0's 20.96 mW. The test points' observe logic
 draws 0.57 mW at the window by the project's own breakdown, none of it clock
 power. The macros are idle in scan shift, since their memory enables are held
 low while ``scan_en`` is high, and the port-B test data is held low then too.
@@ -557,13 +557,13 @@ the shift period.
      - Capture edge after the last shift edge
    * - ``clk``
      - 8.333 ns
-     - 28.471 ns
-     - 23.687 ns
-     - 28.471 ns
+     - 28.451 ns
+     - 23.524 ns
+     - 28.451 ns
    * - ``ring_clk``
      - 40 ns
-     - 25.125 ns
-     - 22.460 ns
+     - 25.001 ns
+     - 22.395 ns
      - 40 ns
 
 The figures are those of release 4.1's layout. Each layout has its own, and
@@ -747,23 +747,25 @@ either way.
      - Slow model, setup (ps)
      - Fast model, hold (ps)
    * - Sample inputs
-     - -67 to +1
-     - -87 to 0
+     - -127 to +2
+     - -18 to 0
    * - Noise inputs
-     - -638 to 0 (2 ports compared)
-     - -10 to -1 (3 ports)
+     - 0 to +1 (3 ports compared)
+     - -16 to 0 (2 ports)
    * - Ring inputs
-     - -1360 to +3
-     - -121 to 0
+     - -1240 to +2
+     - -155 to -1
    * - Equalized outputs
-     - -6 to -1
+     - -5 to -2
      - 0 to +1
    * - Ring outputs
-     - -2 to -1
-     - 0 to +1
+     - -5 to -3
+     - +1 to +2
 
 The table gives the model's slack minus the sign-off's, on the views and
-sign-off output of the release 2.0 run. The inputs may read worse in the model
+sign-off output of release 4.1's release run. Each port's buffer stands within
+50 um of its pin (Design specification, Clock tree), so the lumped load that
+a model gives at a pin stands for a short net. The inputs may read worse in the model
 by any amount, since the sign-off records only each endpoint's worst path.
 
 ``make check-views-bad`` moves one sample pin to the east edge, drops one
@@ -777,9 +779,8 @@ Open items
 ----------
 
 These are the limits of what was measured for release 4.1. Every own check
-passes on the release build but the views check, which stands in the pending
-list; the scan capture check's bad cases passed only when run again after a
-fix of their own make rule (runs, Release 4.1).
+passes on the release build, and the pending list is empty (runs, Release
+4.1).
 
 .. list-table::
    :header-rows: 1
@@ -787,9 +788,9 @@ fix of their own make rule (runs, Release 4.1).
    * - Item
      - What stands
    * - Power margins
-     - The peak window draws 163.73 mW at 133.33 MHz against 166.2 mW and 147.40 mW at 120 MHz against 149.6 mW; scan shift draws 21.03 mW against 22.0 mW. The hold cells of the last repairs and the deeper clock tree take most of the grade's cost.
+     - The peak window draws 163.86 mW at 133.33 MHz against 166.2 mW and 147.52 mW at 120 MHz against 149.6 mW; scan shift draws 21.09 mW against 22.0 mW. The hold cells of the last repairs and the deeper clock tree take most of the grade's cost.
    * - Metal fill and timing
-     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 0.75 ns of setup slack at 7.5 ns, and 1.0 um on the layers above and below them. Timed with the fill held at ground, the worst setup slack at slow at 7.5 ns stays at +0.141 ns and the worst hold slack at fast at +0.113 ns, against bounds of +0.000 and +0.086 ns. Floating fill and the typical corner were not timed.
+     - The fill goes into the GDS alone and keeps 2.6 um off the nets under 0.75 ns of setup slack at 7.5 ns, and 1.0 um on the layers above and below them. Timed with the fill held at ground, the worst setup slack at slow at 7.5 ns stays at +0.139 ns and the worst hold slack at fast at +0.113 ns, against bounds of +0.000 and +0.086 ns. Floating fill and the typical corner were not timed.
    * - RTL at the grade
      - The RTL keeps release 3.0's datapath. The layout closes every path class at 7.5 ns, the nearest at +0.14 ns. A split of the lane multiplier was tried and not kept (Design review, G6).
    * - Test points
@@ -805,7 +806,7 @@ fix of their own make rule (runs, Release 4.1).
    * - Capture on ``clk``
      - The ``scan_en`` tree that the repairs left is a string of small buffers, so the capture edge on ``clk`` follows the last shift edge by at least 28.5 ns and capture is not at speed.
    * - Views read-back
-     - The slow model is compared on setup and the fast model on hold. The fast model's hold slack at ``s_axis_noise_tvalid`` is 5.2 ps optimistic against the 5.0 ps allowed, which stands in the pending list. The typical model is not compared. The sign-off records a path for only some of the noise and ring inputs, so the others are not compared at that check.
+     - The slow model is compared on setup and the fast model on hold, each port within its allowance. The typical model is not compared. The sign-off records a path for only some of the noise and ring inputs, so the others are not compared at that check.
    * - Power
      - The macros' share of every figure is an estimate from their typical models. The project's own breakdown reads 0.63% under the sign-off at the peak window at 120 MHz, and is taken at that clock only.
    * - Abstract

@@ -668,6 +668,15 @@ Each clock's root buffer sits at the core edge beside its pin, so that the
 port's net is a stub of about 20 um and the chip's clock driver sees the root
 buffer's input, as the timing models give it.
 
+The buffer of every other port keeps the place that the placement gave it,
+within 50 um of its pin, through the clock tree, routing and the last
+repairs. The timing models give the chip a lumped load at each pin, so a long
+wire between a pin and its buffer makes the chip's driver read slower in the
+model than in the layout. In the first layout of release 4.1 the repair
+after the tree had moved the noise inputs' buffers about 450 um inward, off
+the supply rails that sag most, and the fast model read the hold at
+``s_axis_noise_tvalid`` 5.2 ps better than sign-off.
+
 The gates are cells of the tree. The tree builder places a buffered branch
 behind each gate and balances it against the free branches. The placer puts
 each gate at its registers, since the gate drives only them. In release 2.0,

@@ -44,28 +44,21 @@ for cycle at every port (runs, Release 4.1):
   pin when `bist_done` rises at its pin.
 
 One `make signoff THREADS=4 SIGNOFF_THREADS=6` in a fresh clone of commit
-422718e beside the project's parent folder, with a new, empty build folder,
-built the layout to the filled GDS with every view and then stopped at the
-model's tests, which did not yet follow the revised loop rule. The clone was
-moved to commit 0b4874d, whose changes touch the model's tests, the
-documents and two messages of the bench and no input of the layout, and
-`make signoff` ran again in the same build folder. Every layout stage was up
-to date by the content of its inputs, and the run went on to both sign-offs
-and every own check (runs, Release 4.1):
+dc51b3f, with a new, empty build folder, built the layout from synthesis to
+the filled GDS with every view, ran both sign-offs and every own check, and
+passed in 2 hours 50 minutes (runs, Release 4.1):
 
     SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
-    own checks missed: check-scan-capture-bad
-    check-views
-    FAIL make signoff: see the failures above
+    own checks missed:
+    PASS make signoff: both sign-off runs, and every own check or its pending row
 
-The scan capture check's bad cases stopped on a missing option of their own
-scan description (fixed in commit 0be3d2c and run again on the release
-build, where they fail as they must). The views check finds the fast timing
-model's hold slack at `s_axis_noise_tvalid` 5.2 ps optimistic against the
-5.0 ps it allows, which stands in `signoff/pending`. No single run of the
-release has ended in PASS make signoff. `runs/signoff.csv` holds both
-sign-offs' figures from their `--record`.
+`signoff/pending` holds no row. An earlier release run, of commit 0b4874d,
+reached SIGNOFF PASS at both grades but missed the views check by 0.2 ps at
+`s_axis_noise_tvalid`, because the repair after the clock tree had moved
+that port's buffer 456 um from its pin; the port buffers now keep their
+placed spots. `runs/signoff.csv` holds both sign-offs' figures from their
+`--record`.
 
 ## Earlier releases
 
@@ -80,7 +73,7 @@ sign-offs' figures from their `--record`.
 
 ## Targets and results
 
-Every figure is release 4.1's, from the release run of commit 0b4874d (runs,
+Every figure is release 4.1's, from the release run of commit dc51b3f (runs,
 Release 4.1), at both grades where they differ, with release 4.0's beside it
 where it moved. Slack is the sign-off timing's, on extracted parasitics with
 5% OCV. Power and IR drop are at the peak window of the workload run at each
@@ -93,31 +86,31 @@ grade's clock (10,791 to 113,179 ns at 120 MHz, 10,192 to 102,345 ns at
 | Lane latency, port to port | at most 7 cycles, no spread | 7 in every run, spread 0, at both grades | bench, all runs that carry samples |
 | Coefficient refresh | at most 3,072 cycles | 3,072 at both grades | bench `workload` |
 | Loop settling | every cable and `mu` of the specification's ranges | the cable at `|T|` 0.315 settles within 40 sweeps on the RTL and the netlists; every swept cable from `|T|` 0.255 settles in the model, 4 and 3 lanes; 36 and 17 cables at `|T|` 0.065 to 0.085 with `mu` of 7 or more do not (listed misses, below what 8-bit samples reach) | bench `loop_settle`; `make model-test` |
-| Setup at slow with OCV, 7.5 ns | at least +0.050 ns in func, bist, capture | +0.141 ns (release 4.0: +0.144 ns) | sign-off slack of the 133 MHz configuration (goal) |
-| Setup at slow with OCV, 8.333 ns | at least +0.608 ns in func, bist, capture | +0.974 ns (release 4.0: +0.977 ns) | sign-off slack of the 120 MHz configuration (goal) |
-| Setup in scan shift | closed, `scan_en` within its 20 ns budget | +9.87 ns at both grades, the `scan_en` bound (release 4.0, untimed `scan_en`: +12.17 ns) | sign-off slack |
-| Hold at slow and fast | closed in every mode; at least +0.089 ns at both grades | +0.112 ns (fast, every mode), +0.270 ns (slow) at both grades | sign-off slack (goal) |
-| `bist_fail` settled when `bist_done` rises | at its pin, in func, bist and capture | +0.648 ns worst (fast) at both grades | sign-off slack, data check at `bist_done` |
-| Setup and hold with the fill at ground, 7.5 ns | at least +0.000 ns and +0.086 ns | +0.141 ns and +0.113 ns | `make fill-timing` |
-| Power at the peak window | at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | 163.73 and 147.40 mW (release 4.0: 165.82 and 149.27 mW) | sign-off power (goal) of each configuration |
-| Power of the memory test and of scan shift | at most 166.2 mW at 133.33 MHz, 149.6 mW at 120 MHz; at most 22.0 mW in shift | 73.37 and 66.06 mW; 21.03 mW (release 4.0: 74.85, 67.39 and 21.60 mW) | `make mode-power` |
-| Slew at every macro clock pin | at most 50 ps at slow in every mode | 48.6 ps worst (release 4.0: 46.3 ps) | `make check-macro-clock` |
-| Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | port timing stage within 3.4 ps at each grade; final timing stage within 1.9 ps | `make check-stage-timing`, `make check-final-timing` |
-| Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end; with the test points cut 1,342 | `make check-cones` |
+| Setup at slow with OCV, 7.5 ns | at least +0.050 ns in func, bist, capture | +0.140 ns (release 4.0: +0.144 ns) | sign-off slack of the 133 MHz configuration (goal) |
+| Setup at slow with OCV, 8.333 ns | at least +0.608 ns in func, bist, capture | +0.973 ns (release 4.0: +0.977 ns) | sign-off slack of the 120 MHz configuration (goal) |
+| Setup in scan shift | closed, `scan_en` within its 20 ns budget | +9.85 ns at both grades, the `scan_en` bound (release 4.0, untimed `scan_en`: +12.17 ns) | sign-off slack |
+| Hold at slow and fast | closed in every mode; at least +0.089 ns at both grades | +0.111 ns (fast, every mode), +0.278 ns (slow) at both grades | sign-off slack (goal) |
+| `bist_fail` settled when `bist_done` rises | at its pin, in func, bist and capture | +0.594 ns worst (fast) at both grades | sign-off slack, data check at `bist_done` |
+| Setup and hold with the fill at ground, 7.5 ns | at least +0.000 ns and +0.086 ns | +0.139 ns and +0.113 ns | `make fill-timing` |
+| Power at the peak window | at most 166.2 mW at 133.33 MHz, at most 149.6 mW at 120 MHz | 163.86 and 147.52 mW (release 4.0: 165.82 and 149.27 mW) | sign-off power (goal) of each configuration |
+| Power of the memory test and of scan shift | at most 166.2 mW at 133.33 MHz, 149.6 mW at 120 MHz; at most 22.0 mW in shift | 73.36 and 66.06 mW; 21.09 mW (release 4.0: 74.85, 67.39 and 21.60 mW) | `make mode-power` |
+| Slew at every macro clock pin | at most 50 ps at slow in every mode | 49.5 ps worst (release 4.0: 46.3 ps) | `make check-macro-clock` |
+| Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | port timing stage within 1.3 ps at each grade; final timing stage within 1.8 ps | `make check-stage-timing`, `make check-final-timing` |
+| Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end; with the test points cut 1,430 | `make check-cones` |
 | Planted stuck-at faults at those nets | every one caught in scan capture, missed with the test points cut | 168 of 168 caught on 84 nets; the cut and grouped bad cases fail | `make check-scan-capture` and its bad cases |
 | Memory test | every planted fault caught; `bist_done` within 8,224 cycles | 9 of 9 caught at both grades; `bist_done` at edge 8,202 on the RTL and the final netlist, and 8,202 edges after the entry's fourth edge for a start sampled during the mode entry | sign-off faults; bench; `make check-bist` |
 | Pins and outline | release 4.0's | the die and the pin positions of the frozen floorplan settings, held by the floorplan check, and the abstract's pins checked against the layout | `make check-floorplan`, `make check-views` |
-| Starting utilization | 56%, within the floorplan check's band | 56.3% at the floorplan (59.4% after layout) | floorplan log; sign-off placement |
-| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 1.01% (12.2 mV) at 133.33 MHz, 0.91% (11.0 mV) at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
+| Starting utilization | 56%, within the floorplan check's band | 56.3% at the floorplan (59.8% after the clock tree) | floorplan log; sign-off placement |
+| Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 1.02% (12.2 mV) at 133.33 MHz, 0.92% (11.0 mV) at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
 | Antenna | zero violations | 0 | sign-off antenna |
-| Spare cells | at least 2% of instances, a group within 150 um | 2.79%, farthest point 106.9 um | `make backend-checks` |
+| Spare cells | at least 2% of instances, a group within 150 um | 2.76%, farthest point 106.9 um | `make backend-checks` |
 | Decap | at least 60% of the free row area | 70.2% | `make backend-checks` |
-| Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker; Metal2 35.89% and Metal3 35.91% of the die against 35% | `make check-density` |
+| Density fill, Metal1 to TopMetal1 | the kit's window rules | no marker; Metal2 35.98% and Metal3 36.14% of the die against 35% | `make check-density` |
 | DRC | clean on the filled GDS | clean at both grades | sign-off drc |
 | LVS | clean on the filled GDS | clean at both grades | sign-off lvs |
 | BIST on the final netlist | pass in simulation | 16 macros, 124,928 accesses, `bist_done` at edge 8,202, `bist_fail` low | `make check-bist`; sign-off gatesim |
-| Scan on the final netlist | pass in simulation | 8 chains (6 of 786, 785 and 460 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description; capture edge at least 28.47 ns after the last shift edge on `clk` | `make check-scan`, `make check-scan-order`, `make scan-description` |
-| Hand-off timing models | each port within a tenth of the uncertainty of sign-off | every port but one; `s_axis_noise_tvalid` 5.2 ps optimistic at fast against 5.0 ps (pending) | `make check-views` |
+| Scan on the final netlist | pass in simulation | 8 chains (6 of 786, 785 and 460 flip-flops), 256 bits each; every listed flip-flop read by name in the order of the scan description; capture edge at least 28.45 ns after the last shift edge on `clk` | `make check-scan`, `make check-scan-order`, `make scan-description` |
+| Hand-off timing models | each port within a tenth of the uncertainty of sign-off | every port within it; the fast model at most 1.7 ps optimistic, the slow one at most 2 ps | `make check-views` |
 | Mutants | the sign-off's bar | 26 of 30 and 16 of 20 caught, the same eight survivors as release 4.0; coverage 99.3% of lines, 98.8% of branches | sign-off mutants, coverage |
 
 The density rules are the kit's, measured by the project's own check on the
@@ -132,21 +125,22 @@ turned floor; the memory test start during the mode entry; every
 `COMMAND.clear` write; the three-lane cut channel and queued group; `scan_en`
 timed in scan shift, with each clock's capture spacing in the scan
 description; `bist_fail` checked settled at its pin when `bist_done` rises;
-one new layout closed at 7.5 ns and signed off at both grades; a test of each
-defect that fails on release 4.0's RTL (the three-lane ones run on the RTL
-alone, since the layout has 4 lanes).
+one new layout closed at 7.5 ns and signed off at both grades, with its port
+buffers kept beside their pins, and one release run from a clean checkout
+that ended in PASS make signoff; a test of each defect that fails on release
+4.0's RTL (the three-lane ones run on the RTL alone, since the layout has 4
+lanes).
 
-Open, and described in the integration notes and the run record: no single
-release run ended in PASS make signoff, and the views check's fast model is
-0.2 ps beyond its allowance at one input (`signoff/pending`); 53 swept
+Open, and described in the integration notes and the run record: 53 swept
 cables locking at `|T|` 0.065 to 0.085 with `mu` of 7 or more cycle through
 the floor for ever (listed as strict expected failures of the model's
 tests), a band that 8-bit samples cannot reach; with 3 lanes a beat directly
 followed by an early frame start is not output, since no lane cycle is left
 for it at full rate; the `scan_en` tree is a string of small buffers, so
 capture on `clk` must wait 28.5 ns after the last shift edge and is not at
-speed; the power at the peak window stands within 2.5 mW of its goal at
-133.33 MHz and scan shift within 1.0 mW of its bound; the scan capture check
+speed; the power at the peak window stands within 2.4 mW of its goal at
+133.33 MHz and scan shift within 1.0 mW of its bound, and the worst macro
+clock pin slew within 0.5 ps of its 50 ps bound; the scan capture check
 plants 168 faults on 84 of the nets between registers and macro pins; the
 fill is timed at ground only; the sign-off's proof of the layout against the
 RTL leaves some compare points to random simulation; eight mutants of the
