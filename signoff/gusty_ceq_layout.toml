@@ -116,3 +116,12 @@ fails = "bench:run/test=ring,bist"
 [[fault]]
 patch = "tests/cases/faults/port_a_read_bit12_flips_during_port_b_write.patch"  # port-A read disturbed by a port-B write
 fails = "bench:run/test=ring,bist"
+
+# the controller's step count at a mode exit with no test run
+[[fault]]
+patch = "tests/cases/faults/mbist_exit_from_ready_count_kept.patch"  # count not cleared when the mode falls in READY
+fails = "bench:run/test=ring,bist"
+
+[[fault]]
+patch = "tests/cases/faults/mbist_exit_from_entry_count_kept.patch"  # count not cleared when the mode falls in ENTER
+fails = "bench:run/test=ring,bist"
