@@ -812,4 +812,4 @@ passes on the release build, and the pending list is empty (runs, Release
    * - Abstract
      - The obstructions cover Metal1 to TopMetal1 over the whole outline, so the chip's router reaches the signal pins only from outside the edge. A top-level route to the abstract's pins was not tried.
    * - Mutants
-     - The sign-off's draw on the RTL catches 26 of 30 and 16 of 20 mutants, the same eight survivors as releases 3.0 and 4.0. Runs, Release 3.0, gives the reason why no port shows each of them.
+     - The sign-off's draw on the RTL catches 26 of 30 and 16 of 20 mutants, the same eight survivors as releases 3.0 and 4.0. Runs, Release 3.0, gives the reason why no port shows each of them. Two one-line faults outside the draw, the memory-test controller's step count left uncleared when ``bist_mode`` falls during the entry or while it waits for a start, are planted by the sign-off's faults check and caught by the memory-test run.

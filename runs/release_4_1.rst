@@ -256,3 +256,29 @@ of. The new loop logic adds a compare chain and 26 flip-flops to the engine.
 The release run's layout needed 488 more hold buffers than the first run's
 (1,633 on data nets against 1,243, 0.2 mW), and its worst macro clock pin
 slew came 0.5 ps from the 50 ps bound.
+
+Mode exit with no test
+----------------------
+
+The memory-test run (``ring,bist``) also raises ``bist_mode`` for 1 to 6 and
+40 cycles without a start, so that the mode falls in every step of the entry
+and while the controller waits for a start. After each fall it sends traffic
+and holds the first accepted beat to the 519th edge after the first edge that
+samples ``bist_mode`` low (Interface of gusty_ceq, Memory test). The faults
+check plants two faults of the controller at that exit, the step count left
+uncleared in the entry and in the wait, and the run fails on both.
+``signoff run --only faults`` of each configuration on commit c19d51c, 278 s
+each, gave at both grades the verdict line below, and these two items in its
+report:
+
+::
+
+    PASS  faults       11 of 11 items passed, 278 s
+    mbist_exit_from_entry_count_kept: caught by bench:run/test=ring,bist: BENCH FAIL: 362 errors
+    mbist_exit_from_ready_count_kept: caught by bench:run/test=ring,bist: BENCH FAIL: 448 errors
+
+``signoff run --only lock,design,bench,coverage,mutants`` of the 120 MHz
+configuration on the same commit passed with the same figures as the release
+run: 26 of 30 and 16 of 20 mutants caught, with the same eight survivors, and
+coverage of 99.3% of lines and 98.8% of branches. The RTL and the layout are
+the release run's, and ``make signoff`` was not run again on this commit.
