@@ -281,4 +281,7 @@ report:
 configuration on the same commit passed with the same figures as the release
 run: 26 of 30 and 16 of 20 mutants caught, with the same eight survivors, and
 coverage of 99.3% of lines and 98.8% of branches. The RTL and the layout are
-the release run's, and ``make signoff`` was not run again on this commit.
+the release run's. ``signoff run --only gatesim`` on the synthesized netlist
+of the same commit passed every run, the memory-test run among them, from
+three random starts and from all ones. The final netlist's gate simulation and
+``make signoff`` were not run again on this commit.
