@@ -283,5 +283,23 @@ run: 26 of 30 and 16 of 20 mutants caught, with the same eight survivors, and
 coverage of 99.3% of lines and 98.8% of branches. The RTL and the layout are
 the release run's. ``signoff run --only gatesim`` on the synthesized netlist
 of the same commit passed every run, the memory-test run among them, from
-three random starts and from all ones. The final netlist's gate simulation and
-``make signoff`` were not run again on this commit.
+three random starts and from all ones.
+
+One ``make signoff THREADS=4 SIGNOFF_THREADS=6`` in a fresh clone of commit
+a9a1a4e, with an empty build folder, then rebuilt the layout and ran both
+sign-offs and every own check in 2 hours 24 minutes. Every figure recorded in
+``runs/signoff.csv``, cell area and wire length among them, came out equal to
+the release run's, and the gate simulation of the final netlist passed the
+memory-test run with the rest:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 2138 s
+    PASS  faults       11 of 11 items passed, 219 s
+    SIGNOFF PASS gusty_ceq: 30 passed; not applicable: frozen, rebuilt, levels, record
+    PASS  gatesim      24 of 24 items passed, 2275 s
+    PASS  faults       11 of 11 items passed, 222 s
+    SIGNOFF PASS gusty_ceq_133: 30 passed; not applicable: frozen, rebuilt, levels, record
+    own checks missed:
+    PASS make signoff: both sign-off runs, and every own check or its pending row
+

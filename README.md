@@ -53,6 +53,12 @@ passed in 2 hours 50 minutes (runs, Release 4.1):
     own checks missed:
     PASS make signoff: both sign-off runs, and every own check or its pending row
 
+A second `make signoff` in the same way, of commit a9a1a4e, which adds the
+memory-test run's exit from the mode with no test and two planted faults of
+that exit, passed with the same lines and the same recorded figures,
+its faults check at 11 of 11 at both grades (runs, Release 4.1, Mode exit
+with no test).
+
 `signoff/pending` holds no row. An earlier release run, of commit 0b4874d,
 reached SIGNOFF PASS at both grades but missed the views check by 0.2 ps at
 `s_axis_noise_tvalid`, because the repair after the clock tree had moved
@@ -98,7 +104,7 @@ grade's clock (10,791 to 113,179 ns at 120 MHz, 10,192 to 102,345 ns at
 | Stage timing against sign-off | port timing stage within 10 ps in all 16 figures, final timing stage within 10 ps in every mode at slow, at both grades | port timing stage within 1.3 ps at each grade; final timing stage within 1.8 ps | `make check-stage-timing`, `make check-final-timing` |
 | Hidden cells at functional macro inputs | none besides the listed ties, all 16 macros | none besides 408 ties after the clock tree, after routing and at the end; with the test points cut 1,430 | `make check-cones` |
 | Planted stuck-at faults at those nets | every one caught in scan capture, missed with the test points cut | 168 of 168 caught on 84 nets; the cut and grouped bad cases fail | `make check-scan-capture` and its bad cases |
-| Memory test | every planted fault caught; `bist_done` within 8,224 cycles | 11 of 11 caught at both grades (commit c19d51c, runs, Release 4.1, Mode exit with no test: the release run's 9 of 9 and two faults of the controller's exit with no test run); `bist_done` at edge 8,202 on the RTL and the final netlist, and 8,202 edges after the entry's fourth edge for a start sampled during the mode entry | sign-off faults (`signoff run --only faults` of both configurations on c19d51c); bench; `make check-bist` |
+| Memory test | every planted fault caught; `bist_done` within 8,224 cycles | 11 of 11 caught at both grades (`make signoff` of a9a1a4e: the release run's 9 of 9 and two faults of the controller's exit with no test run); `bist_done` at edge 8,202 on the RTL and the final netlist, and 8,202 edges after the entry's fourth edge for a start sampled during the mode entry | sign-off faults; bench; `make check-bist` |
 | Pins and outline | release 4.0's | the die and the pin positions of the frozen floorplan settings, held by the floorplan check, and the abstract's pins checked against the layout | `make check-floorplan`, `make check-views` |
 | Starting utilization | 56%, within the floorplan check's band | 56.3% at the floorplan (59.8% after the clock tree) | floorplan log; sign-off placement |
 | Static IR drop | under 2% at 1.25 times peak power (1.6% at peak) | 1.02% (12.2 mV) at 133.33 MHz, 0.92% (11.0 mV) at 120 MHz, on the worse rail | sign-off ir of each configuration, six pins per rail |
